@@ -1,0 +1,142 @@
+ITIC design review
+==================
+
+The plan was reviewed against the requirements before design work began, and reviewed again after its first
+fixes. Each row gives the failing case that the review worked through, its severity, the fix now in *ITIC
+specification* and *ITIC interface*, and the run or check that covers it. Testbench runs are named by their
+plusargs, and a run or check that is not written yet is marked planned.
+
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A final pass with ``det_ready`` held at 1. A credit spent at the read issue comes back 8 to 9 cycles later,
+       so 8 credits send 8 words in 9 cycles and the pass takes 576 cycles against 560. Each spare stage adds 64
+       more, and the latency check still passes.
+     - high
+     - The credit returns when its word is loaded into the port register, through one flop that the issue logic
+       counts in the same cycle. The loop is 7 cycles, 10 with the spare stages, and 11 credits cover it. The queue
+       holds 12 words with the port register.
+     - ``pass_cycles`` on final passes with ``det_ready`` held high in ``test=workload`` (planned)
+   * - R2
+     - Segment k (one pass, neighbor 1 off) followed at once by segment k+1 (two passes, both on). The last five
+       words of k are still in flight at the take and pick up the settings of k+1. Their samples are wrong, they go
+       to the correlator instead of the queue, and the interrupt never rises.
+     - high
+     - A tag with the neighbor enables, SHIFT, the final-pass flag and the first and last word travels with each
+       word, and the units after the issue read it.
+     - ``test=random``, back-to-back segments with different CTRL for each pair of enables and pass counts
+       (planned)
+   * - R3
+     - A reset from a random start state with ``det_valid`` at 1 and the output queue's gate closed. The gate stays
+       closed during the reset, ``det_valid`` stays 1, and the queue pointers stay unknown in four states.
+     - high
+     - The reset is ORed into each functional gate enable. Control flops stay on the free clock.
+     - ``test=resets`` from random start states on netlists, and the four-state reset check (planned)
+   * - R4
+     - The samples run a segment ahead of the neighbor bits. With one shared fill slot, the samples of segment 2
+       overwrite those of segment 0, or the bits of segment 1 land beside the samples of segment 2 and slot 1
+       never loads.
+     - high
+     - Each input has its own slot pointer and writes a slot only while its half is not full and the slot is
+       neither loaded nor in use.
+     - ``test=random``, with samples leading the neighbor bits by up to a segment and the reverse (planned)
+   * - R5
+     - A correlating pass with both neighbors, then a segment with neighbor 1 disabled. Its accumulators are not
+       clocked, miss their clear and keep the old sums, which the updater adds to ``h[1]``.
+     - medium
+     - The first word of a pass loads the accumulators, and the updater writes only the coefficients that the tag
+       enables.
+     - ``test=directed``, a one-neighbor correlating pass after a two-neighbor one, with coefficient readback
+       (planned)
+   * - R6
+     - The third segment reuses slot 0. The kit's SRAM models OR each write into the old word, so each byte becomes
+       the OR of segments 1 and 3 (0x01 and 0x80 read back as 0x81), and each zero bit reads unknown in four
+       states.
+     - high
+     - The project's own models of both macros (plain write, registered read, unknown data without a read) are
+       used in RTL and netlist simulations and named in the sign-off configuration.
+     - ``test=random`` through at least four reuses of each slot, on RTL and netlists (planned)
+   * - R7
+     - (a) ``det_ready`` low after the last read of a one-pass segment. The sequencer moves on, the queue's gate
+       closes with words held, and ``det_valid`` stays 1. (b) A coefficient write while idle, with the coefficient
+       bank's gate closed, completes but stores nothing.
+     - medium
+     - The queue's gate follows its own occupancy. The coefficient bank's gate opens on APB writes and on updates.
+     - ``test=backpressure`` for case (a), ``test=apb`` for case (b) (planned)
+   * - R8
+     - A two-flop synchronizer resets the logic at the edge at which ``smp_ready`` is still 1, so a word is taken
+       and dropped. Clearing the port flop from the first stage would feed an unsynchronized level into logic.
+     - medium
+     - Three-flop synchronizers. The handshake flops clear while the second or third stage is set, and the rest
+       of the domain resets from the third. The edges are stated from the pin.
+     - ``test=resets``, a reset at each cycle offset of a transfer on each port (planned)
+   * - R9
+     - The share of power that does not depend on the neighbors is near 20%, so a one-neighbor pass lands at 59 to
+       62% of full load against 60%. A final pass taken as full load would land near 68%.
+     - medium
+     - The three workloads are defined on the same correlating pass. The disabled neighbor's broadcast copy and
+       8-term sums stop too, and root gates sit near the clock root.
+     - the power script on ``test=workload`` with ``load=full``, ``load=one`` and ``load=idle``, at the first
+       placement and on the final layout (planned)
+   * - R10
+     - The registers named in the plan already come to about 3,400 at TAPS = 16. A realistic count is 4,800 at 16
+       and 5,800 at 20, so the clk chains hold 320 to 390 flops, not 180.
+     - low
+     - Chain lengths, the gated-flop share and the hold estimate are restated on the larger count.
+     - the floorplan and scan check (``scripts/check_floorplan.tcl``) on chain lengths, and the scan shift
+       simulation through all chains (planned)
+   * - R11
+     - The sample SRAM columns cover most of the west edge, and M4, the usual horizontal pin layer, is obstructed
+       over them. The 100 west pins cannot sit at mid height on M4.
+     - low
+     - The west pins are on M6, between the M6 straps.
+     - the floorplan and scan check on pin sides and layers, and a clean global route
+
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A sector is sent as several segments. With the bits before each segment read as 0, the first ``TAPS - 1``
+       samples of every later segment lose taps of both neighbors, and their residuals differ from those of a
+       continuous track.
+     - high
+     - A history register keeps the last ``TAPS - 1`` bits of each neighbor, whatever the enables. SECTOR.START
+       (1 after reset, cleared at each take) makes the next segment read them as 0.
+     - ``test=directed``, consecutive segments with and without SECTOR.START (planned)
+   * - S2
+     - A clk reset during an APB read. The clk side has taken the read, the reset clears its read-data register,
+       and the pclk side then completes without an error with 0 or a mix of old and cleared bits.
+     - medium
+     - The clk side's read data and error flops are not reset and load only when a request is taken. The pclk
+       side answers with PSLVERR while it sees the clk domain in reset.
+     - ``test=resets``, ``rst_n`` at each pclk cycle of an APB read, each read returning the right value or
+       PSLVERR (planned)
+   * - S3
+     - A coefficient write in the cycle after a segment's last read. Words still between E1 and E4 use the new
+       ``h`` or ``SH_k``, and the last cleaned words of the segment are wrong.
+     - medium
+     - BUSY stays 1 until the last cleaned word is accepted at ``det_*``. The refusal is decided in the clk cycle
+       in which the write would act, and a take in that cycle also refuses it.
+     - ``test=apb``, coefficient accesses at each cycle around a segment's last read and last accepted word
+       (planned)

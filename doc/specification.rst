@@ -1,0 +1,700 @@
+ITIC specification
+==================
+
+The inter-track interference canceller (ITIC) cleans the target samples of a squeezed-sector retry. It takes one
+segment of 4,096 signed 8-bit samples and the channel bits of both adjacent tracks. It synthesizes the interference
+of each neighbor through an estimated crosstalk response ``h`` and subtracts it from the samples. Between passes it
+refines ``h`` from the correlation of the residual with the neighbor bits, and in the final pass it streams the
+cleaned samples to the detector.
+
+The block is one flat level, ``itic``, on ASAP7. It runs at 889 ps (1.125 GHz) at the slow corner and processes
+eight samples a cycle. The number of taps per neighbor is the parameter ``TAPS`` (12 to 20, default 16). It is set
+after the first synthesis to land nearest 50,000 placed cells.
+
+The ports, the register map and the rules seen at them are given in *ITIC interface*.
+
+
+Function
+--------
+
+Arithmetic
+~~~~~~~~~~
+
+Sample ``n`` of a segment weighs the channel bits ``b_k(n - j)`` of neighbor ``k`` through tap ``j`` (tap 0 is
+aligned). Bit 1 adds ``+h[k][j]`` and bit 0 adds ``-h[k][j]``. Bits before the segment are the history bits that
+*ITIC interface* defines (zero at the start of a sector). A disabled neighbor contributes nothing to the sum, and
+its coefficients are not updated.
+
+.. list-table:: Quantities and their formats
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Coefficient ``h[k][j]``
+     - signed 12 bit, Q5.6 in sample LSBs
+     - saturates at -2048 and 2047
+   * - Tap sum ``T_k(n)``
+     - signed 17 bit
+     - sum over ``j`` of ``b_k(n - j) * h[k][j]``, at most 20 x 2048 in magnitude
+   * - Coefficient sum ``SH_k``
+     - signed 17 bit
+     - sum over ``j`` of ``h[k][j]``, registered once the coefficients are written
+   * - Lane sum ``S(n)``
+     - signed 18 bit
+     - sum over enabled ``k`` of ``2 * T_k(n) - SH_k``, at most 2 x 20 x 2048 in magnitude
+   * - Estimate ``e(n)``
+     - signed 12 bit
+     - ``(S + 32) >>> 6``, which rounds half up
+   * - Residual ``r(n)``
+     - signed 10 bit
+     - ``sample - e``, saturated to -512 and 511
+   * - Output sample
+     - signed 8 bit
+     - ``r`` saturated to -128 and 127, final pass only
+   * - Accumulator ``A[k][j]``
+     - signed 24 bit
+     - sum over the pass of ``b_k(n - j) ? +r(n) : -r(n)``, loaded (not added) by the first word of a pass
+   * - Update
+     - signed 12 bit
+     - ``h = sat12(h + ((A + 2^(s-1)) >>> s))`` after each non-final pass, enabled ``k`` only, ``s`` = SHIFT (10 to 14)
+
+The identity ``sum of (b ? +h : -h) = 2 * sum of (b * h) - sum of h`` keeps the lanes small, because only the
+bit-selected coefficients need an adder tree and ``SH_k`` is formed once for the whole segment. The accumulator
+cannot wrap, since ``|A|`` is at most 4,096 x 512 = 2^21. The update increment is at most 2^21 / 2^10 = 2,048 in
+magnitude, so a 13-bit sum is saturated to 12 bits.
+
+Units
+~~~~~
+
+.. list-table:: Units and planned sizes at TAPS = 16
+   :header-rows: 1
+   :widths: 22 12 48 18
+
+   * - Unit (module)
+     - Clock
+     - Role
+     - Cells (estimate)
+   * - APB bridge (``itic_apb_bridge``)
+     - pclk, clk
+     - APB3 slave, four-phase request and acknowledge to the clk domain
+     - 400
+   * - Register file (``itic_regfile``)
+     - clk
+     - CTRL, STATUS, IRQ, SECTOR, TAPS, coefficient access
+     - 800
+   * - Sequencer (``itic_sequencer``)
+     - clk
+     - slot ownership, take, pass count, read issue, credits, segment done
+     - 500
+   * - Fill (``itic_fill``)
+     - clk
+     - input capture, registered ready, slot pointers, write addresses
+     - 600
+   * - Sample buffer (``itic_sample_buffer``)
+     - clk
+     - four 256x64 SRAMs, two slots of two banks, read capture
+     - 200
+   * - Neighbor buffer (``itic_neighbor_buffer``)
+     - clk
+     - two 256x32 SRAMs, one per slot, read capture
+     - 100
+   * - Window (``itic_window``)
+     - clk
+     - history bits, ``TAPS + 7`` aligned bits per neighbor, delayed copy for the correlator
+     - 500
+   * - Lane x 8 (``itic_lane``)
+     - clk
+     - tap sums, combine, round, subtract, saturate
+     - 1,500 each
+   * - Coefficient bank (``itic_coef_bank``)
+     - clk
+     - ``2 * TAPS`` coefficients and ``SH_k``
+     - 1,200
+   * - Correlator (``itic_correlator``)
+     - clk
+     - ``2 * TAPS`` accumulators, each adding eight residuals a cycle
+     - 12,000
+   * - Updater (``itic_updater``)
+     - clk
+     - end-of-pass update, four coefficients a cycle
+     - 1,500
+   * - Output queue (``itic_output_queue``)
+     - clk
+     - 11 storage entries, the port register and the credit return
+     - 1,800
+
+These add up to about 32,000 logic cells before buffering, scan, clock tree and hold repair, which are expected to
+add 30 to 40% (estimate). The lanes, the coefficient bank and the correlator scale with ``TAPS``.
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``itic_sram_256x64``, ``itic_sram_256x32``,
+``itic_clock_gate``, ``itic_sync``). The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_256x32``: single
+port, registered read, no write mask, pins on one long edge on M4 and an obstruction on M1 to M4. Their Liberty
+views are typical only, so the figures that depend on them are estimates.
+
+
+Operation
+---------
+
+Slots
+~~~~~
+
+A slot holds one segment. Slot 0 is sample SRAMs 0 and 1 with neighbor SRAM 0, and slot 1 is sample SRAMs 2 and 3
+with neighbor SRAM 1. Sample word ``w`` (0 to 511) is stored in bank ``w[8]`` of its slot at address ``w[7:0]``,
+and neighbor word ``m`` (0 to 255) at address ``m``. A slot is loaded once it holds 512 sample words and 256
+neighbor words.
+
+Each input has a slot pointer of its own, which alternates 0, 1, 0. An input writes a slot only while its half of
+that slot is not full and the slot is neither loaded nor in use, and it moves its pointer when its half is full.
+The samples can thus run a whole segment ahead of the neighbor bits, or the reverse, and neither overwrites the
+other. Each ready is a flop, computed a cycle ahead from the word count and the slot state. Filling does not depend
+on ENABLE and stops only when both slots are loaded or in use.
+
+Segments and passes
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer takes a loaded slot while ENABLE is set. At the take it samples PASSES, NBR_EN, SHIFT and
+SECTOR.START for the whole segment. Each pass reads the 512 sample words in order, with neighbor word ``m`` read
+together with sample word ``2m``. A non-final pass correlates and then updates ``h``. The final pass sends the
+cleaned words to the output queue. The slot is freed in the cycle after the final pass issues its last read, and
+the next segment can be taken in that cycle.
+
+Coefficients persist across segments. Firmware seeds them and reads them back over APB while no segment is in
+progress.
+
+Tags
+~~~~
+
+Each word carries a tag (``itic_pkg::tag_t``) from its read issue through the pipeline. The units downstream of
+the issue read the tag instead of the sequencer state, so the next segment can follow the last read of the previous
+one at once.
+
+.. list-table:: Tag fields
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Field
+     - Meaning
+   * - ``first``
+     - first word of a pass, which loads the accumulators instead of adding to them
+   * - ``last``
+     - word 511 of a pass, which ends the correlation or the segment
+   * - ``final_pass``
+     - the word goes to the output queue, and the correlator stays idle
+   * - ``seg_first``
+     - the pass is the first of its segment
+   * - ``sector``
+     - bits before the segment read as 0
+   * - ``nbr_en[1:0]``
+     - neighbor enables sampled at the take
+   * - ``shift[3:0]``
+     - SHIFT sampled at the take
+   * - ``odd``
+     - bit 0 of the sample word index, which selects the half of the neighbor word
+
+
+Pipeline
+--------
+
+The sequencer loads the read registers (``rd_valid``, ``rd_slot``, ``rd_word``, ``rd_tag``) at the issue edge. The
+buffers only multiplex them to the SRAM pins, and the SRAMs sample them at edge E0. A name with the suffix ``_eN``
+is the register loaded at edge EN.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Edge
+     - Registers
+     - Work in the cycle before the edge
+   * - issue
+     - ``rd_*``
+     - sequencer picks the word and its tag, and spends a credit in a final pass
+   * - E0
+     - SRAM address
+     - SRAMs sample the read address (the latency count starts here)
+   * - E1
+     - ``smp_e1``, ``nbr_e1``, ``valid_e1``, ``tag_e1``
+     - 4:1 multiplexer of the sample SRAM outputs by slot and bank, neighbor word on even words only
+   * - E2
+     - tree 1
+     - window alignment, bit-select of ``h``, first carry-save levels, per lane and neighbor
+   * - E3
+     - tree 2 (``T_k``)
+     - remaining carry-save levels and the carry-propagate add
+   * - E4
+     - ``r_e4``
+     - combine enabled neighbors with ``SH_k``, round, subtract from the sample, saturate to 10 bits
+   * - E5
+     - port register, or queue storage
+     - saturate to 8 bits, load ``det_data`` and ``det_valid`` when storage is empty and the port register is free
+   * - E5
+     - residual broadcast
+     - one copy of ``r`` and of the aligned bits for each neighbor half of the correlator
+   * - E6
+     - 8-term sums
+     - sum of eight signed residuals for each accumulator
+   * - E7
+     - accumulators
+     - load or add the 8-term sum
+
+The window pipelines the valid bit, the tag and the aligned bits from E1 to E4 for the correlator. The sample bytes
+travel from E1 to E3 inside each lane.
+
+Latency
+~~~~~~~
+
+The first word of a final pass is sampled by the SRAM at E0 and reaches the port register at E5, a latency of
+5 cycles against the limit of 8. The three spare cycles are held for register stages that timing closure may add to
+the trees or the broadcasts. Each stage added before E5 adds one cycle of latency and one cycle to the credit loop
+below.
+
+Pass timing
+~~~~~~~~~~~
+
+The pipeline does not stall once a read is issued. A non-final pass ends when the updater has written the
+enabled coefficients, and the sequencer issues the next pass only after ``upd_done``. A final pass has no update, and
+the next segment's first read can follow its last read in the next cycle.
+
+.. list-table:: Cycles of a non-final pass
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Cycles
+     - TAPS = 16
+     - TAPS = 20
+   * - Read issue, one word a cycle
+     - 512
+     - 512
+     - 512
+   * - Drain, from the issue of word 511 to its accumulation at E7
+     - 8
+     - 8
+     - 8
+   * - Update, four coefficients a cycle
+     - 2 x TAPS / 4
+     - 8
+     - 10
+   * - Updater output register and ``upd_done`` to the next issue (planned)
+     - 2
+     - 2
+     - 2
+   * - Non-final pass
+     -
+     - 530
+     - 532
+
+Both figures lie under the limit of 560 cycles a pass. The three spare stages would add three cycles (533 and 535).
+A final pass takes 512 cycles when the detector is ready. The testbench measures the pass length as
+``pass_cycles``.
+
+Output queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer issues a final-pass read only against a credit, and the sequencer holds 11 credits, one for each
+storage entry of the output queue. A credit is spent at the issue edge. It returns when its word is loaded into the
+port register, either from storage or straight from E4 when storage is empty. The return passes through one flop
+(``credit_return``), and the issue logic adds it to the count in the same cycle.
+
+.. list-table:: Credit loop
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Planned
+     - With three spare stages
+   * - Issue edge to E0
+     - 1
+     - 1
+   * - E0 to the port register load at E5
+     - 5
+     - 8
+   * - ``credit_return`` flop to the next issue that uses the credit
+     - 1
+     - 1
+   * - Loop, in cycles
+     - 7
+     - 10
+
+A credit can be spent once per loop, so the sequencer sustains one read a cycle as long as the credits cover the
+loop. Eleven credits cover 10 cycles with one to spare. Because the spent credits bound the words between the issue
+and the port register, storage never holds more than 11 words, and the queue holds 12 with the port register.
+With fewer credits than the loop a final pass is throttled even with ``det_ready`` held high (8 credits on a
+9-cycle loop give 576 cycles a pass).
+
+``det_ready`` reaches only the port register's load enable, the queue's read pointer and count, and the credit and
+done flops. No clock gate enable depends on it.
+
+
+Clock gating and operand isolation
+----------------------------------
+
+Gating has two levels. A root gate stops a whole unit from registered state. Fine gates below the root gates follow
+valid bits one stage ahead of the registers that they clock. Each gate is an ``itic_clock_gate`` with its test
+enable on ``scan_en``. A gate enable comes only from flop outputs and not from a port.
+
+Each functional enable is ORed with the synchronized reset ``rst`` of its domain, at root and fine gates alike.
+Without this a gate that was closed when the reset arrived would keep its registers out of the reset. Control flops
+stay on the free clock: valid bits, tags, pointers, counters, credits, ``det_valid``, the ready flops, the slot
+state, ``irq`` and the state machines. The target is that at least 90% of all flops sit behind a gate.
+
+.. list-table:: Root gates
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Root gate
+     - Enable (ORed with ``rst``)
+     - Registers behind it
+   * - fill
+     - a ready flop is set, or a write is pending
+     - input capture, write data and address
+   * - work
+     - a valid word anywhere from issue to E4
+     - read capture, window, lanes
+   * - correlator ``k`` (two)
+     - a word of a non-final pass with neighbor ``k`` enabled between E4 and E7
+     - neighbor ``k``'s broadcast copy, 8-term sums and accumulators
+   * - coefficient bank
+     - an update in progress or an APB coefficient write, held two cycles for ``SH_k``
+     - coefficients and ``SH_k``
+   * - output queue
+     - storage or port register occupied, or a valid final-pass word at E4
+     - storage entries and port register data
+
+The output queue gate follows its own occupancy, so held words drain after the sequencer has moved on. The
+coefficient bank gate opens on APB writes, so a write while idle is stored.
+
+When a neighbor is disabled, its tree registers in all lanes, its aligned-bit copies from E2 to E4, its broadcast
+copy, its 8-term sums and its accumulators stop. Its frozen tree sum is forced to zero at the combine stage by the
+tag's ``nbr_en``, and the updater does not write its coefficients. Its history register still loads at the end of
+each segment, because the next segment may enable it. In a final pass both broadcast copies and the whole
+correlator stop.
+
+
+Clock domains and resets
+------------------------
+
+The clk domain holds everything except the pclk side of the APB bridge. The two clocks are asynchronous.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - Direction
+     - Method
+   * - ``rst_n``
+     - pin to clk
+     - three-flop synchronizer
+   * - ``presetn``
+     - pin to pclk
+     - three-flop synchronizer
+   * - ``rst_n``
+     - pin to pclk
+     - three-flop synchronizer (clk domain seen in reset)
+   * - request
+     - pclk to clk
+     - two-flop synchronizer and edge detector, which starts at 1 after reset
+   * - acknowledge
+     - clk to pclk
+     - two-flop synchronizer
+   * - address, write data, write flag
+     - pclk to clk
+     - held in pclk flops while the request is high, sampled when the rising request is detected
+   * - read data, error
+     - clk to pclk
+     - held while the acknowledge is high, loaded only when a request is taken, not reset
+
+The clk side acts once on a rising request, answers with the register file's response one cycle later, and raises
+the acknowledge. The pclk side completes the APB access when it sees the acknowledge, drops the request, and waits
+for the acknowledge to fall before it starts another.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+Both resets are asserted asynchronously at the pin and act synchronously inside, because ASAP7's scan flops have no
+asynchronous reset. Each goes through a three-flop synchronizer in its own domain, whose stages ``q1`` to ``q3`` are
+active-high reset levels. The handshake flops (``smp_ready``, ``nbr_ready``, ``det_valid`` in clk and
+``apb_pready`` in pclk) are cleared while ``q2`` or ``q3`` is set. The rest of the domain is reset by ``q3``.
+
+Count as edge 1 the first rising edge of the domain's clock that samples the reset pin low. ``q2`` is set after
+edge 2, so the handshake flops are 0 after edge 3, and ``q3`` resets the logic at edge 4 and at each edge after it. A
+transfer can still complete at edge 3, and the logic accepts it before the reset discards it. On release, edge 1 is
+the first edge that samples the pin high. ``q3`` acts for the last time at edge 3, the logic runs from edge 4, and a
+handshake flop can be set at edge 4 at the earliest. The first transfer can then complete at edge 5. A port
+therefore closes one edge before its logic enters reset and opens one edge after the logic has left it. *ITIC
+interface* gives these edges for each port.
+
+The minimum length of either reset is 20 ns, derived as follows.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Requirement
+     - Length
+   * - clk side: edge 1 may be lost to metastability, three edges set ``q3``, one edge applies it
+     - 5 clk cycles, 4.4 ns
+   * - pclk side sees a clk reset: at least three clean pclk edges inside the pulse, one at each end may be lost
+     - 4 pclk cycles, 20 ns
+   * - pclk side, ``presetn``: as for the clk side, in pclk cycles
+     - 4 pclk cycles, 20 ns
+
+One edge with ``rst`` set clears all flops, those behind gates included, so the pipeline needs no flush. A
+``rst_n`` shorter than 20 ns can leave the pclk side unaware of the reset, and an APB access that the clk side did not
+take would then hang. Both clocks must run during either reset.
+
+A reset of one domain alone has these effects:
+
+* ``rst_n`` resets the whole clk domain, registers and coefficients included. Slots are emptied and both input
+  pointers return to slot 0. SRAM contents are kept but are not read before they are written again. While the
+  pclk side sees the clk domain in reset, each APB access completes with PSLVERR.
+* ``presetn`` resets only the pclk side of the bridge. An access in progress is abandoned without a response, and
+  the pclk side waits for the acknowledge to fall before its next request.
+
+
+Scan
+----
+
+The block has 16 scan chains. Chain 15 holds the pclk flops, and chains 0 to 14 share the clk flops, so no chain
+mixes clocks and none needs a lockup latch. In shift mode ``scan_en`` is held at 1 and both clocks run at 5 ns.
+``scan_en`` also drives the test enable of each clock gate, so all flops are clocked during shift. No chain ends on
+the first stage of a synchronizer.
+
+The flops are swapped for SDFH cells after the floorplan and stitched by location after the first global placement.
+SDFH has only an inverting output, so each stage of a chain inverts the shifted bit, and a chain of odd length
+returns the complement of what was shifted in.
+
+.. list-table:: Chains (estimates until the scan-inserted netlist is counted)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chains
+     - Clock
+     - Flops at TAPS = 16
+     - Flops at TAPS = 20
+   * - 0 to 14
+     - clk
+     - 4,800, 320 a chain
+     - 5,800, 387 a chain
+   * - 15
+     - pclk
+     - about 150
+     - about 150
+
+A clk chain holds ``ceil(N / 15)`` flops, where ``N`` is the clk flop count of the scan-inserted netlist. One load of
+387 flops takes 1.9 us at 5 ns.
+
+
+Floorplan
+---------
+
+The core is sized from the placed cell area and the SRAM area at 53% utilization and an aspect of 1.6:1 (width to
+height). Utilization counts cells, taps and macros over the core.
+
+.. list-table:: Core size
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - SRAM area ``A_sram``
+     - 4 x 16.72 x 42.00 + 2 x 8.36 x 42.00 = 3,511 um2
+   * - Cell area ``A_cells``
+     - 6,500 um2 (estimate, about 50,000 cells; replaced by the figure measured at the first placement)
+   * - Core area ``A_core = (A_cells + A_sram) / 0.53``
+     - 18,890 um2 (estimate)
+   * - Height ``H = sqrt(A_core / 1.6)``, rounded to 0.27 um rows
+     - 108.54 um, 402 rows (estimate)
+   * - Width ``W = 1.6 x H``, rounded to 0.054 um sites
+     - 173.66 um (estimate)
+
+The outline is fixed at RTL freeze and never grows. Data flows from west to east.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - West band (x from 0 to about 60 um)
+     - Column A holds sample SRAMs 0 and 1 stacked, pins east (MY), flush with the west edge. A channel of at least
+       14 um follows, with the sample capture and write registers. Column B holds sample SRAMs 2 and 3, pins west
+       (R0). Column C holds neighbor SRAMs 0 and 1, pins east (MY), with the neighbor capture and the window beside
+       its pins.
+   * - Middle west
+     - coefficient bank and ``SH_k``, beside the window
+   * - Middle
+     - the eight lanes as bands stacked north to south
+   * - Middle east
+     - correlator, neighbor 0 in the south half and neighbor 1 in the north half, each fed by its own broadcast
+       copy, and the updater between the correlator and the coefficient bank
+   * - East strip
+     - output queue and port register, within about 20 um of the ``det_*`` pins
+   * - North strip
+     - APB bridge, register file, sequencer and the ``irq`` flop
+
+The channel between columns A and B is at least 14 um wide because narrower rows beside a macro get no well taps.
+Macros sit flush with the core edge or abut each other where no rows fit between them.
+
+The pins of each interface are grouped at the middle of its edge. The 100 west pins are on M6, above the
+SRAMs' M1 to M4 obstruction and between the M6 straps. At the M6 pitch of 64 nm they need about 7 um of edge. The
+east pins are on M4, and the north pins (APB, ``irq``, scan, clocks and resets) on M5.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - rails
+     - standard-cell rows
+   * - M5
+     - vertical
+     - straps, crossing the SRAMs' horizontal M4 supply pins
+   * - M6
+     - horizontal
+     - straps
+   * - M7
+     - vertical
+     - straps
+   * - M8, M9
+     - horizontal, vertical
+     - the block's supply pins, where the top's grid connects
+
+No signal is routed above M7.
+
+
+Timing budget
+-------------
+
+The figures below are for the slow corner (SS, 0.63 V, 100 C). Hold is also checked at the fast corner.
+
+.. list-table:: Timing terms
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Term
+     - Value
+   * - clk period
+     - 889 ps
+   * - Uncertainty
+     - 27 ps setup, 8 ps hold
+   * - On-chip variation
+     - 5% derate, early and late, on cells and nets
+   * - SRAM derate (typical-only view)
+     - 10%, read 218 ps becomes 240 ps, setup and hold 50 ps become 55 ps
+   * - Clock insertion delay
+     - about 300 ps (estimate)
+   * - Scan flop clock to output, setup
+     - about 65 ps and 25 ps (kit's SS Liberty at moderate slew)
+   * - Logic and wire in a register-to-register stage
+     - about 730 ps (estimate)
+   * - SRAM read to the E1 capture: multiplexer and wire
+     - about 580 ps (estimate)
+
+A lane's ``2 * TAPS`` terms need eight to nine carry-save levels and an 18-bit add, which are split over tree 1 and
+tree 2. The coefficient broadcast (``2 * TAPS * 12`` bits to eight lanes) and the residual broadcast (80 bits to
+``2 * TAPS`` accumulators) are the longest wires, and each starts from a register stage in its source region. The
+SRAM inputs need 55 ps of hold at every corner, which the hold repair meets with delay buffers.
+
+Port budgets count from the mean clock arrival at the registers, and each register on a port path must lie within
+30 ps of that mean. The detector-ready path is the tightest.
+
+.. list-table:: ``det_ready`` budget inside the block
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ps
+   * - Period
+     - 889
+   * - Input delay outside the block
+     - -578
+   * - Setup uncertainty
+     - -27
+   * - Setup of the port register
+     - -25
+   * - Port register clock up to 30 ps before the mean
+     - -30
+   * - 5% derate on the capture clock and the data path (estimate)
+     - -25
+   * - Left for the input buffer, two buffer levels and the load-enable multiplexers
+     - about 200
+
+This covers two buffer levels to about 75 loads: 65 port register bits, the queue's read pointer and count, and
+the credit and done flops. The outputs ``det_data`` and ``det_valid`` leave the same 311 ps, less uncertainty, skew,
+clock to output and derate, which leaves about 170 ps for the wire and output buffer. The port register therefore
+sits within about 20 um of the east pins. The sample and neighbor ports keep about 390 ps inside the block.
+
+
+Power
+-----
+
+Standard-cell power is judged at the typical corner with the testbench's activity on the final netlist. Three
+workloads are defined on the same correlating pass.
+
+.. list-table:: Workloads
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Workload
+     - Definition
+     - Target
+   * - Full load
+     - non-final pass with both neighbors enabled, ``det_ready`` at 1, the next segment filling at one word a
+       cycle on both inputs
+     - reference
+   * - One neighbor
+     - the same pass with one neighbor enabled
+     - at most 60% of full load
+   * - Idle
+     - ENABLE set, no segment loaded, no input traffic
+     - at most 15% of full load
+
+At least 90% of flops must be behind clock gates, and SLVT cells must be at most 28% of all cells. The first
+estimate put the share that does not depend on the neighbors near 20%, which would leave a one-neighbor pass at 59
+to 62% of full load (estimate). The disabled neighbor's broadcast copy and 8-term sums therefore stop with its trees
+and accumulators, and the root gates sit near the clock root. The ratio will be measured at the first placement.
+
+
+Verification
+------------
+
+A bit-exact reference model (``model/itic_model_pkg.sv``) comes before the RTL. The self-checking testbench is
+written from *ITIC interface* by an author other than the RTL's, checks each output word against the model, and
+reads no signal inside the design. It finds the read edge E0 through the SRAM models' probe package.
+
+RTL and netlist simulations use the project's models of the two SRAMs, with a plain write, a registered read and
+unknown read data in a cycle without a read. The kit's models OR each write into the old word.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Content
+   * - ``test=directed``
+     - saturation at each limit, history bits and sector start, neighbor enables, coefficient readback
+   * - ``test=random`` (two seeds)
+     - random configuration per segment, back-to-back segments, at least four reuses of each slot, inputs leading
+       each other by up to a segment
+   * - ``test=backpressure``
+     - random and long ``det_ready`` low, across segment ends
+   * - ``test=apb``
+     - all registers and error cases, coefficient access at each cycle around a take and a segment end
+   * - ``test=resets``
+     - each reset alone and both together at the minimum length, from a random start state, mid-traffic, in each
+       cycle of an APB transfer, and an access in the first cycle after each reset
+   * - ``test=workload``
+     - sustained traffic with ``load=full``, ``load=one`` or ``load=idle``, which prints ``FIGURE pass_cycles N``
+       and ``FIGURE latency_cycles N`` and gives the activity for each power workload
+
+*ITIC design review* maps each finding of the review to the run that covers it. The project's scripts cover
+what sign-off does not measure: a scan shift simulation through all chains, a short four-state run in which no
+control output is unknown after reset, the three power workloads with the gated-flop share, the SLVT share, the
+utilization and the latency. A check in CI holds the placed design to the floorplan and scan figures above.
