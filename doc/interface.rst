@@ -287,10 +287,12 @@ Fields
 * CTRL is sampled when a segment is taken, and a write acts from the next take on. SHIFT must lie in 10 to 14.
 * BUSY is 1 from the cycle that takes a slot up to and including the cycle in which the segment's last cleaned word
   is accepted at ``det_*``. With back-to-back segments BUSY stays 1.
-* SLOT0_LOADED (SLOT1_LOADED) is 1 while slot 0 (slot 1) holds a complete segment that has not been taken yet.
-* SEG_COUNT increments in the cycle in which a segment's last cleaned word is accepted.
-* PENDING is set in that same cycle. ``irq`` is a flop of ``PENDING & IRQ_EN``, so it follows one cycle later.
-  Clearing PENDING or IRQ_EN lowers ``irq`` one cycle after the write.
+* SLOT0_LOADED (SLOT1_LOADED) is 1 once both halves of slot 0 (slot 1) are written, and stays 1 while the segment
+  in it is worked. It falls when the slot is freed after the final pass's last read.
+* PENDING is set, and SEG_COUNT increments, one cycle after the cycle in which a segment's last cleaned word is
+  accepted. ``det_ready`` reaches only a flop in that cycle, to keep its path short. ``irq`` is a flop of
+  ``PENDING & IRQ_EN``, so it rises one cycle after PENDING. Clearing PENDING or IRQ_EN lowers ``irq`` one cycle
+  after the write.
 
 Errors
 ~~~~~~
