@@ -3,7 +3,7 @@
 module itic
   import itic_pkg::*;
 #(
-  parameter int TAPS = 16
+  parameter int TAPS = 20
 ) (
   input  logic        clk,
   input  logic        pclk,
