@@ -1,0 +1,70 @@
+# Tool commands
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Synthesis
+synth_run = $(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+
+# Layout: script, log
+layout_run = $(LAYOUT) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(2) $(1)
+
+# Constraints that match nothing, in layout logs
+# The timer warns of a name that it cannot find and of an exception left empty,
+# and goes on.
+unmatched_codes := STA-036[0-9]|STA-047[0-9]
+log_check = if grep -E "WARNING ($(unmatched_codes))" $(1); then echo "check: FAIL a constraint matches nothing"; exit 1; else echo "check: every constraint matches"; fi
+
+# Lint
+lint_run = $(SYNTHESIS) lint --top $(DESIGN) --rules chip $(foreach file,$(2),--ours $(file)) $(1)
+
+# Simulation of every testbench run of design.json: folder, files
+# A run passes when its log ends on the testbench's pass line.
+define simulation_run
+	mkdir -p $(1)
+	status=0; \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(1)/runs.txt; \
+	while read -r args; do \
+	  log=$(1)/$$(echo "$$args" | tr -d '+' | tr ' =' ',-').log; \
+	  echo "simulation: $$args"; \
+	  if $(SIMULATOR) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) $(2) $$args +period_ns=0.889 > $$log 2>&1 && tail -1 $$log | grep -q "BENCH PASS"; then \
+	    echo "simulation: pass"; \
+	  else \
+	    echo "simulation: FAIL, see $$log"; status=1; \
+	  fi; \
+	done < $(1)/runs.txt; \
+	exit $$status
+endef
+
+# Equivalence of a netlist against the RTL: folder, netlist, stages
+# The prover refuses paths through links and inputs in its own folder, so it runs
+# in the real build folder with the inputs one level below.
+define equivalence_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/netlist.v
+	for lib in $(EQUIV_LIBS); do case $$lib in *.gz) zcat $$lib > $(1)/in/$$(basename $$lib .gz);; *) cp $$lib $(1)/in/;; esac; done
+	$(SYNTHESIS) ref --top $(DESIGN) -G TAPS=$(TAPS) --threads $(FLOW_THREADS) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	cd $(1) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$$(ls in/*.lib | sed "s/.*/'&'/" | paste -sd, -)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, pclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equivalence.log"; } > job.yaml
+	cp -r $(3) $(1)/in/stages
+	cd $(1) && $(EQUIVALENCE) --config job.yaml
+endef
