@@ -1,0 +1,161 @@
+# ITIC block build
+
+DESIGN := itic
+TAPS ?= $(shell sed -n "s/^ *parameter int TAPS = \([0-9][0-9]*\).*/\1/p" rtl/itic.sv)
+FLOW_THREADS ?= 8
+SIM_THREADS ?= 2
+BUILD ?= build
+RTL_FILES ?= rtl/itic_pkg.sv $(filter-out rtl/itic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE ?= constraints/itic_func.sdc
+SDC_INCLUDE_DIR ?= /opt/signoff
+SIGNOFF_CONFIG := signoff/itic.toml
+
+export DESIGN TAPS FLOW_THREADS SIM_THREADS RTL_FILES SDC_FILE SDC_INCLUDE_DIR
+export BUILD_DIR := $(abspath $(BUILD))
+export QT_QPA_PLATFORM := offscreen
+
+include tools/tools.mk
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+SDC_ALL := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
+EQUIV_LIBS = $(shell tclsh flow/list_files.tcl libs SS)
+
+.PHONY: all synth floorplan place cts route final views ci-flow equivalence picture doc-picture \
+        rtl-lint sim early signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: final views
+
+# Content stamps
+# A stamp is rewritten only when the contents of its inputs or the settings change,
+# so a stage reruns on a real change and not on a newer date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "inputs changed: $@"; fi
+endef
+
+# Synthesis
+synth: $(BUILD)/synth/$(DESIGN).v
+
+$(BUILD)/synth/inputs.stamp: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk flow/settings.tcl FORCE
+	$(call stamp,TAPS=$(TAPS) RTL=$(RTL_FILES) SDC=$(SDC_FILE))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.stamp
+	@echo "synthesis: TAPS=$(TAPS)"
+	rm -rf $(BUILD)/synth/stages
+	export SYNTH_DIR=$(abspath $(BUILD)/synth); $(call synth_run,$(BUILD)/synth)
+	@grep -h -i "cells\|area" $(BUILD)/synth/area.rpt | head -5
+
+# Floorplan: macros, pins, grid, taps, scan flop swap
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+
+$(BUILD)/floorplan/inputs.stamp: $(BUILD)/synth/$(DESIGN).v $(SDC_ALL) $(FLOW_COMMON) \
+    flow/floorplan.tcl flow/itic_macros.tcl flow/itic_pins.tcl flow/pdn.tcl flow/scan_swap.tcl FORCE
+	$(call stamp,floorplan)
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.stamp
+	$(call layout_run,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+
+# Placement: global, scan stitch, repair, detailed
+place: $(BUILD)/place/$(DESIGN).odb
+
+$(BUILD)/place/inputs.stamp: $(BUILD)/floorplan/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) \
+    flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp,place)
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.stamp
+	$(call layout_run,flow/place.tcl,$(BUILD)/place/place.log)
+
+# Clock tree and timing repair
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+$(BUILD)/cts/inputs.stamp: $(BUILD)/place/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) flow/cts.tcl FORCE
+	$(call stamp,cts)
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.stamp
+	$(call layout_run,flow/cts.tcl,$(BUILD)/cts/cts.log)
+
+# Routing
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/route/inputs.stamp: $(BUILD)/cts/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) flow/route.tcl FORCE
+	$(call stamp,route)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.stamp
+	$(call layout_run,flow/route.tcl,$(BUILD)/route/route.log)
+
+# Fill and GDS
+final: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/inputs.stamp: $(BUILD)/route/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) flow/final.tcl flow/gds.py FORCE
+	$(call stamp,final)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.stamp
+	$(call layout_run,flow/final.tcl,$(BUILD)/final/final.log)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
+	klayout -zz -rd def_file=$(BUILD)/final/$(DESIGN).def -rd out=$@ -rd lyt="$$(tclsh flow/list_files.tcl lyt)" \
+	  -rd lefs="$$(tclsh flow/list_files.tcl lefs)" -rd cell_gds="$$(tclsh flow/list_files.tcl gds)" -r flow/gds.py
+
+# Hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC
+# Each corner is written in a session of its own, because a model written with
+# several corners loaded takes the slow clock-to-output at the fast corner.
+VIEW_CORNERS := ss ff
+export VIEW_CORNERS
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
+	mkdir -p $(@D)
+	export VIEW_CORNER=$*; $(call layout_run,flow/views.tcl,$(BUILD)/views/views_$*.log)
+
+# Picture of the placed layout
+picture: $(BUILD)/place/$(DESIGN).png
+
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
+	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl
+
+doc-picture: $(BUILD)/place/$(DESIGN).png
+	mkdir -p doc
+	cp $< doc/layout.png
+
+# CI: through placement, then the placed design's checks
+ci-flow: $(BUILD)/place/$(DESIGN).odb
+	$(call layout_run,flow/checks.tcl,$(BUILD)/place/checks.log)
+	$(call log_check,$(BUILD)/place/checks.log $(BUILD)/floorplan/floorplan.log $(BUILD)/place/place.log)
+
+# Equivalence of the placed netlist, scan outputs removed
+equivalence: $(BUILD)/place/$(DESIGN).odb
+	$(call equivalence_run,$(realpath $(BUILD))/equivalence,$(realpath $(BUILD))/place/$(DESIGN)_equivalence.v,$(realpath $(BUILD))/synth/stages)
+
+# RTL lint, with the SRAM and clock gate models trusted
+BENCH_TOP := itic_tb
+SIM_MODELS := sim/itic_sram_probe.sv sim/fakeram_256x64.sv sim/fakeram7_256x32.sv sim/icg_cell.sv
+BENCH_FILES = model/itic_model_pkg.sv $(sort $(wildcard tb/*.sv))
+
+rtl-lint:
+	$(call lint_run,$(RTL_FILES),$(SIM_MODELS))
+
+# Testbench runs on the RTL with the project's own SRAM and clock gate models
+sim:
+	$(call simulation_run,$(BUILD)/sim,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES))
+
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
+
+# Sign-off and the project's own checks, both run whatever the other gives
+signoff: $(BUILD)/final/$(DESIGN).gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
+	  $(BUILD)/views $(BUILD)/equivalence
+
+FORCE:
+
+# Project checks and CI
+include $(wildcard mk/*.mk)

@@ -1,0 +1,62 @@
+# Placement
+
+set design_input $::env(BUILD_DIR)/floorplan/$::env(DESIGN).odb
+source [file join [file dirname [info script]] setup.tcl]
+set out_dir $build_dir/place
+file mkdir $out_dir
+set block [ord::get_db_block]
+
+# Place globally, timing driven
+global_placement -timing_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Buffer the ports and repair slew, capacitance and fanout
+# This also builds the scan_en tree, which drives every scan flop.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+repair_tie_fanout -separation 1 $tie_low/L
+repair_tie_fanout -separation 1 $tie_high/H
+
+# Legalize
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $out_dir/setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+puts [format "place: setup WNS %.1f ps, TNS %.1f ps at the slow corner" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+report_design_area
+
+# Measure utilization
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set used 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr cells
+  }
+}
+puts [format "place: %d cells, utilization %.1f%%" $cells [expr {100.0 * $used * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]
+
+# Write
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+write_verilog $out_dir/$design.v
+
+# Write a copy for equivalence without the scan outputs
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog $out_dir/${design}_equivalence.v

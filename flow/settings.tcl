@@ -1,0 +1,99 @@
+# Flow settings
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+
+# Threshold flavors
+# Sequential cells are read in LVT alone, and LVT comes first for tie, port and
+# clock buffers. SLVT and RVT serve combinational cells, and SLVT may take at
+# most 28% of the cells.
+set vt_primary L
+set vt_others {SL R}
+set cell_lefs {}
+set cell_gds {}
+foreach vt [concat $vt_primary $vt_others] {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+# SRAM macros
+set macro_names {fakeram_256x64 fakeram7_256x32}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_names {
+  lappend macro_lefs $lef_dir/$macro.lef
+  lappend macro_libs $lib_dir/$macro.lib
+}
+
+# Liberty by corner
+# The SRAMs have only a typical view, which is read last at every corner and
+# derated in the constraints.
+proc corner_libs {corner} {
+  global lib_dir vt_primary vt_others macro_libs
+  set libs {}
+  foreach vt [concat $vt_primary $vt_others] {
+    set tag [string map {L LVT SL SLVT R RVT} $vt]
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz} {
+      lappend libs $lib_dir/asap7sc7p5t_[format $group $tag $corner]
+    }
+    if {$vt eq $vt_primary} {
+      lappend libs $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+    }
+  }
+  return [concat $libs $macro_libs]
+}
+set corners {ss ff}
+set corner_lib_names {ss SS ff FF tt TT}
+
+# Cells kept out
+# DFFHQx4 has no scan twin. Without it every flop maps to DFFHQN, which is
+# swapped to SDFH after the floorplan.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set tie_high TIEHIx1_ASAP7_75t_L
+set tie_low TIELOx1_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set fill_cells {}
+foreach vt [concat $vt_primary $vt_others] {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect 1.6
+set core_margin_y 1.08
+set macro_halo 2.0
+set channel_width 15.12
+set stack_gap 1.08
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_west M6
+set pin_layer_east M4
+set pin_layer_north M5
+
+# Placement
+set place_density 0.62
+set place_padding 1
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+
+# Repair
+set setup_margin 0.0
+set hold_margin 5.0
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# Scan
+set scan_chains 16
+set scan_chain_slow 15
