@@ -1,0 +1,213 @@
+# Workload power
+
+source [file join [file dirname [info script]] clock_trace.tcl]
+source flow/settings.tcl
+
+set def_file $::env(CHECK_DEF)
+set activity_dir $::env(CHECK_ACTIVITY)
+set out_dir $::env(CHECK_OUT)
+set workloads {full one idle}
+set ratio_limits {one 60.0 idle 15.0}
+set gated_limit 90.0
+set annotated_limit 95.0
+set failures 0
+
+proc fail {message} {
+  global failures
+  incr failures
+  puts "power: FAIL $message"
+}
+
+foreach path [concat $def_file [lmap workload $workloads {file join $activity_dir $workload.saif}]] {
+  if {![file readable $path]} {
+    puts "power: FAIL cannot read $path"
+    exit 1
+  }
+}
+suppress_message ORD 2011
+suppress_message STA 1212
+
+# Read the layout at the typical corner
+puts "power: reading $def_file"
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [corner_libs TT] {
+  read_liberty $lib
+}
+read_def $def_file
+read_sdc constraints/itic_func.sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# Parasitics
+# A routed layout is extracted. A placed one gets estimates from its placement.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts "power: extracting parasitics of the routed layout"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  puts "power: estimating parasitics from the placement"
+  estimate_parasitics -placement
+}
+
+# Share of flops behind clock gates
+set flops 0
+set gated 0
+set untraced 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![is_flop $master_name]} {
+    continue
+  }
+  incr flops
+  lassign [clock_source [$inst findITerm CLK]] port detail
+  if {$port eq ""} {
+    incr untraced
+    if {$untraced <= 5} {
+      puts "power: flop [$inst getName]: $detail"
+    }
+  } elseif {$detail > 0} {
+    incr gated
+  }
+}
+if {$flops == 0 || $untraced > 0} {
+  fail "$untraced of $flops flops have a clock that cannot be traced to a port"
+}
+set gated_share [expr {$flops ? 100.0 * $gated / $flops : 0.0}]
+
+# Pin activity from net activity
+# The simulator records nets, while the timer reads activity on cell pins, so each
+# net's record is copied to every pin on it. Names are compared without escapes.
+proc saif_name {name} {
+  return [regsub -all {([.\[\]])} [string map {\\ ""} $name] {\\\1}]
+}
+proc pin_activity {source_file target_file} {
+  global block
+  set handle [open $source_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\(DURATION (\d+)\)} $text -> duration] || ![regexp {\(TIMESCALE ([^)]+)\)} $text -> timescale]} {
+    return -code error "no duration or timescale in $source_file"
+  }
+  set records [dict create]
+  set depth 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\(INSTANCE } $line]} {
+      incr depth
+    } elseif {$depth == 2 && [regexp {^\((\S+) (\(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC \d+\))\)$} $line -> name values]} {
+      dict set records [string map {\\ ""} $name] $values
+    }
+  }
+  set nets 0
+  set found 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr nets
+    if {[dict exists $records [string map {\\ ""} [$net getName]]]} {
+      incr found
+    }
+  }
+  set pins 0
+  set handle [open $target_file w]
+  puts $handle "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )"
+  puts $handle "(TIMESCALE $timescale)\n(DURATION $duration)\n(INSTANCE itic_tb\n(INSTANCE dut"
+  foreach inst [$block getInsts] {
+    set entries {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set name [string map {\\ ""} [$net getName]]
+      if {[dict exists $records $name]} {
+        lappend entries "([saif_name [[$iterm getMTerm] getName]] [dict get $records $name])"
+        incr pins
+      }
+    }
+    if {[llength $entries] > 0} {
+      puts $handle "(INSTANCE [saif_name [$inst getName]] (NET [join $entries]))"
+    }
+  }
+  puts $handle ")\n)\n)"
+  close $handle
+  return [list $nets $found $pins]
+}
+
+# Power of each workload
+set power [dict create]
+file mkdir $out_dir
+foreach workload $workloads {
+  lassign [pin_activity $activity_dir/$workload.saif $out_dir/$workload.pins.saif] nets found pins
+  set net_share [expr {100.0 * $found / $nets}]
+  puts [format "power: %s activity covers %d of %d nets (%.1f%%), %d pins" $workload $found $nets $net_share $pins]
+  if {$net_share < $annotated_limit} {
+    fail [format "%s activity covers %.1f%% of the nets, at least %.0f%% needed" $workload $net_share $annotated_limit]
+  }
+  read_saif -scope itic_tb/dut $out_dir/$workload.pins.saif
+  report_activity_annotation > $out_dir/$workload.annotation.rpt
+  set handle [open $out_dir/$workload.annotation.rpt]
+  set annotation [read $handle]
+  close $handle
+  if {![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
+    fail "$workload: no annotation counts in $out_dir/$workload.annotation.rpt"
+    set unannotated 1
+  }
+  if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated]} {
+    set annotated 0
+  }
+  set pin_share [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+  puts [format "power: %s activity read for %d pins, %.1f%% of all" $workload $annotated $pin_share]
+  if {$pin_share < $annotated_limit} {
+    fail [format "%s activity annotates %.1f%% of the pins, at least %.0f%% needed" $workload $pin_share $annotated_limit]
+  }
+  report_power > $out_dir/$workload.power.rpt
+  lassign [sta::design_power [sta::cmd_scene]] \
+      total_internal total_switching total_leakage total \
+      seq_internal seq_switching seq_leakage sequential \
+      comb_internal comb_switching comb_leakage combinational \
+      clock_internal clock_switching clock_leakage clock \
+      macro_internal macro_switching macro_leakage macro
+  set cell_mw [expr {1000.0 * ($sequential + $combinational + $clock)}]
+  dict set power $workload $cell_mw
+  puts [format "power: %s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), SRAMs %.3f mW" \
+      $workload $cell_mw [expr {1000.0 * $sequential}] [expr {1000.0 * $combinational}] [expr {1000.0 * $clock}] \
+      [expr {1000.0 * $macro}]]
+}
+
+# Ratios against full load
+set full_mw [dict get $power full]
+if {$full_mw <= 0.0} {
+  fail "full load power is zero"
+  exit 1
+}
+foreach {workload limit} $ratio_limits {
+  set ratio [expr {100.0 * [dict get $power $workload] / $full_mw}]
+  set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts [format "power: %s %s %.3f mW is %.1f%% of full load %.3f mW (at most %.0f%%)" $verdict $workload \
+      [dict get $power $workload] $ratio $full_mw $limit]
+}
+set verdict [expr {$gated_share >= $gated_limit ? "PASS" : "FAIL"}]
+if {$verdict eq "FAIL"} {
+  incr failures
+}
+puts [format "power: %s %d of %d flops behind clock gates, %.1f%% (at least %.0f%%)" $verdict $gated $flops $gated_share $gated_limit]
+
+if {$failures > 0} {
+  puts "power: FAIL $failures problems"
+  exit 1
+}
+puts "power: PASS"
