@@ -1,0 +1,56 @@
+{
+  "top": "itic",
+  "files": [
+    "rtl/itic_pkg.sv",
+    "rtl/itic.sv",
+    "rtl/itic_clock_gate.sv",
+    "rtl/itic_sync.sv",
+    "rtl/itic_sram_256x64.sv",
+    "rtl/itic_sram_256x32.sv",
+    "rtl/itic_apb_bridge.sv",
+    "rtl/itic_regfile.sv",
+    "rtl/itic_sequencer.sv",
+    "rtl/itic_fill.sv",
+    "rtl/itic_sample_buffer.sv",
+    "rtl/itic_neighbor_buffer.sv",
+    "rtl/itic_window.sv",
+    "rtl/itic_lane.sv",
+    "rtl/itic_coef_bank.sv",
+    "rtl/itic_correlator.sv",
+    "rtl/itic_updater.sv",
+    "rtl/itic_output_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "itic_tb",
+    "files": ["model/itic_model_pkg.sv", "sim/itic_sram_probe.sv", "tb/itic_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=skew +seed=4",
+      "+test=back_to_back +seed=5",
+      "+test=apb +seed=6",
+      "+test=reset +seed=7",
+      "+test=workload +load=full",
+      "+test=workload +load=one",
+      "+test=workload +load=idle"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/itic_model_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/itic_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,94 @@
+# ITIC block sign-off
+include = "signoff/itic.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/itic.v"
+def = "build/final/itic.def"
+gds = "build/final/itic.gds"
+
+# SRAMs, simulated with our own models, because the shipped ones OR each write into the old word
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/itic_sram_probe.sv", "sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/itic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/itic_shift.sdc"]
+
+# Ports that the specification leaves out: clocks, resets, scan, and every port in shift mode
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn", "scan_en", "scan_in*", "scan_out*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["smp_*", "nbr_*", "det_*", "apb_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Scan is stitched after placement, and compared with scan_en held low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, and the RTL ties the scan outputs low"
+
+[power]
+workload = "test=workload,load=full"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# Resets, asynchronous at the pins
+# Two stages resolve metastability. The third delays the logic reset by one cycle after the second has
+# closed the ports, so the second stage also feeds the handshake flops.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.q", "u_clk_reset_seen_sync.q"]
+stages = 2
+reason = "rst_n is asserted asynchronously and released through a synchronizer in clk and another in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.q"]
+stages = 2
+reason = "presetn is asserted asynchronously and released through a synchronizer in pclk"
+
+# APB bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+stages = 2
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_wdata", "u_regfile.resp_rdata", "u_regfile.resp_err"]
+reason = "the access is held in pclk flops while the request is high, and the response in clk flops while the acknowledge is high"
