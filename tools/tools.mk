@@ -11,6 +11,14 @@ synth_run = $(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth
 # Layout: script, log
 layout_run = $(LAYOUT) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(2) $(1)
 
+# Clock tree options of the layout tool
+# The tree builder may spend skew on setup, which can move a port register out
+# of its window around the mean arrival. The limit counts about 44 ps that the
+# builder holds back for legalizing and routing, so 55 ps leaves some 10 ps of
+# skew on purpose. At 20 ps it lengthened the whole tree by 25 ps instead.
+CTS_ARGS := -max_skew 55
+export CTS_ARGS
+
 # Constraints that match nothing, in layout logs
 # The timer warns of a name that it cannot find and of an exception left empty,
 # and goes on.
