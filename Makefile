@@ -71,7 +71,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.stamp
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/cts/inputs.stamp: $(BUILD)/place/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) flow/cts.tcl FORCE
-	$(call stamp,cts)
+	$(call stamp,cts $(CTS_ARGS))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.stamp
 	$(call layout_run,flow/cts.tcl,$(BUILD)/cts/cts.log)

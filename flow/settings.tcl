@@ -88,6 +88,16 @@ set port_buffer BUFx2_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# det_ready capture registers
+# Their aim after the mean arrival leaves 12 ps of the 30 ps port window for
+# routing, and the branches tried run from about 25 to 70 ps at the slow corner.
+set ready_clock_offset 18.0
+set ready_clock_branches {
+  BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+  {BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L} {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L} {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+}
 
 # Repair
 set setup_margin 0.0
