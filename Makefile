@@ -110,13 +110,13 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
 	mkdir -p $(@D)
 	export VIEW_CORNER=$*; $(call layout_run,flow/views.tcl,$(BUILD)/views/views_$*.log)
 
-# Picture of the placed layout
-picture: $(BUILD)/place/$(DESIGN).png
+# Pictures of the placed and the routed layout
+picture: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png
 
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
-	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl
+$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/picture.tcl
+	PICTURE_STAGE=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl
 
-doc-picture: $(BUILD)/place/$(DESIGN).png
+doc-picture: $(BUILD)/final/$(DESIGN).png
 	mkdir -p doc
 	cp $< doc/layout.png
 

@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off on the full-size block. Timing is at the SS corner with 5%
+OCV and 27 ps of setup uncertainty. Flow figures before routing use placement estimates, and figures after
+routing in the flow use global-route parasitics. Sign-off figures use extracted parasitics. A record of each run
+that decided something is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 10 9 9 8 8 7 9 18
+
+   * - Run
+     - Change
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, utilization
+     - Record
+   * - 1
+     - TAPS 12, 16, 18, 20 synthesized
+     - synthesis
+     - -16 to -19
+     -
+     -
+     -
+     -
+     - 27,226 to 38,070 (synthesized)
+     - :doc:`taps`
+   * - 2
+     - TAPS 16
+     - placement
+     - -85.2
+     - -401
+     -
+     -
+     -
+     - 34,544, 54.1%
+     - :doc:`taps`
+   * - 3
+     - TAPS 20
+     - placement
+     - -138.4
+     - -6,072
+     -
+     -
+     -
+     - 40,998, 54.2%
+     - :doc:`taps`
+   * - 4
+     - TAPS 20, SRAMs of a column abutting
+     - detailed route
+     - +6.2
+     - 0
+     - +8.3
+     - 0
+     - 3
+     - 43,420, 56.0%
+     - :doc:`sram_seam`
+   * - 5
+     - 1.08 um gap in each SRAM column, scan enable freed for hold repair
+     - GDS
+     - -17.7
+     - -774
+     - +5.9
+     - 0
+     - 0
+     - 43,742, 55.9%
+     - :doc:`signoff_1`
+   * - 6
+     - sign-off of run 5
+     - whole sign-off
+     - -9.3
+     - -346
+     - +4.9
+     - 0
+     - 0
+     - 43,742, 55.9%
+     - :doc:`signoff_1`
+   * - 7
+     - SRAM clocks above the leaves, det_ready branches balanced
+     - GDS
+     - +11.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 43,337, 55.7%
+     - :doc:`clock_tree`
