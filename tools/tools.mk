@@ -28,23 +28,8 @@ log_check = if grep -E "WARNING ($(unmatched_codes))" $(1); then echo "check: FA
 # Lint
 lint_run = $(SYNTHESIS) lint --top $(DESIGN) --rules chip $(foreach file,$(2),--ours $(file)) $(1)
 
-# Simulation of every testbench run of design.json: folder, files
-# A run passes when its log ends on the testbench's pass line.
-define simulation_run
-	mkdir -p $(1)
-	status=0; \
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(1)/runs.txt; \
-	while read -r args; do \
-	  log=$(1)/$$(echo "$$args" | tr -d '+' | tr ' =' ',-').log; \
-	  echo "simulation: $$args"; \
-	  if $(SIMULATOR) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) $(2) $$args +period_ns=0.889 > $$log 2>&1 && tail -1 $$log | grep -q "BENCH PASS"; then \
-	    echo "simulation: pass"; \
-	  else \
-	    echo "simulation: FAIL, see $$log"; status=1; \
-	  fi; \
-	done < $(1)/runs.txt; \
-	exit $$status
-endef
+# Testbench runs: the command that runs one, as tb/run_bench.sh calls it
+bench_simulator := tools/bench_sim.sh
 
 # Equivalence of a netlist against the RTL: folder, netlist, stages
 # The prover refuses paths through links and inputs in its own folder, so it runs
