@@ -7,20 +7,20 @@ package itic_model_pkg;
   localparam int NBR_WORDS = 256;
   localparam int SEG_SAMPLES = 4096;
 
-  // Bits before sample 0 sit at index MAX_TAPS - 1 and below of the bit table.
+  // Bits before sample 0 sit below BIT_OFFSET in the bit table
   localparam int BIT_OFFSET = MAX_TAPS;
 
-  // model state
+  // Hold model state
   int taps = 16;
   int coef [2][MAX_TAPS];
   bit history [2][MAX_TAPS];
 
-  // segment buffers
+  // Buffer one segment
   bit [63:0] sample_word [SEG_WORDS];
   bit [31:0] neighbor_word [NBR_WORDS];
   bit [63:0] out_word [SEG_WORDS];
 
-  // saturation events
+  // Count saturation events
   int residual_high;
   int residual_low;
   int output_high;
@@ -71,7 +71,7 @@ package itic_model_pkg;
     return int'($signed(byte_value));
   endfunction
 
-  // Fill the bit table from the neighbor words and the history.
+  // Fill the bit table from the neighbor words and the history
   function automatic void load_bits(bit sector);
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < BIT_OFFSET; i++)
@@ -107,7 +107,7 @@ package itic_model_pkg;
     return saturate(difference, 10);
   endfunction
 
-  // Run every pass of one segment on sample_word and neighbor_word.
+  // Run every pass of one segment
   function automatic void model_run_segment(int passes, bit [1:0] enables, int shift, bit sector);
     longint acc [2][MAX_TAPS];
     int residual;
@@ -160,7 +160,7 @@ package itic_model_pkg;
       end
     end
 
-    // keep the last bits of both neighbors, enabled or not
+    // Keep the last bits of both neighbors, enabled or not
     for (int k = 0; k < 2; k++)
       for (int i = 0; i < taps - 1; i++)
         history[k][i] = bits[k][BIT_OFFSET + SEG_SAMPLES - 1 - i];
