@@ -96,12 +96,21 @@ module itic_window
     assign span = {nbr_e1[16*k +: 16], history_used};
     assign win_e1[k] = tag_e1.odd ? span[8 +: WINDOW] : span[0 +: WINDOW];
 
+    // Clear the tails on reset, so the first segment after it reads zeros before its first bit
     always_ff @(posedge history_clock) begin
-      history <= tag_e1.odd ? span[16 +: HISTORY] : history_used;
+      if (rst) begin
+        history <= '0;
+      end else begin
+        history <= tag_e1.odd ? span[16 +: HISTORY] : history_used;
+      end
     end
 
     always_ff @(posedge prefix_clock) begin
-      prefix <= history_used;
+      if (rst) begin
+        prefix <= '0;
+      end else begin
+        prefix <= history_used;
+      end
     end
 
     // Delay the window to E4 for the correlator
