@@ -139,7 +139,7 @@ rtl-lint:
 
 # Testbench runs on the RTL with the project's own SRAM and clock gate models
 sim:
-	$(call simulation_run,$(BUILD)/sim,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES))
+	SIM=$(bench_simulator) SIM_THREADS=$(SIM_THREADS) sh tb/run_bench.sh $(BUILD)/sim
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
