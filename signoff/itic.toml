@@ -92,3 +92,9 @@ reason = "four-phase request and acknowledge, each through a two-flop synchroniz
 scheme = "qualified"
 from = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_wdata", "u_regfile.resp_rdata", "u_regfile.resp_err"]
 reason = "the access is held in pclk flops while the request is high, and the response in clk flops while the acknowledge is high"
+
+# APB bits that no register holds
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so PADDR[1:0] is ignored, and no register field lies above bit 11"
