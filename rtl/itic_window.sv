@@ -74,6 +74,7 @@ module itic_window
     logic [HISTORY-1:0]    prefix;
     logic [HISTORY-1:0]    history_used;
     logic [HISTORY+15:0]   span;
+    logic [WINDOW-1:0]     aligned;
     logic [WINDOW-1:0]     window_e2;
     logic [WINDOW-1:0]     window_e3;
     logic [WINDOW-1:0]     window_e4;
@@ -94,7 +95,12 @@ module itic_window
     end
 
     assign span = {nbr_e1[16*k +: 16], history_used};
-    assign win_e1[k] = tag_e1.odd ? span[8 +: WINDOW] : span[0 +: WINDOW];
+    assign aligned = tag_e1.odd ? span[8 +: WINDOW] : span[0 +: WINDOW];
+
+    // Isolate a disabled neighbor
+    // Its tree-1 registers are gated, but the bit-select and carry-save logic in front of them would still follow
+    // the window. Holding its bits at zero keeps that logic still.
+    assign win_e1[k] = aligned & {WINDOW{tag_e1.nbr_en[k]}};
 
     // Clear the tails on reset, so the first segment after it reads zeros before its first bit
     always_ff @(posedge history_clock) begin
