@@ -21,6 +21,11 @@ repair_design
 repair_tie_fanout -separation 1 $tie_low/L
 repair_tie_fanout -separation 1 $tie_high/H
 
+# Repair setup on placement estimates
+# The clocks are still ideal, so this only takes the long data paths near the
+# period before the tree. Hold waits for the tree.
+repair_timing -setup
+
 # Legalize
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
