@@ -1771,7 +1771,7 @@ module itic_tb;
       wait_clk(3 * 530);
       $display("FIGURE window_end_ns %0d", $time / 1000);
       wait_clk(20);
-      if (det_words != 0 || reads_seen != 0)
+      if (det_words != 0 || reads_checked != 0)
         fail("activity while idle");
       return;
     end
