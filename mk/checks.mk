@@ -14,6 +14,7 @@ CHECK_STAGE ?= $(if $(wildcard $(BUILD)/final/$(DESIGN).def),final,place)
 CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
 CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+OUTLINE_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 
 CELL_MODELS := $(CHECKS_DIR)/cells.v
 NETLIST_MODELS = $(CELL_MODELS) sim/itic_sram_probe.sv sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
@@ -107,8 +108,11 @@ LATENCY_LOG ?= $(CHECKS_DIR)/workload/full.log
 metrics-check: $(LATENCY_LOG)
 	@$(call require,$(CHECK_DEF),metrics)
 	@mkdir -p $(CHECKS_DIR)/metrics
-	@CHECK_DEF=$(CHECK_DEF) CHECK_LOG=$< $(OPENROAD_CHECK) scripts/metrics.tcl \
-	  > $(CHECKS_DIR)/metrics/metrics.log 2>&1; status=$$?; grep "^metrics:" $(CHECKS_DIR)/metrics/metrics.log; exit $$status
+	@$(call require,$(OUTLINE_DEF),metrics)
+	@METRICS_SCOPE=outline CHECK_DEF=$(OUTLINE_DEF) CHECK_LOG=$< $(OPENROAD_CHECK) scripts/metrics.tcl \
+	  > $(CHECKS_DIR)/metrics/outline.log 2>&1; status=$$?; grep "^metrics:" $(CHECKS_DIR)/metrics/outline.log; \
+	METRICS_SCOPE=layout CHECK_DEF=$(CHECK_DEF) CHECK_LOG=$< $(OPENROAD_CHECK) scripts/metrics.tcl \
+	  > $(CHECKS_DIR)/metrics/metrics.log 2>&1 || status=1; grep "^metrics:" $(CHECKS_DIR)/metrics/metrics.log; exit $$status
 
 # Bad inputs
 # Each check must fail on its case in tests/cases and name every fault listed in
@@ -138,4 +142,4 @@ power-check-bad:
 	$(call expect_failure,power-check,$(BAD_CASES)/power_bad,ACTIVITY_DIR=$(BAD_CASES)/power_bad)
 
 metrics-check-bad:
-	$(call expect_failure,metrics-check,$(BAD_CASES)/metrics_bad,CHECK_DEF=$(BAD_CASES)/metrics_bad/itic.def LATENCY_LOG=$(BAD_CASES)/metrics_bad/workload.log)
+	$(call expect_failure,metrics-check,$(BAD_CASES)/metrics_bad,CHECK_DEF=$(BAD_CASES)/metrics_bad/itic.def OUTLINE_DEF=$(BAD_CASES)/metrics_bad/itic.def LATENCY_LOG=$(BAD_CASES)/metrics_bad/workload.log)

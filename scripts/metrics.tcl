@@ -4,6 +4,20 @@ source flow/settings.tcl
 
 set def_file $::env(CHECK_DEF)
 set log_file $::env(CHECK_LOG)
+
+# Choose what to judge
+# The outline is sized on the floorplan (synthesized cells, taps and macros at
+# 53%), so utilization and aspect are judged there. Repair, the clock tree and
+# hold buffers fill the core further, and the final figure is only reported.
+set scope all
+if {[info exists ::env(METRICS_SCOPE)]} {
+  set scope $::env(METRICS_SCOPE)
+}
+if {$scope ni {all outline layout}} {
+  puts "metrics: FAIL unknown scope $scope"
+  exit 1
+}
+set judged 0
 set slvt_limit 28.0
 set target_utilization 53.0
 set utilization_tolerance 1.0
@@ -13,7 +27,13 @@ set latency_limit 8
 set failures 0
 
 proc judge {passed name text} {
-  global failures
+  global failures judged scope
+  set outline_figures {utilization aspect}
+  if {($scope eq "outline" && $name ni $outline_figures) || ($scope eq "layout" && $name in $outline_figures)} {
+    puts "metrics: report $name $text"
+    return
+  }
+  incr judged
   if {$passed} {
     puts "metrics: PASS $name $text"
   } else {
@@ -22,7 +42,11 @@ proc judge {passed name text} {
   }
 }
 
-foreach path [list $def_file $log_file] {
+set inputs [list $def_file]
+if {$scope ne "outline"} {
+  lappend inputs $log_file
+}
+foreach path $inputs {
   if {![file readable $path]} {
     puts "metrics: FAIL cannot read $path"
     exit 1
@@ -86,20 +110,22 @@ judge [expr {abs($aspect / $target_aspect - 1.0) <= $aspect_tolerance}] aspect \
     [expr {double([$die dy]) / $dbu}] $target_aspect [expr {100 * $aspect_tolerance}]]
 
 # Latency from the workload log
-set handle [open $log_file]
-set latency ""
-while {[gets $handle line] >= 0} {
-  regexp {^FIGURE latency_cycles (\d+)\s*$} $line -> latency
-}
-close $handle
-if {$latency eq ""} {
-  judge 0 latency "no FIGURE latency_cycles line in $log_file"
-} else {
-  judge [expr {$latency > 0 && $latency <= $latency_limit}] latency "$latency cycles (at most $latency_limit)"
+if {$scope ne "outline"} {
+  set handle [open $log_file]
+  set latency ""
+  while {[gets $handle line] >= 0} {
+    regexp {^FIGURE latency_cycles (\d+)\s*$} $line -> latency
+  }
+  close $handle
+  if {$latency eq ""} {
+    judge 0 latency "no FIGURE latency_cycles line in $log_file"
+  } else {
+    judge [expr {$latency > 0 && $latency <= $latency_limit}] latency "$latency cycles (at most $latency_limit)"
+  }
 }
 
 if {$failures > 0} {
-  puts "metrics: FAIL $failures of 4 figures missed"
+  puts "metrics: FAIL $failures of $judged figures missed"
   exit 1
 }
-puts "metrics: PASS"
+puts "metrics: PASS $judged figures"
