@@ -4,7 +4,8 @@ ITIC design review
 The plan was reviewed against the requirements before design work began, and reviewed again after its first
 fixes. Each row gives the failing case that the review worked through, its severity, the fix now in *ITIC
 specification* and *ITIC interface*, and the run or check that covers it. Testbench runs are named by their
-plusargs, and a run or check that is not written yet is marked planned.
+plusargs. Where a row says that a run fails, the fault was planted in a copy of the RTL and that run was seen to
+fail.
 
 
 First review
@@ -27,7 +28,8 @@ First review
      - The credit returns when its word is loaded into the port register, through one flop that the issue logic
        counts in the same cycle. The loop is 7 cycles, 10 with the spare stages, and 11 credits cover it. The queue
        holds 12 words with the port register.
-     - ``pass_cycles`` on final passes with ``det_ready`` held high in ``test=workload`` (planned)
+     - ``test=workload``, which prints ``pass_cycles`` with ``det_ready`` held high (532). With 5 credits it fails
+       at 716 cycles. With 8 it still passes, because the loop as built fits in 8 cycles.
    * - R2
      - Segment k (one pass, neighbor 1 off) followed at once by segment k+1 (two passes, both on). The last five
        words of k are still in flight at the take and pick up the settings of k+1. Their samples are wrong, they go
@@ -35,14 +37,15 @@ First review
      - high
      - A tag with the neighbor enables, SHIFT, the final-pass flag and the first and last word travels with each
        word, and the units after the issue read it.
-     - ``test=random``, back-to-back segments with different CTRL for each pair of enables and pass counts
-       (planned)
+     - ``test=back_to_back``, 16 pairs of segments with every pair of enables and pass counts. It fails when the
+       combine stage reads the enables of an earlier stage's tag.
    * - R3
      - A reset from a random start state with ``det_valid`` at 1 and the output queue's gate closed. The gate stays
        closed during the reset, ``det_valid`` stays 1, and the queue pointers stay unknown in four states.
      - high
      - The reset is ORed into each functional gate enable. Control flops stay on the free clock.
-     - ``test=resets`` from random start states on netlists, and the four-state reset check (planned)
+     - ``test=reset``, the sign-off's gate-level runs from random and all-ones start states, and the four-state
+       reset check (``make four-state-check``)
    * - R4
      - The samples run a segment ahead of the neighbor bits. With one shared fill slot, the samples of segment 2
        overwrite those of segment 0, or the bits of segment 1 land beside the samples of segment 2 and slot 1
@@ -50,15 +53,16 @@ First review
      - high
      - Each input has its own slot pointer and writes a slot only while its half is not full and the slot is
        neither loaded nor in use.
-     - ``test=random``, with samples leading the neighbor bits by up to a segment and the reverse (planned)
+     - ``test=skew``, with samples leading the neighbor bits by up to a segment and the reverse. It hangs at the
+       watchdog when both inputs share one slot pointer.
    * - R5
      - A correlating pass with both neighbors, then a segment with neighbor 1 disabled. Its accumulators are not
        clocked, miss their clear and keep the old sums, which the updater adds to ``h[1]``.
      - medium
      - The first word of a pass loads the accumulators, and the updater writes only the coefficients that the tag
        enables.
-     - ``test=directed``, a one-neighbor correlating pass after a two-neighbor one, with coefficient readback
-       (planned)
+     - ``test=directed``, a one-neighbor correlating pass after a two-neighbor one, with coefficient readback. It
+       fails when the updater writes both neighbors.
    * - R6
      - The third segment reuses slot 0. The kit's SRAM models OR each write into the old word, so each byte becomes
        the OR of segments 1 and 3 (0x01 and 0x80 read back as 0x81), and each zero bit reads unknown in four
@@ -66,36 +70,40 @@ First review
      - high
      - The project's own models of both macros (plain write, registered read, unknown data without a read) are
        used in RTL and netlist simulations and named in the sign-off configuration.
-     - ``test=random`` through at least four reuses of each slot, on RTL and netlists (planned)
+     - ``test=random`` through at least four reuses of each slot, on RTL and netlists. It fails with a model that
+       ORs each write.
    * - R7
      - (a) ``det_ready`` low after the last read of a one-pass segment. The sequencer moves on, the queue's gate
        closes with words held, and ``det_valid`` stays 1. (b) A coefficient write while idle, with the coefficient
        bank's gate closed, completes but stores nothing.
      - medium
      - The queue's gate follows its own occupancy. The coefficient bank's gate opens on APB writes and on updates.
-     - ``test=backpressure`` for case (a), ``test=apb`` for case (b) (planned)
+     - ``test=backpressure`` for case (a), ``test=apb`` for case (b). Each fails when its gate ignores the
+       condition.
    * - R8
      - A two-flop synchronizer resets the logic at the edge at which ``smp_ready`` is still 1, so a word is taken
        and dropped. Clearing the port flop from the first stage would feed an unsynchronized level into logic.
      - medium
      - Three-flop synchronizers. The handshake flops clear while the second or third stage is set, and the rest
        of the domain resets from the third. The edges are stated from the pin.
-     - ``test=resets``, a reset at each cycle offset of a transfer on each port (planned)
+     - ``test=reset``, resets at offsets 0 to 3 after a transfer on each port and at every cycle of an APB
+       transfer. It fails when the ports close from the third stage only.
    * - R9
      - The share of power that does not depend on the neighbors is near 20%, so a one-neighbor pass lands at 59 to
        62% of full load against 60%. A final pass taken as full load would land near 68%.
      - medium
      - The three workloads are defined on the same correlating pass. The disabled neighbor's broadcast copy and
        8-term sums stop too, and root gates sit near the clock root.
-     - the power script on ``test=workload`` with ``load=full``, ``load=one`` and ``load=idle``, at the first
-       placement and on the final layout (planned)
+     - ``make power-check`` on ``test=workload`` with ``load=full``, ``load=one`` and ``load=idle``. At the first
+       placement a one-neighbor pass came to 60.0% of full load, with activity on 81.5% of the pins, so the
+       margin is still open.
    * - R10
      - The registers named in the plan already come to about 3,400 at TAPS = 16. A realistic count is 4,800 at 16
        and 5,800 at 20, so the clk chains hold 320 to 390 flops, not 180.
      - low
      - Chain lengths, the gated-flop share and the hold estimate are restated on the larger count.
-     - the floorplan and scan check (``scripts/check_floorplan.tcl``) on chain lengths, and the scan shift
-       simulation through all chains (planned)
+     - the floorplan and scan check (``make floorplan-check``) on chain lengths, and the scan shift simulation
+       through all chains (``make scan-check``: 366 or 367 clk flops a chain, 69 on pclk)
    * - R11
      - The sample SRAM columns cover most of the west edge, and M4, the usual horizontal pin layer, is obstructed
        over them. The 100 west pins cannot sit at mid height on M4.
@@ -123,20 +131,23 @@ Second review
      - high
      - A history register keeps the last ``TAPS - 1`` bits of each neighbor, whatever the enables. SECTOR.START
        (1 after reset, cleared at each take) makes the next segment read them as 0.
-     - ``test=directed``, consecutive segments with and without SECTOR.START (planned)
+     - ``test=directed``: the model's hand-computed case (``h[0][1]`` = 640, previous segment's last bit 1) and
+       consecutive segments with and without SECTOR.START. ``test=reset`` covers the first segment after a reset
+       with SECTOR.START cleared, which found history bits left unreset.
    * - S2
      - A clk reset during an APB read. The clk side has taken the read, the reset clears its read-data register,
        and the pclk side then completes without an error with 0 or a mix of old and cleared bits.
      - medium
      - The clk side's read data and error flops are not reset and load only when a request is taken. The pclk
        side answers with PSLVERR while it sees the clk domain in reset.
-     - ``test=resets``, ``rst_n`` at each pclk cycle of an APB read, each read returning the right value or
-       PSLVERR (planned)
+     - ``test=reset``, ``rst_n`` at every clk cycle of an APB read, each read returning the right value or
+       PSLVERR
    * - S3
      - A coefficient write in the cycle after a segment's last read. Words still between E1 and E4 use the new
        ``h`` or ``SH_k``, and the last cleaned words of the segment are wrong.
      - medium
      - BUSY stays 1 until the last cleaned word is accepted at ``det_*``. The refusal is decided in the clk cycle
        in which the write would act, and a take in that cycle also refuses it.
-     - ``test=apb``, coefficient accesses at each cycle around a segment's last read and last accepted word
-       (planned)
+     - ``test=apb``, a coefficient write and read after a segment's last read with ``det_ready`` held low, both
+       refused, and BUSY read as 1. A write in the same cycle as a take cannot be placed from the pins and is not
+       tested.
