@@ -109,10 +109,15 @@ Hand-off views
      - ``build/final/itic.gds`` (``make final``)
    * - Scan-inserted netlist
      - ``build/final/itic.v`` (``make final``)
-   * - LEF, SS and FF Liberty, SPEF
-     - from the final database (the Makefile has no target for these views yet)
+   * - LEF
+     - ``build/views/itic.lef`` (``make views``)
+   * - SS and FF Liberty
+     - ``build/views/itic_ss.lib``, ``build/views/itic_ff.lib`` (``make views``)
+   * - SPEF
+     - ``build/views/itic_ss.spef``, ``build/views/itic_ff.spef`` (``make views``)
    * - SDC
-     - ``constraints/itic_func.sdc`` (functional) and ``constraints/itic_shift.sdc`` (scan shift)
+     - ``constraints/itic_func.sdc`` (functional) and ``constraints/itic_shift.sdc`` (scan shift), and
+       ``build/views/itic.sdc`` as written with the views
 
 The Liberty views are written one corner at a time, from constraints without the driving-cell lines, so each view
 carries its own corner's clock to output. Figures that rest on the SRAM models are estimates. The block is not

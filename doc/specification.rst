@@ -491,8 +491,10 @@ A clk chain holds ``ceil(N / 15)`` flops, where ``N`` is the clk flop count of t
 Floorplan
 ---------
 
-The core is sized from the placed cell area and the SRAM area at 53% utilization and an aspect of 1.6:1 (width to
-height). Utilization counts cells, taps and macros over the core.
+The core is sized from the synthesized cell area and the SRAM area at 53% utilization and an aspect of 1.6:1
+(width to height). Utilization counts cells, taps and macros over the core, and the flops count at the size of
+their scan twins, since the swap after the floorplan grows them. The figures below were measured on the frozen
+RTL, at TAPS 20.
 
 .. list-table:: Core size
    :header-rows: 1
@@ -501,15 +503,19 @@ height). Utilization counts cells, taps and macros over the core.
    * - Quantity
      - Value
    * - SRAM area ``A_sram``
-     - 4 x 16.72 x 42.00 + 2 x 8.36 x 42.00 = 3,511 um2
-   * - Cell area ``A_cells``
-     - 6,500 um2 (estimate, about 50,000 cells; replaced by the figure measured at the first placement)
+     - 4 x 16.72 x 42.00 + 2 x 8.36 x 42.00 = 3,511.2 um2
+   * - Cell area ``A_cells``, synthesized, with taps
+     - 39,076 cells at 5,987 um2, with about 2,100 taps
    * - Core area ``A_core = (A_cells + A_sram) / 0.53``
-     - 18,890 um2 (estimate)
+     - 18,015 um2
    * - Height ``H = sqrt(A_core / 1.6)``, rounded to 0.27 um rows
-     - 108.54 um, 402 rows (estimate)
+     - 106.110 um, 393 rows
    * - Width ``W = 1.6 x H``, rounded to 0.054 um sites
-     - 173.66 um (estimate)
+     - 169.776 um, 3,144 sites
+   * - Die, with a margin of 1.08 um at the top and bottom and 1.728 um at the sides
+     - 173.232 x 108.270 um, 18,756 um2, aspect 1.600
+
+Repair, the clock tree and hold buffers add about 2.5 points, so the routed block fills about 55.6% of the core.
 
 The outline is fixed at RTL freeze and never grows. Data flows from west to east.
 
