@@ -54,6 +54,17 @@ set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_aspect * $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, about %d taps" $cell_area $macro_area [expr {int($taps)}]]
+puts [format "floorplan: sized core %.3f x %.3f um (%d rows)" $core_width $core_height $rows]
+
+# Take the frozen outline
+# The outline was fixed at RTL freeze and never grows, so a later netlist is
+# placed in it whatever its own sizing gives.
+if {[info exists outline_rows]} {
+  set rows $outline_rows
+  set sites $outline_sites
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$sites * $site_width}]
+}
 puts [format "floorplan: core %.3f x %.3f um (%d rows), %.1f%% planned" $core_width $core_height $rows \
   [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 

@@ -67,6 +67,12 @@ foreach vt [concat $vt_primary $vt_others] {
 set core_utilization 0.53
 set core_aspect 1.6
 set core_margin_y 1.08
+
+# Outline, fixed at RTL freeze
+# Sized at 53% and 1.6:1 from the frozen RTL's synthesized cells (flops at
+# their scan twins' size), taps and SRAMs: core 169.776 x 106.110 um.
+set outline_rows 393
+set outline_sites 3144
 set macro_halo 2.0
 set channel_width 15.12
 set stack_gap 1.08
