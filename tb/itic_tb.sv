@@ -640,6 +640,7 @@ module itic_tb;
   int expect_tag [$];
   int det_rate = 100;
   bit det_hold = 1'b0;
+  int det_grant = -1;
   int det_words = 0;
   bit det_prev_valid = 1'b0;
   bit det_prev_ready = 1'b0;
@@ -694,6 +695,8 @@ module itic_tb;
         end
       end
       det_words++;
+      if (det_grant > 0)
+        det_grant--;
     end else if (det_valid === 1'bx && clk_edges_seen > 30) begin
       fail("det_valid unknown");
     end
@@ -701,7 +704,8 @@ module itic_tb;
     det_prev_valid = (det_valid === 1'b1);
     det_prev_ready = det_ready;
     det_prev_data = det_data;
-    det_ready <= !det_hold && chance(3, det_rate);
+    // A grant of zero holds det_ready low, and a negative grant sets no limit
+    det_ready <= !det_hold && det_grant != 0 && chance(3, det_rate);
   end
 
   // Release segments to the block and the model
@@ -1315,6 +1319,114 @@ module itic_tb;
 
   // Exercise registers and errors
 
+  // Read IRQ or STATUS while the block changes it
+  // The read data loads at the take, and the acknowledge behind it crosses two pclk flops before the pclk side
+  // captures the data, one pclk cycle before the bench sees apb_pready. A change between 3 pclk cycles and 1 pclk
+  // plus 2 clk cycles before that point follows the take but precedes the capture, so it must not reach the read.
+  task automatic read_across_change(bit [11:0] address, int access_ps, int offset_ps, output bit in_window);
+    int id;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] data;
+    longint start_ps;
+    longint accept_ps;
+    longint done_ps;
+    longint lead_ps;
+    string name;
+
+    // Predict the value before and after the change
+    if (address == ADDR_IRQ) begin
+      name = "IRQ";
+      write_irq(1'b1, 1'b1);
+      old_value = 32'h2;
+      new_value = 32'h3;
+    end else begin
+      name = "STATUS";
+      old_value = {16'd0, 8'(segments_done), 8'h01};
+      new_value = {16'd0, 8'(segments_done + 1), 8'h00};
+    end
+
+    // Hold the last cleaned word at the port
+    id = new_segment(DATA_CHANNEL, 1, 2'b11, 12, 1'b0);
+    det_grant = SEG_WORDS - 1;
+    release_segment(id);
+    while (!(det_grant == 0 && det_valid === 1'b1))
+      @(posedge clk);
+    wait_clk(4);
+    reg_check(address, old_value);
+
+    // Let the bridge see the acknowledge fall, so the read starts at once as the timed one did
+    wait_pclk(4);
+
+    // Accept it while the read crosses
+    fork
+      begin
+        reg_read(address, data);
+        done_ps = $time;
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        start_ps = $time;
+        #(access_ps - 4 * PCLK_HALF_PS - 5 * clk_period_ps / 2 + offset_ps);
+        step_off_edges();
+        det_grant = 1;
+        wait (det_grant == 0);
+        accept_ps = $time;
+      end
+    join
+
+    // Judge the read by where the change fell
+    lead_ps = done_ps - accept_ps;
+    in_window = lead_ps <= 6 * PCLK_HALF_PS && lead_ps >= 2 * PCLK_HALF_PS + 2 * clk_period_ps;
+    note($sformatf("%s read across its change: access %0d ps, last word accepted %0d ps before the end, read 0x%08h",
+                   name, done_ps - start_ps, lead_ps, data));
+    if (in_window) begin
+      if (data !== old_value)
+        fail($sformatf("%s read gave 0x%08h, the value after a change that followed its take; expected 0x%08h",
+                       name, data, old_value));
+    end else if (data !== old_value && data !== new_value) begin
+      fail($sformatf("%s read gave 0x%08h, neither 0x%08h nor 0x%08h", name, data, old_value, new_value));
+    end
+
+    // Check that the change took place
+    det_grant = -1;
+    wait_idle("read across a change");
+    reg_check(address, new_value);
+  endtask
+
+  task automatic test_read_timing();
+    int offsets [4] = '{-2000, -700, 700, 2000};
+    int landed [2] = '{0, 0};
+    bit [31:0] data;
+    longint start_ps;
+    longint done_ps;
+    int access_ps;
+    bit in_window;
+
+    // Time a plain read
+    fork
+      begin
+        reg_read(ADDR_TAPS, data);
+        done_ps = $time;
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        start_ps = $time;
+      end
+    join
+    access_ps = int'(done_ps - start_ps);
+    note($sformatf("a read takes %0d ps from PSEL to the edge that sees PREADY", access_ps));
+
+    // Spread the changes over the window
+    for (int trial = 0; trial < 4; trial++) begin
+      read_across_change(trial % 2 ? ADDR_STATUS : ADDR_IRQ, access_ps, offsets[trial], in_window);
+      landed[trial % 2] += int'(in_window);
+    end
+    if (landed[0] == 0 || landed[1] == 0)
+      fail($sformatf("reads across a change: %0d IRQ and %0d STATUS changes fell inside the window, need one each",
+                     landed[0], landed[1]));
+  endtask
+
   task automatic test_apb();
     bit [31:0] data;
     bit [31:0] ctrl_before;
@@ -1493,6 +1605,9 @@ module itic_tb;
     last_released = second;
     write_ctrl(ctrl_value(1'b1, 1, 2'b11, 12));
     wait_idle("two loaded slots");
+
+    note("IRQ and STATUS read while the last word of a segment is accepted");
+    test_read_timing();
     check_status_idle("end of apb run");
     check_coefs("end of apb run");
   endtask
