@@ -29,7 +29,7 @@ that decided something is linked in the last column.
      -
      -
      - 27,226 to 38,070 (synthesized)
-     - :doc:`taps`
+     - *Choice of TAPS*
    * - 2
      - TAPS 16
      - placement
@@ -39,7 +39,7 @@ that decided something is linked in the last column.
      -
      -
      - 34,544, 54.1%
-     - :doc:`taps`
+     - *Choice of TAPS*
    * - 3
      - TAPS 20
      - placement
@@ -49,7 +49,7 @@ that decided something is linked in the last column.
      -
      -
      - 40,998, 54.2%
-     - :doc:`taps`
+     - *Choice of TAPS*
    * - 4
      - TAPS 20, SRAMs of a column abutting
      - detailed route
@@ -59,7 +59,7 @@ that decided something is linked in the last column.
      - 0
      - 3
      - 43,420, 56.0%
-     - :doc:`sram_seam`
+     - *SRAM column seam*
    * - 5
      - 1.08 um gap in each SRAM column, scan enable freed for hold repair
      - GDS
@@ -69,7 +69,7 @@ that decided something is linked in the last column.
      - 0
      - 0
      - 43,742, 55.9%
-     - :doc:`signoff_1`
+     - *First whole sign-off*
    * - 6
      - sign-off of run 5
      - whole sign-off
@@ -79,7 +79,7 @@ that decided something is linked in the last column.
      - 0
      - 0
      - 43,742, 55.9%
-     - :doc:`signoff_1`
+     - *First whole sign-off*
    * - 7
      - SRAM clocks above the leaves, det_ready branches balanced
      - GDS
@@ -89,4 +89,24 @@ that decided something is linked in the last column.
      - 0
      - 0
      - 43,337, 55.7%
-     - :doc:`clock_tree`
+     - *Clock tree for the port registers and SRAMs*
+   * - 8
+     - window isolation of a disabled neighbor, setup repair at placement
+     - GDS
+     - +12.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 42,244 placed, 55.7%
+     - *Second whole sign-off*
+   * - 9
+     - sign-off of run 8
+     - whole sign-off
+     - +23.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 44,329, 55.7%
+     - *Second whole sign-off*

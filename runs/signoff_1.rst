@@ -25,8 +25,8 @@ Causes and fixes:
   ``[[allow]]`` with that reason.
 * The setup miss on ``det_ready`` was not skew at the port registers, which sat within 6 ps of the mean arrival.
   The path runs from the mean's reference register taken late to the capture register taken early, so the 5%
-  derates on about 265 ps of insertion cost it about 35 ps. See :doc:`clock_tree`.
-* The clock-pin slew came from the SRAM clock pins (25 fF each) hung straight on leaves. See :doc:`clock_tree`.
+  derates on about 265 ps of insertion cost it about 35 ps. See *Clock tree for the port registers and SRAMs*.
+* The clock-pin slew came from the SRAM clock pins (25 fF each) hung straight on leaves. See *Clock tree for the port registers and SRAMs*.
 * The gate-level failures come from the testbench, which judged an SRAM read before the reset had acted, from a
   random start state.
 

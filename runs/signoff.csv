@@ -1,0 +1,18 @@
+name,figure,value
+itic,bench_latency_cycles,5
+itic,bench_pass_cycles,532
+itic,bench_window_end_ns,6013
+itic,bench_window_start_ns,4594
+itic,cell_area_um2,6455.53
+itic,core_area_um2,18014.9
+itic,die_area_um2,18755.8
+itic,excepted_endpoints,2436
+itic,exceptions,9
+itic,hold_slack_ns,0.00644
+itic,max_delays_ns,0.889
+itic,period_ns,0.889
+itic,power_mw,64.8661
+itic,setup_slack_ns,0.023565
+itic,synth_cells,39070
+itic,timed_endpoints,23398
+itic,wire_length_um,291696
