@@ -84,6 +84,9 @@ $(CHECKS_DIR)/workload/%.log: $(CHECK_NETLIST) tb/itic_tb.sv $(CELL_MODELS)
 	@grep "^FIGURE\|BENCH" $@.run
 	@mv $@.run $@
 
+# Keep the workload logs, which hold the window and the bench result
+.SECONDARY: $(foreach load,$(WORKLOADS),$(CHECKS_DIR)/workload/$(load).log)
+
 $(CHECKS_DIR)/workload/%.saif: $(CHECKS_DIR)/workload/%.log
 	@start=$$(sed -n 's/^FIGURE window_start_ns \([0-9][0-9]*\)$$/\1/p' $<); \
 	end=$$(sed -n 's/^FIGURE window_end_ns \([0-9][0-9]*\)$$/\1/p' $<); \

@@ -85,13 +85,16 @@ if {$flops == 0 || $untraced > 0} {
 set gated_share [expr {$flops ? 100.0 * $gated / $flops : 0.0}]
 
 # Pin activity from net activity
-# The simulator records nets, while the timer reads activity on cell pins, so each
-# net's record is copied to every pin on it. Names are compared without escapes.
+# The simulator records nets, while the timer reads activity on cell and port pins,
+# so each net's record is copied to every pin on it. Only brackets are escaped in
+# the names written, because the SAIF reader keeps a backslash before a dot as part
+# of the name and then misses every flat name that has a dot.
 proc saif_name {name} {
-  return [regsub -all {([.\[\]])} [string map {\\ ""} $name] {\\\1}]
+  return [regsub -all {([\[\]])} [string map {\\ ""} $name] {\\\1}]
 }
+set master_of [dict create]
 proc pin_activity {source_file target_file} {
-  global block
+  global block master_of
   set handle [open $source_file]
   set text [read $handle]
   close $handle
@@ -122,7 +125,27 @@ proc pin_activity {source_file target_file} {
   set handle [open $target_file w]
   puts $handle "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )"
   puts $handle "(TIMESCALE $timescale)\n(DURATION $duration)\n(INSTANCE itic_tb\n(INSTANCE dut"
+
+  # Write the ports as nets of the top
+  set entries {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [string map {\\ ""} [$net getName]]
+    if {[dict exists $records $name]} {
+      lappend entries "([saif_name [$bterm getName]] [dict get $records $name])"
+      incr pins
+    }
+  }
+  if {[llength $entries] > 0} {
+    puts $handle "(NET [join $entries])"
+  }
+
+  # Write the cell pins
   foreach inst [$block getInsts] {
+    dict set master_of [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName]
     set entries {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -142,6 +165,38 @@ proc pin_activity {source_file target_file} {
   puts $handle ")\n)\n)"
   close $handle
   return [list $nets $found $pins]
+}
+
+# Count the unread pins by cell and pin
+proc report_unread {workload report_file} {
+  global master_of
+  report_activity_annotation -report_unannotated > $report_file
+  set handle [open $report_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set counts [dict create]
+  set examples [dict create]
+  foreach line [lrange $lines [expr {[lsearch $lines "Unannotated pins:"] + 1}] end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set key port
+    } else {
+      set inst [string range $name 0 [expr {$slash - 1}]]
+      set master [expr {[dict exists $master_of $inst] ? [dict get $master_of $inst] : "unknown"}]
+      set key $master/[string range $name [expr {$slash + 1}] end]
+    }
+    dict incr counts $key
+    if {![dict exists $examples $key]} {
+      dict set examples $key $name
+    }
+  }
+  foreach {key count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $counts] 0 19] {
+    puts [format "power: %s unread %6d %s (such as %s)" $workload $count $key [dict get $examples $key]]
+  }
 }
 
 # Power of each workload
@@ -168,8 +223,12 @@ foreach workload $workloads {
   }
   set pin_share [expr {100.0 * $annotated / ($annotated + $unannotated)}]
   puts [format "power: %s activity read for %d pins, %.1f%% of all" $workload $annotated $pin_share]
+  if {$annotated < $pins} {
+    fail [format "%s activity was written for %d pins and read for %d" $workload $pins $annotated]
+  }
   if {$pin_share < $annotated_limit} {
     fail [format "%s activity annotates %.1f%% of the pins, at least %.0f%% needed" $workload $pin_share $annotated_limit]
+    report_unread $workload $out_dir/$workload.unannotated.rpt
   }
   report_power > $out_dir/$workload.power.rpt
   lassign [sta::design_power [sta::cmd_scene]] \
