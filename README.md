@@ -1,0 +1,110 @@
+# ITIC: inter-track interference canceller
+
+ITIC is one flat block of a shingled-drive controller SoC, `itic`, on ASAP7 at 889 ps (1.125 GHz). On a
+squeezed-sector retry it takes a segment of 4,096 signed 8-bit target samples and the channel bits of both
+adjacent tracks. It synthesizes each neighbor's interference through a 20-tap crosstalk response, subtracts it
+from the samples, refines the response between passes from the correlation of the residual with the neighbor
+bits, and streams the cleaned samples to the detector, eight samples a cycle. The block holds six SRAMs and about
+44,000 placed cells, with two-level clock gating and operand isolation of a disabled neighbor.
+
+![Routed layout](doc/layout.png)
+
+The routed block, 173.2 x 108.3 um: sample SRAMs in the west band, the lanes and correlator in the middle, the
+output queue at the east edge.
+
+## Targets and results
+
+Figures are from the second whole sign-off (run 9 of the table of runs in `runs/`), on the layout built from commit `7a30054`
+and checked at commit `0335639`, and from the project's own checks on that same layout at commit `1de1621`.
+Standard-cell power is at TT with the testbench's activity. SRAM timing and power rest on typical-only views, so
+those figures are estimates.
+
+| Target | Limit | Result | Source |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | second sign-off |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | 0 ps at 889 ps | +23.6 ps | second sign-off |
+| Setup at SS, scan shift at 5 ns | 0 ps | +167.2 ps | second sign-off |
+| Hold at FF, both modes | 0 ps | +6.4 ps | second sign-off |
+| Detector, sample, neighbor, APB and interrupt port budgets | 578, 400, 400, 2,500 and 445 ps | met, counted from the mean clock arrival | second sign-off (sdc, slack) |
+| Port registers from the mean clock arrival | 30 ps | 21.0 ps | second sign-off |
+| Clock-pin slew at TT | 60 ps | 36.0 ps | second sign-off |
+| Pass length | 560 cycles | 532 cycles | testbench workload run |
+| Latency, final pass's first read to the first word at the port | 8 cycles | 5 cycles | testbench workload run |
+| Static IR drop, SRAMs at 4 and 2 mW | 3% | 1.34% | second sign-off |
+| Outline | rectangle, 1.6:1, 53% | core 169.776 x 106.110 um, 1.600, 53.1% at the floorplan (55.7% routed) | floorplan, second sign-off |
+| Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | second sign-off (routing) |
+| Placed cells | about 50,000 | 44,329 at TAPS 20, the largest accepted | second sign-off |
+| SLVT share | 28% | 14.0% (6,200 of 44,329 cells) | own metrics check |
+| Idle power | 15% of full load | 4.8% (1.093 of 22.682 mW) | own power check |
+| One-neighbor pass power | 60% of full load | 56.4% (12.793 of 22.682 mW) | own power check |
+| Flops behind clock gates | 90% | 94.2% (5,240 of 5,564) | own power check |
+| Scan chains | 16, full scan | 16 chains shift, 366 or 367 clk flops each, 69 on pclk | own scan check |
+
+## Status
+
+The block passes its sign-off on the routed layout, and the own scan, four-state, power and metrics checks pass
+on the same layout. The RTL is frozen at commit `544261f`. The outline is fixed there at a core of 169.776 x
+106.110 um (393 rows of 3,144 sites) in a die of 173.232 x 108.270 um, sized from the measured cell and SRAM
+areas at 53% and 1.6:1. A later RTL change needs a reason from a report, a review or a failing test.
+
+Closed:
+
+- every target in the table above, with the sign-off verdict SIGNOFF PASS;
+- the review findings R1 to R11 and the three cases of the second review, each with the run that covers it
+  (*ITIC design review*);
+- CI: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the
+  placed netlist, the early sign-off and the floorplan and scan check.
+
+Open:
+
+- The passing sign-off ran in a clone outside the project's usual place, so its lock check had no locked copy to
+  compare and printed N/A. The lock passes in CI and with `signoff lock`.
+- One mutant survives: a disabled neighbor's tree-1 gate enable stuck at 1. It changes clock activity only, and
+  no port can show it.
+- Margins are small: setup +23.6 ps on the `det_ready` paths and hold +6.4 ps at FF. Paths through the SRAMs rest
+  on typical-only views with a 10% derate.
+- The block has about 44,300 placed cells, under the 50,000 planned, at TAPS 20, the largest accepted value.
+- Static IR drop is fed at the block's M9 pins, as the sign-off command does. The top's grid adds its own drop.
+- A coefficient access, a SECTOR write or a PENDING clear in the very cycle of a take or of a segment's end
+  cannot be placed from the ports, so those orders are specified but not tested.
+- A single level has no flat-timing step.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan and
+placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed
+DEF, and the floorplan and scan check, and it takes about 20 minutes. Other targets:
+
+| Target | Result |
+| --- | --- |
+| `make sim` | every testbench run on the RTL, in the simulator |
+| `make final views` | the routed GDS, DEF and netlist in `build/final/`, and the LEF, SS and FF Liberty, SPEF and SDC in `build/views/` |
+| `make signoff` | the whole flow, `signoff run signoff/itic.toml`, and the own checks |
+| `make own-checks` | scan shift through the 16 chains, the four-state reset run, the power of the three workloads, and the SLVT, outline and latency figures |
+
+Make `build/` a link to a folder outside the checkout before a long run. Each stage saves its database and DEF
+there and is redone only when the content of its inputs changes.
+
+The project needs the installed sign-off command `signoff`, which judges the block, and the synthesis, layout,
+simulation and equivalence tools that the tool notes in `tools/` list with their versions and steps. OpenROAD draws the
+pictures, KLayout merges the GDS, and Verilator runs the testbench inside the sign-off. Every command line of the
+four main tools stands in `tools/`.
+
+## Repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | the RTL, one module per file |
+| `sim/` | simulation models of the two SRAMs, a read probe and the clock gate |
+| `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
+| `constraints/` | the SDC of the functional and scan shift modes |
+| `flow/` | the layout scripts, one file a stage, with their settings |
+| `tools/` | the tool layer: synthesis script, make include, tool notes |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `scripts/`, `mk/`, `tests/cases/` | the project's own checks, their make targets and the bad inputs they must reject |
+| `doc/` | specification, interface, integration notes and review table |
+| `runs/` | the table of runs and a record of each run that decided something |
