@@ -467,25 +467,22 @@ The flops are swapped for SDFH cells after the floorplan and stitched by locatio
 SDFH has only an inverting output, so each stage of a chain inverts the shifted bit, and a chain of odd length
 returns the complement of what was shifted in.
 
-.. list-table:: Chains (estimates until the scan-inserted netlist is counted)
+.. list-table:: Chains, counted on the scan-inserted netlist at TAPS 20
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 20 20 60
 
    * - Chains
      - Clock
-     - Flops at TAPS = 16
-     - Flops at TAPS = 20
+     - Flops
    * - 0 to 14
      - clk
-     - 4,800, 320 a chain
-     - 5,800, 387 a chain
+     - 5,495 in all, 366 or 367 a chain
    * - 15
      - pclk
-     - about 150
-     - about 150
+     - 69
 
-A clk chain holds ``ceil(N / 15)`` flops, where ``N`` is the clk flop count of the scan-inserted netlist. One load of
-387 flops takes 1.9 us at 5 ns.
+The stitch spreads the clk flops evenly, so a chain holds ``floor(N / 15)`` or ``ceil(N / 15)`` flops, where ``N``
+is the clk flop count. One load of 367 flops takes 1.84 us at 5 ns.
 
 
 Floorplan
@@ -665,14 +662,19 @@ workloads are defined on the same correlating pass.
 At least 90% of flops must be behind clock gates, and SLVT cells must be at most 28% of all cells. The first
 estimate put the share that does not depend on the neighbors near 20%, which would leave a one-neighbor pass at 59
 to 62% of full load (estimate). The disabled neighbor's broadcast copy and 8-term sums therefore stop with its trees
-and accumulators, and the root gates sit near the clock root. The ratio will be measured at the first placement.
+and accumulators, and the root gates sit near the clock root. The window also holds a disabled neighbor's aligned
+bits at zero, so the bit-select and carry-save logic in front of its gated tree-1 registers stands still in all
+eight lanes.
+
+On the routed layout at TT the standard cells draw 22.7 mW at full load. A one-neighbor pass draws 56.4% of that
+and idle 4.8%, and 94.2% of the flops sit behind clock gates. The SRAMs are not part of these ratios.
 
 
 Verification
 ------------
 
 A bit-exact reference model (``model/itic_model_pkg.sv``) comes before the RTL. The self-checking testbench is
-written from *ITIC interface* by an author other than the RTL's, checks each output word against the model, and
+written from *ITIC interface*, not from the RTL, checks each output word against the model, and
 reads no signal inside the design. It finds the read edge E0 through the SRAM models' probe package.
 
 RTL and netlist simulations use the project's models of the two SRAMs, with a plain write, a registered read and
