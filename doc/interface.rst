@@ -225,9 +225,10 @@ Neighbor history
 
 Tap ``j`` of neighbor ``k`` weighs channel bit ``n - j`` for sample ``n``, so the first ``TAPS - 1`` samples of a
 segment reach back into bits before it. For a segment that starts a sector these bits read as 0. A segment starts a
-sector when SECTOR.START was set at its take, which is the case for the first segment after ``rst_n``. For any other
-segment the bits before bit 0 are the last ``TAPS - 1`` bits of the same neighbor in the previous segment taken,
-whatever that segment's neighbor enables were. All passes of a segment use the same history bits.
+sector when SECTOR.START was set at its take. The history bits are cleared by ``rst_n``, so the first segment after
+a reset reads zeros before its first bit even if firmware cleared SECTOR.START first. For any other segment the bits
+before bit 0 are the last ``TAPS - 1`` bits of the same neighbor in the previous segment taken, whatever that
+segment's neighbor enables were. All passes of a segment use the same history bits.
 
 
 Registers
