@@ -110,3 +110,13 @@ that decided something is linked in the last column.
      - 0
      - 44,329, 55.7%
      - *Second whole sign-off*
+   * - 10
+     - ``make signoff`` from a clean checkout, with the own checks
+     - whole sign-off
+     - +23.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 44,329, 55.7%
+     - *Release sign-off from a clean checkout*

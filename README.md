@@ -14,26 +14,26 @@ output queue at the east edge.
 
 ## Targets and results
 
-Figures are from the second whole sign-off (run 9 of the table of runs in `runs/`), on the layout built from commit `7a30054`
-and checked at commit `0335639`, and from the project's own checks on that same layout at commit `1de1621`.
-Standard-cell power is at TT with the testbench's activity. SRAM timing and power rest on typical-only views, so
-those figures are estimates.
+Figures are from `make signoff` on a clean checkout of commit `e9acbba` (run 10 of the table of runs in `runs/`),
+which rebuilt the block to GDS, ran the whole sign-off and then the project's own checks. Standard-cell power is
+at TT with the testbench's activity. SRAM timing and power rest on typical-only views, so those figures are
+estimates.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | second sign-off |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | 0 ps at 889 ps | +23.6 ps | second sign-off |
-| Setup at SS, scan shift at 5 ns | 0 ps | +167.2 ps | second sign-off |
-| Hold at FF, both modes | 0 ps | +6.4 ps | second sign-off |
-| Detector, sample, neighbor, APB and interrupt port budgets | 578, 400, 400, 2,500 and 445 ps | met, counted from the mean clock arrival | second sign-off (sdc, slack) |
-| Port registers from the mean clock arrival | 30 ps | 21.0 ps | second sign-off |
-| Clock-pin slew at TT | 60 ps | 36.0 ps | second sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | release sign-off |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | 0 ps at 889 ps | +23.6 ps | release sign-off |
+| Setup at SS, scan shift at 5 ns | 0 ps | +167.2 ps | release sign-off |
+| Hold at FF, both modes | 0 ps | +6.4 ps | release sign-off |
+| Detector, sample, neighbor, APB and interrupt port budgets | 578, 400, 400, 2,500 and 445 ps | met, counted from the mean clock arrival | release sign-off (sdc, slack) |
+| Port registers from the mean clock arrival | 30 ps | 21.0 ps | release sign-off |
+| Clock-pin slew at TT | 60 ps | 36.0 ps | release sign-off |
 | Pass length | 560 cycles | 532 cycles | testbench workload run |
 | Latency, final pass's first read to the first word at the port | 8 cycles | 5 cycles | testbench workload run |
-| Static IR drop, SRAMs at 4 and 2 mW | 3% | 1.34% | second sign-off |
-| Outline | rectangle, 1.6:1, 53% | core 169.776 x 106.110 um, 1.600, 53.1% at the floorplan (55.7% routed) | floorplan, second sign-off |
-| Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | second sign-off (routing) |
-| Placed cells | about 50,000 | 44,329 at TAPS 20, the largest accepted | second sign-off |
+| Static IR drop, SRAMs at 4 and 2 mW | 3% | 1.34% | release sign-off |
+| Outline | rectangle, 1.6:1, 53% | core 169.776 x 106.110 um, 1.600, 53.1% at the floorplan (55.7% routed) | own metrics check, release sign-off |
+| Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | release sign-off (routing) |
+| Placed cells | about 50,000 | 44,329 at TAPS 20, the largest accepted | release sign-off |
 | SLVT share | 28% | 14.0% (6,200 of 44,329 cells) | own metrics check |
 | Idle power | 15% of full load | 4.8% (1.093 of 22.682 mW) | own power check |
 | One-neighbor pass power | 60% of full load | 56.4% (12.793 of 22.682 mW) | own power check |
@@ -42,10 +42,10 @@ those figures are estimates.
 
 ## Status
 
-The block passes its sign-off on the routed layout, and the own scan, four-state, power and metrics checks pass
-on the same layout. The RTL is frozen at commit `544261f`. The outline is fixed there at a core of 169.776 x
-106.110 um (393 rows of 3,144 sites) in a die of 173.232 x 108.270 um, sized from the measured cell and SRAM
-areas at 53% and 1.6:1. A later RTL change needs a reason from a report, a review or a failing test.
+The block is signed off: `make signoff` gives SIGNOFF PASS, and the own scan, four-state, power and metrics
+checks pass in the same run. The RTL is frozen at commit `544261f`. The outline is fixed there at a core of
+169.776 x 106.110 um (393 rows of 3,144 sites) in a die of 173.232 x 108.270 um, sized from the measured cell and
+SRAM areas at 53% and 1.6:1. A later RTL change needs a reason from a report, a review or a failing test.
 
 Closed:
 
@@ -57,8 +57,6 @@ Closed:
 
 Open:
 
-- The passing sign-off ran in a clone outside the project's usual place, so its lock check had no locked copy to
-  compare and printed N/A. The lock passes in CI and with `signoff lock`.
 - One mutant survives: a disabled neighbor's tree-1 gate enable stuck at 1. It changes clock activity only, and
   no port can show it.
 - Margins are small: setup +23.6 ps on the `det_ready` paths and hold +6.4 ps at FF. Paths through the SRAMs rest
@@ -77,7 +75,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan and
 placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed
-DEF, and the floorplan and scan check, and it takes about 20 minutes. Other targets:
+DEF, and the floorplan and scan check, and it took about 12 minutes on this machine. Other targets:
 
 | Target | Result |
 | --- | --- |
