@@ -126,7 +126,8 @@ Units
      - 1,800
 
 These add up to about 32,000 logic cells before buffering, scan, clock tree and hold repair, which are expected to
-add 30 to 40% (estimate). The lanes, the coefficient bank and the correlator scale with ``TAPS``.
+add 30 to 40% (estimate). The lanes, the coefficient bank and the correlator scale with ``TAPS``. As built, TAPS is
+20, synthesis gives 39,076 cells with 5,564 registers, and the routed block holds 44,329 cells.
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``itic_sram_256x64``, ``itic_sram_256x32``,
 ``itic_clock_gate``, ``itic_sync``). The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_256x32``: single
@@ -277,7 +278,7 @@ the next segment's first read can follow its last read in the next cycle.
      - 2 x TAPS / 4
      - 8
      - 10
-   * - Updater output register and ``upd_done`` to the next issue (planned)
+   * - Updater output register and ``upd_done`` to the next issue
      - 2
      - 2
      - 2
@@ -288,7 +289,7 @@ the next segment's first read can follow its last read in the next cycle.
 
 Both figures lie under the limit of 560 cycles a pass. The three spare stages would add three cycles (533 and 535).
 A final pass takes 512 cycles when the detector is ready. The testbench measures the pass length as
-``pass_cycles``.
+``pass_cycles``, 532 at TAPS 20 in the workload run.
 
 Output queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,6 +629,12 @@ Port budgets count from the mean clock arrival at the registers, and each regist
      - -25
    * - Left for the input buffer, two buffer levels and the load-enable multiplexers
      - about 200
+
+As built, the clock tree reaches the registers 268 ps after the clock pin at SS, with 32 ps of skew. The derates on
+that insertion cost the ``det_ready`` path about 35 ps, because its budget counts from the mean arrival taken late
+and its capture register is taken early. The clock tree stage therefore gives each group of ``det_ready`` capture
+registers the branch that clocks it about 18 ps after the mean, inside the 30 ps window, and the path meets setup
+with 23.6 ps to spare.
 
 This covers two buffer levels to about 75 loads: 65 port register bits, the queue's read pointer and count, and
 the credit and done flops. The outputs ``det_data`` and ``det_valid`` leave the same 311 ps, less uncertainty, skew,
