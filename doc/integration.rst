@@ -19,7 +19,7 @@ Clocks and resets
      - Notes
    * - ``clk``
      - 889 ps (1.125 GHz)
-     - 5 ns in scan shift. The block's insertion delay is about 300 ps (estimate), and its Liberty views carry the
+     - 5 ns in scan shift. The block's insertion delay is 268 ps at SS in the release sign-off (run 10 of the table of runs), and its Liberty views carry the
        measured figure, so balance the top's tree against them.
    * - ``pclk``
      - 5 ns (200 MHz)
@@ -76,8 +76,8 @@ Latency and throughput
 ----------------------
 
 The channel's retry sequencer counts on at most 8 cycles from a final pass's first SRAM read to its first cleaned
-word at ``det_*``, without backpressure. The block gives 5 cycles by design. The figure measured on the final
-netlist is the testbench's ``latency_cycles``. The block returns eight samples a cycle, and a pass takes at most 560
+word at ``det_*``, without backpressure. The block gives 5 cycles by design, and the testbench's ``latency_cycles``
+measured 5 in the release sign-off, on the RTL and on the routed netlist. The block returns eight samples a cycle, and a pass takes at most 560
 cycles per segment.
 
 
@@ -91,7 +91,8 @@ The static IR-drop analysis assumes 4 mW for each 256x64 SRAM and 2 mW for each 
 the six. The figure is applied to every instance, although a cycle reads one sample SRAM and writes one more, so
 it is pessimistic. The SRAM views are abstract and typical only, so the figure is an estimate.
 
-The block's sign-off holds its own drop to 3% of the supply on each rail, fed at its M8 and M9 pins. The top's drop
+The block's sign-off holds its own drop to 3% of the supply on each rail, fed at its M9 pins, and measured 1.34% in
+the release sign-off. The top's drop
 to those pins adds to it. When you share out the chip's IR-drop budget between the levels, take the block's
 measured drop from its sign-off report and keep the top's share below the remainder.
 
@@ -136,10 +137,10 @@ Scan
      - Hookup
    * - 0 to 14
      - ``clk``
-     - ``scan_in[i]`` to ``scan_out[i]``, about 320 flops each at TAPS = 16 and 387 at 20 (estimate)
+     - ``scan_in[i]`` to ``scan_out[i]``, 366 or 367 flops each
    * - 15
      - ``pclk``
-     - ``scan_in[15]`` to ``scan_out[15]``, about 150 flops (estimate)
+     - ``scan_in[15]`` to ``scan_out[15]``, 69 flops
 
 In shift mode hold ``scan_en`` at 1 and run both clocks at 5 ns. ``scan_en`` also opens all clock gates through
 its test enable. Hold it at 0 in functional mode. The chains use SDFH flops, which invert, so a chain of odd length
