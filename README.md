@@ -75,7 +75,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan and
 placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed
-DEF, and the floorplan and scan check, and it took about 12 minutes on this machine. Other targets:
+DEF, and the floorplan and scan check, and it took 10 minutes on this machine. Other targets:
 
 | Target | Result |
 | --- | --- |
