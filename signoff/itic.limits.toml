@@ -89,3 +89,8 @@ max = 560
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: a 1.6:1 rectangle sized at 53% utilization, never to grow
+[[goal]]
+figure = "die_area_um2"
+max = 18756
