@@ -20,7 +20,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_ALL := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
 EQUIV_LIBS = $(shell tclsh flow/list_files.tcl libs SS)
 
-.PHONY: all synth floorplan place cts route final views ci-flow equivalence picture doc-picture \
+.PHONY: all synth floorplan place cts route final views ci-flow equivalence picture unit-boxes unit-picture doc-picture \
         rtl-lint sim early signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -51,7 +51,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.stamp
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 $(BUILD)/floorplan/inputs.stamp: $(BUILD)/synth/$(DESIGN).v $(SDC_ALL) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/itic_macros.tcl flow/itic_pins.tcl flow/pdn.tcl flow/scan_swap.tcl FORCE
+    flow/floorplan.tcl flow/itic_macros.tcl flow/itic_pins.tcl flow/itic_regions.tcl flow/pdn.tcl flow/scan_swap.tcl FORCE
 	$(call stamp,floorplan)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.stamp
@@ -116,7 +116,20 @@ picture: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/picture.tcl
 	PICTURE_STAGE=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl
 
-doc-picture: $(BUILD)/final/$(DESIGN).png
+# Unit boxes and the picture of the placed units, from a stage's DEF
+unit-boxes: $(BUILD)/final/units.log
+
+unit-picture: $(BUILD)/final/$(DESIGN)_units.png
+
+$(BUILD)/%/units.log $(BUILD)/%/unit_cells.txt: $(BUILD)/%/$(DESIGN).odb scripts/unit_boxes.tcl
+	UNIT_DEF=$(BUILD)/$*/$(DESIGN).def UNIT_CELLS=$(BUILD)/$*/unit_cells.txt \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/unit_boxes.tcl > $(BUILD)/$*/units.run 2>&1; \
+	  status=$$?; grep "^units:" $(BUILD)/$*/units.run; test $$status -eq 0 && mv $(BUILD)/$*/units.run $(BUILD)/$*/units.log
+
+$(BUILD)/%/$(DESIGN)_units.png: $(BUILD)/%/unit_cells.txt scripts/unit_picture.py
+	klayout -zz -rd cells_file=$< -rd out=$@ -r scripts/unit_picture.py
+
+doc-picture: $(BUILD)/final/$(DESIGN)_units.png
 	mkdir -p doc
 	cp $< doc/layout.png
 

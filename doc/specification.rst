@@ -518,28 +518,60 @@ Repair, the clock tree and hold buffers add about 2.5 points, so the routed bloc
 
 The outline is fixed at RTL freeze and never grows. Data flows from west to east.
 
+Only the SRAMs and the output queue are constrained. The SRAMs are placed by the floorplan, and the output queue
+is fenced into an east strip at the ``det_*`` pins. The strip is 18 um wide, 60 um tall and centered on the pins,
+and it stands 2 um off the core's east edge so that the port buffers fit between it and the pins. The queue's
+registers, and every unnamed cell that drives only the queue, are members of the fence. Placement puts the other
+units where their connections pull them.
+
+The fence takes 2,991 cells of 488 um2 at the floorplan, which fill 45% of its 1,079 um2. The rest is left for the
+repair, hold and clock branch buffers on the queue's nets, which join the fence (3,350 members on the routed
+layout). A strip 40 um tall (68% full) lost 2 ps of setup against the 60 um strip, and one 80 um tall spread the
+port register further along the edge with no gain in slack.
+
+The boxes below hold 90% of each unit's cell area. They were measured on the routed layout of run 12 of the
+table of runs with ``make unit-boxes``. A unit's unnamed cells are assigned to it by connection, since synthesis
+names only the registers. The full boxes, cell counts and areas are written to ``build/final/units.log``.
+
 .. list-table:: Regions
    :header-rows: 1
-   :widths: 28 72
+   :widths: 18 50 32
 
    * - Region
      - Contents
+     - Measured box, x0 y0 x1 y1 (um)
    * - West band (x from 0 to about 60 um)
      - Column A holds sample SRAMs 0 and 1 stacked, pins east (MY), flush with the west edge. A channel of at least
        14 um follows, with the sample capture and write registers. Column B holds sample SRAMs 2 and 3, pins west
-       (R0). Column C holds neighbor SRAMs 0 and 1, pins east (MY), with the neighbor capture and the window beside
-       its pins.
+       (R0). Column C holds neighbor SRAMs 0 and 1, pins east (MY), with the neighbor capture and fill control
+       beside its pins.
+     - SRAMs 1.7 11.4 62.5 96.4, sample buffer 21.1 32.3 31.2 91.9, neighbor buffer 27.6 8.8 65.0 68.4,
+       fill control 20.9 42.0 65.4 89.2
    * - Middle west
-     - coefficient bank and ``SH_k``, beside the window
+     - coefficient bank and ``SH_k``, beside the window. The window spreads east along its taps into the lanes.
+     - coefficient bank 67.2 33.3 94.1 74.7, window 26.5 19.6 112.5 91.1
    * - Middle
-     - the eight lanes as bands stacked north to south
+     - the eight lanes. They are not placed as bands. Each lane spreads over the whole middle, and the lanes
+       share one area.
+     - lanes 25.1 2.6 104.7 105.7, each lane within 23.0 1.5 105.9 106.8
    * - Middle east
-     - correlator, neighbor 0 in the south half and neighbor 1 in the north half, each fed by its own broadcast
+     - correlator, neighbor 0 in the north half and neighbor 1 in the south half, each fed by its own broadcast
        copy, and the updater between the correlator and the coefficient bank
+     - correlator 111.3 3.6 164.9 104.4 (neighbor 0 111.9 47.9 162.7 105.7, neighbor 1 111.6 2.3 166.9 58.5),
+       updater 68.9 38.7 144.6 71.7
    * - East strip
-     - output queue and port register, within about 20 um of the ``det_*`` pins
-   * - North strip
-     - APB bridge, register file, sequencer and the ``irq`` flop
+     - output queue and port register, fenced within about 21 um of the ``det_*`` pins, which stand at x 173.1 um
+       and y 51.0 to 57.2 um. The farthest port register bit is 34.5 um from its pin, most of it along y.
+     - fence 151.5 24.0 169.5 84.0, output queue 152.3 25.5 168.8 82.8, port register 156.6 31.5 168.6 77.9
+   * - North
+     - APB bridge at the north edge under its pins. The register file and the sequencer reach from the north edge
+       down into the middle, and the sequencer sits at the west end.
+     - APB bridge 81.2 97.9 117.4 107.1, register file 68.5 46.0 115.7 106.5, sequencer 22.5 68.7 79.6 97.9
+
+Without the fence (run 11, the release layout rebuilt) the output queue sat in the south-east corner at
+117.6 2.0 164.2 23.4 um, 55.5 um from the pins, and its farthest port register bit was 89.2 um from its pin.
+The fence shortens the ``det_data`` and ``det_valid`` paths but leaves the ``det_ready`` paths about where they
+were, because those are bounded by hold repair at the fast corner. *Unit placement* in ``runs/`` gives the figures.
 
 The channel between columns A and B is at least 14 um wide because narrower rows beside a macro get no well taps.
 Macros sit flush with the core edge or abut each other where no rows fit between them.

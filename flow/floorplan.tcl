@@ -96,6 +96,9 @@ source [file join [file dirname [info script]] itic_pins.tcl]
 # Swap flops for scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# Fence the output queue at its pins
+source [file join [file dirname [info script]] itic_regions.tcl]
+
 # Report
 set core [$block getCoreArea]
 set core_um2 [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]

@@ -78,6 +78,11 @@ set channel_width 15.12
 set stack_gap 1.08
 set tap_distance 25
 
+# Output queue strip at the det_* pins
+set queue_strip_width 18.0
+set queue_strip_height 60.0
+set queue_strip_gap 2.0
+
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7

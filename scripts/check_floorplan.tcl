@@ -259,6 +259,52 @@ foreach kind {side layer} {
         "[llength $errors] of $pin_total pin shapes wrong[expr {[llength $errors] ? ": [lrange $errors 0 4]" : ""}]"
 }
 
+# Check the output queue's strip
+# The fence must stand at the east edge, span the det_* pins, and hold every register of the queue.
+set strip_width [setting queue_strip_width]
+set strip_gap [setting queue_strip_gap]
+set queue_region ""
+foreach region [$block getRegions] {
+    if {[$region getName] eq "output_queue"} {
+        set queue_region $region
+    }
+}
+if {$queue_region eq "" || ![llength [$queue_region getBoundaries]] || $strip_width eq "" || $strip_gap eq ""} {
+    result 0 region/output_queue "no output_queue region with a box, or no strip settings"
+} else {
+    set strip [lindex [$queue_region getBoundaries] 0]
+    set east_gap [um [expr {[$core xMax] - [$strip xMax]}]]
+    set width [um [$strip getDX]]
+    set det_low {}
+    set det_high {}
+    foreach bterm [$block getBTerms] {
+        if {[string match det_* [$bterm getName]]} {
+            lappend det_low [[$bterm getBBox] yMin]
+            lappend det_high [[$bterm getBBox] yMax]
+        }
+    }
+    set spans [expr {[llength $det_low] && [$strip yMin] <= [tcl::mathfunc::min {*}$det_low] && [$strip yMax] >= [tcl::mathfunc::max {*}$det_high]}]
+    result [expr {$east_gap <= $strip_gap + 0.1 && $width <= $strip_width + 0.1 && $spans}] region/output_queue \
+        [format "strip (%.2f %.2f) to (%.2f %.2f), %.2f um wide, %.2f um from the core's east edge, det_* pins spanned: %s" \
+        [um [$strip xMin]] [um [$strip yMin]] [um [$strip xMax]] [um [$strip yMax]] $width $east_gap [expr {$spans ? "yes" : "no"}]]
+    set outside {}
+    set queue_cells 0
+    foreach inst [$block getInsts] {
+        if {![string match u_output_queue.* [string map {\\ ""} [$inst getName]]]} {
+            continue
+        }
+        incr queue_cells
+        set box [$inst getBBox]
+        set group [$inst getGroup]
+        if {$group eq "NULL" || $group eq "" || [$group getName] ne "output_queue" ||
+            [$box xMin] < [$strip xMin] || [$box xMax] > [$strip xMax] || [$box yMin] < [$strip yMin] || [$box yMax] > [$strip yMax]} {
+            lappend outside [$inst getName]
+        }
+    }
+    result [expr {$queue_cells > 0 && [llength $outside] == 0}] region/output_queue_cells \
+        "[llength $outside] of $queue_cells output queue registers outside the strip[expr {[llength $outside] ? ": [lrange $outside 0 4]" : ""}]"
+}
+
 # Check routing layers
 foreach name {signal_layers clock_layers} {
     set range [setting $name]

@@ -9,7 +9,10 @@ ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 1800 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 1620 N DO 1800 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 1800 BY 1 STEP 54 0 ;
 ROW ROW_4 asap7sc7p5t 1080 19170 N DO 1800 BY 1 STEP 54 0 ;
-COMPONENTS 7 ;
+REGIONS 1 ;
+- output_queue ( 10000 20000 ) ( 30000 80000 ) + TYPE FENCE ;
+END REGIONS
+COMPONENTS 8 ;
 - u_sample_buffer.g_sram\[0\].u_sram.u_macro fakeram_256x64 + FIXED ( 5000 20000 ) N ;
 - u_sample_buffer.g_sram\[1\].u_sram.u_macro fakeram_256x64 + FIXED ( 70000 20000 ) FN ;
 - chain_a SDFHx1_ASAP7_75t_L + PLACED ( 2160 1080 ) N ;
@@ -17,6 +20,7 @@ COMPONENTS 7 ;
 - plain_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 8640 1350 ) FS ;
 - sync_first SDFHx1_ASAP7_75t_L + PLACED ( 10800 1620 ) N ;
 - near_macro BUFx2_ASAP7_75t_L + PLACED ( 22000 30000 ) N ;
+- u_output_queue.det_last SDFHx1_ASAP7_75t_L + PLACED ( 50004 1620 ) N ;
 END COMPONENTS
 PINS 10 ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -53,4 +57,7 @@ NETS 11 ;
 - scan_out[1] ( PIN scan_out[1] ) ( sync_first QN ) ;
 - det_ready ( PIN det_ready ) ( sync_first D ) ;
 END NETS
+GROUPS 1 ;
+- output_queue u_output_queue.det_last + REGION output_queue ;
+END GROUPS
 END DESIGN

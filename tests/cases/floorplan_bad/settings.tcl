@@ -13,3 +13,7 @@ set macro_halo 2.0
 set signal_layers M2-M9
 set clock_layers M4-M7
 set pin_layer_west M4
+
+# Output queue strip, which the layout's fence misses
+set queue_strip_width 18.0
+set queue_strip_gap 2.0
