@@ -162,6 +162,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory path-classes || status=1; \
 	exit $$status
 
 clean:

@@ -1,0 +1,2 @@
+s/\.u_lane\./.u_slice./g
+s/\\\.u_lane\\\./\\.u_slice\\./g

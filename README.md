@@ -84,6 +84,7 @@ DEF, and the floorplan and scan check, and it took 10 minutes on this machine. O
 | `make signoff` | the whole flow, `signoff run signoff/itic.toml`, and the own checks |
 | `make unit-boxes unit-picture` | each unit's box on the routed layout in `build/final/units.log`, and the picture of the placed units in `build/final/itic_units.png`, which `make doc-picture` copies to `doc/layout.png` |
 | `make own-checks` | scan shift through the 16 chains, the four-state reset run, the power of the three workloads, and the SLVT, outline and latency figures |
+| `make path-classes` | after `make signoff`, the worst setup path at SS and hold path at FF of each timing class, on the final layout with the sign-off's parasitics, as a table in `build/paths/` |
 
 Make `build/` a link to a folder outside the checkout before a long run. Each stage saves its database and DEF
 there and is redone only when the content of its inputs changes.
