@@ -15,6 +15,8 @@ squeezed-sector retry by subtracting the interference of both adjacent tracks, a
    * - `ITIC interface <interface.rst>`_
      - ports, handshakes, word formats, registers, resets and the outcome of conflicting requests
    * - `ITIC integration notes <integration.rst>`_
-     - what the chip level provides and relies on, hand-off views and scan hookup
+     - pins, clocks, port budgets and slacks, resets, scan, supply pins and keep-outs, IR drop and power for the top
+   * - `ITIC release notes <release_notes.rst>`_
+     - what release 1.0 contains, its release run, the views and how they are built, known limits
    * - `ITIC design review <design_review.rst>`_
      - the review findings, their fixes and the runs that cover them

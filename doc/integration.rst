@@ -1,39 +1,56 @@
 ITIC integration notes
 ======================
 
-ITIC is one hardened block, ``itic``, placed once for each actuator. It sits between the sector buffer's DMA on
-its west edge and the detector input on its east edge, with APB, the interrupt, scan, clocks and resets on its
-north edge. This note lists what the chip level must provide and what it can rely on. Ports, registers and reset
-behavior are specified in *ITIC interface*.
+ITIC is one hardened block, ``itic``, placed once for each actuator. The sector buffer's DMA connects to its west
+edge and the detector input to its east edge. APB, the interrupt, scan, the clocks and the resets are on the north
+edge. Ports, registers and reset behavior are specified in *ITIC interface*, and the hand-off views are listed in
+*ITIC release notes*.
+
+The tables of pins, supply straps, obstructions and clock insertion are generated from the final layout and its
+views by ``make doc-figures``, which you run after ``make final views``. Each generated table names the checksum of
+the DEF that it was made from. The committed tables come from the layout of run 10 of the table of runs, whose DEF
+has the same checksum in the sign-off report of that run. The slacks and the IR drop below are taken from the
+release sign-off, run 10 (commit ``e9acbba``).
 
 
-Clocks and resets
------------------
+Pins
+----
+
+.. include:: generated/pins.rst
+
+Pins sit on every second routing track of their layer and skip the tracks under the block's straps. Each pin shape
+is 0.2 um deep from the die edge. On the north edge the order from west to east is ``scan_in``, ``scan_en``, APB,
+``clk``, ``rst_n``, ``pclk``, ``presetn``, ``irq`` and ``scan_out``. Buses are placed in bit order.
+
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 24 60
 
    * - Pin
-     - Requirement
+     - Period
      - Notes
    * - ``clk``
-     - 889 ps (1.125 GHz)
-     - 5 ns in scan shift. The block's insertion delay is 268 ps at SS in the release sign-off (run 10 of the table of runs), and its Liberty views carry the
-       measured figure, so balance the top's tree against them.
+     - 889 ps, 5 ns in scan shift
+     - all logic except the pclk side of the APB bridge
    * - ``pclk``
-     - 5 ns (200 MHz)
-     - asynchronous to ``clk``, 5 ns in scan shift
-   * - ``rst_n``
-     - low for at least 20 ns
-     - asynchronous assertion and release, synchronized inside
-   * - ``presetn``
-     - low for at least 20 ns
-     - asynchronous assertion and release, synchronized inside
+     - 5 ns in both modes
+     - asynchronous to ``clk``
 
-Both clocks must run while either reset is low, because the resets act synchronously inside. The resets need no
-order between them. After ``rst_n`` the coefficients are 0 and SECTOR.START is 1, so firmware must seed the
-coefficients again, and the DMA must restart with the first word of a segment.
+The insertion delay below runs from the clock pin to the clock pins of the flops. It is timed from an ideal edge at
+the pin, with the parasitics of the SPEF views and no derate. The pin load is the clock pin capacitance of the
+Liberty view of each corner.
+
+.. include:: generated/clocks.rst
+
+The Liberty views also carry the insertion, as minimum and maximum clock tree path arcs against the input
+transition. Balance your tree against the mean arrival, because the port budgets count from it.
+
+In run 10 the sign-off, which extracts the parasitics itself and drives each clock pin through a
+``BUFx2_ASAP7_75t_R``, measured a mean arrival of 267.9 ps for ``clk`` and 75.7 ps for ``pclk`` at SS.
 
 ``irq`` is a level from a flop in the clk domain. Synchronize it if your interrupt controller runs on another
 clock.
@@ -42,108 +59,216 @@ clock.
 Port budgets
 ------------
 
-The budgets in *ITIC interface*, section Ports, count from the mean clock arrival at the block's registers. Each
-register on a port path lies within 30 ps of that mean. The block's timing assumes a ``BUFx2_ASAP7_75t_R`` driving
-each input and 4 fF on each output.
+A budget is the delay that your side may spend, counted from the mean clock arrival at the block's registers. That
+arrival is the arrival at the block's clock pin plus the mean insertion above. The minimum delay outside is 0 ps
+for all ports, so data must not change before that mean arrival. The block was timed with a
+``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output, with 5% OCV.
+
+The slacks are the worst of each group in run 10, read from the sign-off's timing tables of the functional mode (the
+scan ports from those of the shift mode). These tables keep the worst path of each endpoint. Setup is given at SS
+and hold at FF, the worse corner for all groups.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 66
+   :widths: 18 22 16 16 28
 
-   * - Interface
+   * - Group
      - Budget
-     - Assumption at the top
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+     - Worst setup path
    * - ``det_*``
      - 578 ps each way
-     - The detector sits across the die and shares its input with the live read path, so the top has no retiming
-       flop. The 578 ps cover the wire across the die and the detector's input selection and setup. Inside, the
-       block keeps about 200 ps for ``det_ready``, which stalls the whole output stage in the same cycle.
-   * - ``smp_*``, ``nbr_*``
+     - 23.6
+     - 27.6
+     - ``det_ready`` to the port register
+   * - ``smp_*``
      - 400 ps each way
-     - The sector buffer's DMA is adjacent to the west edge.
+     - 205.6
+     - 10.9
+     - ``smp_ready`` out
+   * - ``nbr_*``
+     - 400 ps each way
+     - 216.2
+     - 18.5
+     - ``nbr_data`` to the write register
    * - ``apb_*``
      - 2.5 ns each way
-     - pclk domain, north edge
+     - 2,107.5
+     - 10.5
+     - ``apb_penable`` to the held address
    * - ``irq``
      - 445 ps out
-     - north edge
+     - 272.9
+     - 53.3
+     - ``irq`` out
+   * - ``scan_in``, ``scan_out``
+     - 2.5 ns each way, shift mode
+     - 2,190.0
+     - 6.4
+     - ``scan_out[1]`` out
 
-If the detector moves, or a retiming flop is added at the top, the output latency grows by one cycle for each flop
-and the retry sequencer must count it.
+The registers on port paths lie within 21.0 ps of the mean arrival in run 10, against a window of 30 ps.
 
-
-Latency and throughput
-----------------------
-
-The channel's retry sequencer counts on at most 8 cycles from a final pass's first SRAM read to its first cleaned
-word at ``det_*``, without backpressure. The block gives 5 cycles by design, and the testbench's ``latency_cycles``
-measured 5 in the release sign-off, on the RTL and on the routed netlist. The block returns eight samples a cycle, and a pass takes at most 560
-cycles per segment.
-
-
-Power
------
-
-The block's supply pins are its M8 and M9 straps, and the top's grid connects to them there. The block routes
-signals on M1 to M7 only. M8 and M9 over the block carry the top's power and no signal.
-
-The static IR-drop analysis assumes 4 mW for each 256x64 SRAM and 2 mW for each 256x32 SRAM at full rate, 20 mW for
-the six. The figure is applied to every instance, although a cycle reads one sample SRAM and writes one more, so
-it is pessimistic. The SRAM views are abstract and typical only, so the figure is an estimate.
-
-The block's sign-off holds its own drop to 3% of the supply on each rail, fed at its M9 pins, and measured 1.34% in
-the release sign-off. The top's drop
-to those pins adds to it. When you share out the chip's IR-drop budget between the levels, take the block's
-measured drop from its sign-off report and keep the top's share below the remainder.
+The detector sits across the die and shares its input with the live read path, so the top has no retiming flop
+on ``det_*``. The 578 ps cover the wire across the die and the detector's input selection and setup. If you add a
+retiming flop, the output latency grows by one cycle for each flop, and the retry sequencer must count it against
+its limit of 8 cycles (the block uses 5).
 
 
-Hand-off views
---------------
+Resets
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 16 70
 
-   * - View
-     - Where it is built
-   * - GDS
-     - ``build/final/itic.gds`` (``make final``)
-   * - Scan-inserted netlist
-     - ``build/final/itic.v`` (``make final``)
-   * - LEF
-     - ``build/views/itic.lef`` (``make views``)
-   * - SS and FF Liberty
-     - ``build/views/itic_ss.lib``, ``build/views/itic_ff.lib`` (``make views``)
-   * - SPEF
-     - ``build/views/itic_ss.spef``, ``build/views/itic_ff.spef`` (``make views``)
-   * - SDC
-     - ``constraints/itic_func.sdc`` (functional) and ``constraints/itic_shift.sdc`` (scan shift), and
-       ``build/views/itic.sdc`` as written with the views
+   * - Pin
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - 20 ns
+     - resets the clk domain, the coefficients included, and is also seen by the pclk side
+   * - ``presetn``
+     - 20 ns
+     - resets the pclk side of the APB bridge only
 
-The Liberty views are written one corner at a time, from constraints without the driving-cell lines, so each view
-carries its own corner's clock to output. Figures that rest on the SRAM models are estimates. The block is not
-signed off until its sign-off run passes, and the README states the current status.
+Both resets are asserted asynchronously and released through three-flop synchronizers inside. Both clocks must run
+while either reset is low, because the resets act synchronously. The 20 ns cover four pclk cycles, which the pclk
+side needs to see a ``rst_n`` pulse. The resets need no order, and either may be released first. A port stops
+taking transfers after the third edge of its clock that samples its reset low, and takes the first transfer again at
+the fifth edge after the release. *ITIC interface*, section Resets, gives each edge. After ``rst_n`` the
+coefficients are 0 and SECTOR.START is 1, so firmware must seed the coefficients again, and the DMA must restart
+with the first word of a segment. The specification and the interface give the same lengths and edges.
 
 
 Scan
 ----
 
+In shift mode hold ``scan_en`` at 1 and run both clocks at 5 ns. ``scan_en`` also opens all clock gates through
+its test enable. Hold it at 0 in functional mode. The chain lengths below are those of the scan check in run 10.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 34 12 14 40
 
    * - Chains
      - Clock
-     - Hookup
-   * - 0 to 14
+     - Flops
+     - Shifted out
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``clk``
-     - ``scan_in[i]`` to ``scan_out[i]``, 366 or 367 flops each
+     - 366
+     - the bits shifted in
+   * - 2, 5, 8, 11, 14
+     - ``clk``
+     - 367
+     - their complement
    * - 15
      - ``pclk``
-     - ``scan_in[15]`` to ``scan_out[15]``, 69 flops
+     - 69
+     - their complement
 
-In shift mode hold ``scan_en`` at 1 and run both clocks at 5 ns. ``scan_en`` also opens all clock gates through
-its test enable. Hold it at 0 in functional mode. The chains use SDFH flops, which invert, so a chain of odd length
-returns the complement of the bits shifted in. No chain mixes clocks. If you join chains of different clocks at the
-top, put a lockup latch between them. The chain lengths of the final netlist are reported by the scan shift
-simulation.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an inverting output, so a chain of odd
+length returns the complement of what was shifted in. One load of the longest chain takes 1.835 us at 5 ns. No
+chain mixes clocks. If you join chains of different clocks at the top, place a lockup latch between them.
+
+
+Power grid and keep-outs
+------------------------
+
+The block's supply pins are its straps on M8 and M9, and your grid connects to them there.
+
+.. include:: generated/supply.rst
+
+The block routes signals on M2 to M7 and its grid on M1, M2 and M5 to M9. M8 and M9 over the block are kept for
+your power. The LEF view obstructs the layers below.
+
+.. include:: generated/obstructions.rst
+
+Because the view obstructs M8 and M9 over the whole outline, a router that honors the obstruction will not take
+your straps across the block. Place your M8 and M9 straps over the block on the block's pins, with the widths and
+centers in the supply table, or connect to the pins from outside the outline.
+
+The static IR drop of the block was analyzed at TT (0.70 V) with ideal sources on all M9 straps and 64.9 mW in
+all. Of that, 39.0 mW is SRAM power, each SRAM taken at the power of its typical view with the testbench's activity
+plus the specification's 4 mW (256x64) or 2 mW (256x32). The drop therefore rests on the SRAM views and is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Rail
+     - Block's drop in run 10
+     - Limit
+     - Left for the top
+   * - ``VDD``
+     - 1.34% (9.40 mV)
+     - 3%
+     - 1.66%
+   * - ``VSS``
+     - 1.31% (9.17 mV)
+     - 3%
+     - 1.69%
+
+The drops of the levels add. If the chip holds 3% per rail from its supply to the cells, your drop to the block's
+M9 pins must stay within the remainder.
+
+
+Power
+-----
+
+The three workloads are defined in *ITIC specification*, section Power. The standard-cell figures are from the
+power check of run 10, at TT with the testbench's activity on the routed netlist. They do not count glitches. The
+SRAM figure is the specification's 4 mW for each 256x64 and 2 mW for each 256x32 at full rate, 20 mW for the six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Workload
+     - Standard cells at TT (mW)
+     - SRAMs (mW)
+     - Total (mW)
+   * - Full load
+     - 22.682
+     - 20.0, estimate
+     - 42.7, estimate
+   * - One neighbor
+     - 12.793
+     - 20.0, estimate
+     - 32.8, estimate
+   * - Idle
+     - 1.093
+     - 20.0, estimate
+     - 21.1, estimate
+
+The SRAM figure is kept at full rate in all three workloads. A one-neighbor pass makes the same SRAM reads and fill
+writes as full load, because each neighbor word holds the bits of both neighbors. In idle no SRAM is accessed, but
+the SRAM clocks pass no clock gate, and the typical-only views cannot separate clock, leakage and access power. Their
+figure hardly moves between the workloads (18.943 mW at full load and 18.929 mW idle in the same power check), so
+the full-rate figure is kept as a bound. The idle total is therefore pessimistic.
+
+
+Typical-only SRAM views
+-----------------------
+
+The kit gives the two SRAMs a typical Liberty view only, which stands in at SS and FF. These figures rest on it and
+are estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Figure
+     - How it depends on the SRAM views
+   * - SRAM timing
+     - Every path into or out of an SRAM is timed with the typical view, derated by 10% each way. This includes the
+       SRAM setup and hold checks and the read paths in the block's Liberty views.
+   * - SRAM power
+     - The SRAM column and the totals of the power table.
+   * - IR drop
+     - The SRAM instances carry 39.0 mW of the 64.9 mW in the drop analysis.
+
+When real SRAM views are available, the block must be timed and its drop analyzed again before these figures hold.

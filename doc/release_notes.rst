@@ -1,0 +1,106 @@
+ITIC release notes
+==================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of ``itic``, the inter-track interference canceller, as one flat block on ASAP7
+at 889 ps with TAPS 20. It contains:
+
+* the RTL, one module per file, with its SRAM, clock gate and synchronizer wrappers;
+* the bit-exact reference model, the self-checking testbench and the simulation models of the two SRAMs;
+* the constraints of the functional and scan shift modes;
+* the flow from synthesis to GDS (synthesis, floorplan, power grid, placement, scan stitch, clock tree, routing and
+  fill), driven by make;
+* the sign-off configuration, the project's checks beyond sign-off and the hand-off views that the flow builds.
+
+Release run
+~~~~~~~~~~~
+
+The release is the commit whose ``make signoff`` from a clean checkout gives SIGNOFF PASS and passes the
+project's checks. The table holds the figures of run 10 of the table of runs, which is the last such run. At the
+release, the release commit and its run replace the values marked *release*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - Release commit (*release*)
+     - ``e9acbba``
+   * - Release run (*release*)
+     - run 10, ``make signoff`` from a clean checkout
+   * - Verdict (*release*)
+     - SIGNOFF PASS (29 checks passed, 5 not applicable), project checks 4 of 4 passed
+   * - Setup WNS at SS, functional and scan shift (*release*)
+     - +23.6 ps and +167.2 ps
+   * - Hold WNS at FF, both modes (*release*)
+     - +6.4 ps
+   * - Placed cells (*release*)
+     - 44,329
+
+The port slacks, insertion delays, IR drop and power of the same run are given in *ITIC integration notes*.
+
+
+Views
+-----
+
+You build the views with ``make final views``. The final stage writes the routed layout and merges the GDS, and the
+views stage extracts the routed block and writes the models, one corner in each session of the layout tool. A model
+written with several corners loaded takes the slow clock to output at the fast corner, so the corners are kept
+apart. The models are written from the functional constraints with the driving cells of the inputs removed,
+because a model that counts the driver into every arc hides hold at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - View
+     - File
+     - Written by
+   * - GDS
+     - ``build/final/itic.gds``
+     - ``make final``
+   * - Scan-inserted netlist
+     - ``build/final/itic.v``, also ``build/views/itic.v``
+     - ``make final``, ``make views``
+   * - LEF abstract
+     - ``build/views/itic.lef``
+     - ``make views``, with the SS corner
+   * - Liberty, SS and FF
+     - ``build/views/itic_ss.lib``, ``build/views/itic_ff.lib``
+     - ``make views``, one session per corner
+   * - SPEF, SS and FF
+     - ``build/views/itic_ss.spef``, ``build/views/itic_ff.spef``
+     - ``make views``, one session per corner
+   * - SDC, functional mode
+     - ``build/views/itic.sdc``
+     - ``make views``, with the reference registers resolved
+   * - SDC, scan shift mode
+     - ``constraints/itic_shift.sdc``
+     - source file, not written with the views
+
+``make doc-figures`` then regenerates the layout tables of *ITIC integration notes* from the same layout and views.
+
+
+Known limits
+------------
+
+* The SRAMs have typical-only Liberty views, which stand in at SS and FF with a 10% derate. SRAM timing, SRAM power
+  and the IR drop rest on them and are estimates.
+* The kit's LEF has no antenna rules, so the antenna check of the sign-off does not apply and the block was not
+  checked for antennas.
+* The block is a single level, so the release has no flat-timing step. The top times the block through its Liberty
+  views, or flat with the netlist and SPEF.
+* The LEF abstract obstructs all layers, M8 and M9 included, over the whole outline. Your M8 and M9 straps over the
+  block must land on its supply pins.
+* The source constraints take their reference registers from the sign-off command's SDC helper. The functional SDC
+  of the views has them resolved, but the scan shift mode has only its source file, which needs that helper.
+* The margins are small. Setup has 23.6 ps to spare on the ``det_ready`` paths at SS, and hold 6.4 ps at FF.
+
+
+Pending items
+-------------
+
+``signoff/pending`` lists no open item at the release commit (*release*), so no figure is pending.

@@ -83,6 +83,7 @@ DEF, and the floorplan and scan check, and it took 10 minutes on this machine. O
 | `make final views` | the routed GDS, DEF and netlist in `build/final/`, and the LEF, SS and FF Liberty, SPEF and SDC in `build/views/` |
 | `make signoff` | the whole flow, `signoff run signoff/itic.toml`, and the own checks |
 | `make unit-boxes unit-picture` | each unit's box on the routed layout in `build/final/units.log`, and the picture of the placed units in `build/final/itic_units.png`, which `make doc-picture` copies to `doc/layout.png` |
+| `make doc-figures` | the tables of pins, supply straps, obstructions and clock insertion in `doc/generated/`, from the final layout and views |
 | `make own-checks` | scan shift through the 16 chains, the four-state reset run, the power of the three workloads, and the SLVT, outline and latency figures |
 | `make path-classes` | after `make signoff`, the worst setup path at SS and hold path at FF of each timing class, on the final layout with the sign-off's parasitics, as a table in `build/paths/` |
 
@@ -106,5 +107,5 @@ four main tools stands in `tools/`.
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `scripts/`, `mk/`, `tests/cases/` | the project's own checks, their make targets and the bad inputs they must reject |
-| `doc/` | specification, interface, integration notes and review table |
+| `doc/` | specification, interface, integration and release notes, review table |
 | `runs/` | the table of runs and a record of each run that decided something |
