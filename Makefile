@@ -98,17 +98,34 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	klayout -zz -rd def_file=$(BUILD)/final/$(DESIGN).def -rd out=$@ -rd lyt="$$(tclsh flow/list_files.tcl lyt)" \
 	  -rd lefs="$$(tclsh flow/list_files.tcl lefs)" -rd cell_gds="$$(tclsh flow/list_files.tcl gds)" -r flow/gds.py
 
-# Hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC
+# Hand-off views: LEF, Liberty and SPEF per corner, netlist, SDC per mode and corner
 # Each corner is written in a session of its own, because a model written with
-# several corners loaded takes the slow clock-to-output at the fast corner.
+# several corners loaded takes the slow clock-to-output at the fast corner. The
+# SDC of a mode is written at each corner, since the register nearest the mean
+# clock arrival can differ between corners.
 VIEW_CORNERS := ss ff
+VIEW_MODES := func shift
+VIEWS_DIR := $(BUILD)/views
+VIEW_INPUTS := $(BUILD)/final/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON)
 export VIEW_CORNERS
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+views: $(BUILD)/final/$(DESIGN).gds \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
+      $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) flow/views.tcl
 	mkdir -p $(@D)
-	export VIEW_CORNER=$*; $(call layout_run,flow/views.tcl,$(BUILD)/views/views_$*.log)
+	export VIEW_CORNER=$*; $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+
+# Constraints of a mode, timed and written at one corner
+view_constraints = export VIEW_CORNER=$(1) VIEW_MODE=$(2) SDC_FILE=$(dir $(SDC_FILE))$(DESIGN)_$(2).sdc; \
+  $(call layout_run,flow/view_constraints.tcl,$(VIEWS_DIR)/constraints_$(2)_$(1).log)
+
+$(VIEWS_DIR)/$(DESIGN)_func_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEW_INPUTS) flow/view_constraints.tcl
+	$(call view_constraints,$*,func)
+
+$(VIEWS_DIR)/$(DESIGN)_shift_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEW_INPUTS) flow/view_constraints.tcl
+	$(call view_constraints,$*,shift)
 
 # Pictures of the placed and the routed layout
 picture: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png

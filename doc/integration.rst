@@ -47,7 +47,8 @@ Liberty view of each corner.
 .. include:: generated/clocks.rst
 
 The Liberty views also carry the insertion, as minimum and maximum clock tree path arcs against the input
-transition. Balance your tree against the mean arrival, because the port budgets count from it.
+transition. Balance your tree against the mean arrival, because the port budgets count from it. Section Reading the views at
+the top gives the reference registers that the budgets count from.
 
 In run 10 the sign-off, which extracts the parasitics itself and drives each clock pin through a
 ``BUFx2_ASAP7_75t_R``, measured a mean arrival of 267.9 ps for ``clk`` and 75.7 ps for ``pclk`` at SS.
@@ -114,6 +115,77 @@ The detector sits across the die and shares its input with the live read path, s
 on ``det_*``. The 578 ps cover the wire across the die and the detector's input selection and setup. If you add a
 retiming flop, the output latency grows by one cycle for each flop, and the retry sequencer must count it against
 its limit of 8 cycles (the block uses 5).
+
+
+Reading the views at the top
+----------------------------
+
+The Liberty views model the block as one cell whose arcs count from its clock pin, with the block's clock tree
+inside them. Their ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest early and the latest late
+arrival of any register (242 and 300 ps at SS, 139 and 172 ps at FF), not the mean, so they are no reference for the
+port budgets.
+
+The block's sign-off offsets every port delay by the arrival of one register near the mean, which the written SDC
+names with ``-reference_pin``. It takes that register's late arrival in setup and its early arrival in hold, on
+inputs and outputs alike. When you time the block from its views with the clock at its pin, add those arrivals to
+the budgets as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Constraint at the block's pins
+     - Value
+   * - Input delay, ``-max``
+     - budget + late arrival
+   * - Input delay, ``-min``
+     - early arrival
+   * - Output delay, ``-max``
+     - budget - late arrival
+   * - Output delay, ``-min``
+     - minus the early arrival
+
+The arrivals below were measured by ``make views`` in run 15 of the table of runs, on the layout of run 10. They
+include the ``BUFx2_ASAP7_75t_R`` that the block's timing assumes at each clock pin. Each view's own figures are
+written to ``build/views/itic_MODE_CORNER.figures``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 15 15
+
+   * - Corner
+     - Clock
+     - Reference register
+     - Early (ps)
+     - Late (ps)
+   * - SS
+     - ``clk``
+     - ``u_output_queue.storage[346]``
+     - 245.7
+     - 289.9
+   * - SS
+     - ``pclk``
+     - ``u_apb_bridge.request``
+     - 70.6
+     - 82.4
+   * - FF
+     - ``clk``
+     - ``u_window.g_neighbor[1].window_e4[9]``
+     - 143.1
+     - 166.4
+   * - FF
+     - ``pclk``
+     - ``u_apb_bridge.apb_prdata[25]``
+     - 39.5
+     - 45.6
+
+Mark the clocks propagated even where no tree lies between the clock port and the block. With an ideal clock,
+OpenROAD takes the model's own clock tree delays off the arcs, which moves the reference to the earliest or the
+latest register. In a trial on the views of run 15 timed so, with the bare budgets and without derates,
+``det_ready`` read 33 ps more setup slack and 67 ps more hold slack at SS than the sign-off gave. Apply the chip's
+5% derates, because the model's clock to output arcs are nominal while its setup and hold checks already carry the
+block's derates. ``make views-check`` times the views so in a one-instance wrapper and compares every budgeted port
+with the flat timing of the routed block and each port class with the block's sign-off.
 
 
 Resets

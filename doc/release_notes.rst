@@ -74,14 +74,13 @@ because a model that counts the driver into every arc hides hold at the top.
    * - SPEF, SS and FF
      - ``build/views/itic_ss.spef``, ``build/views/itic_ff.spef``
      - ``make views``, one session per corner
-   * - SDC, functional mode
-     - ``build/views/itic.sdc``
-     - ``make views``, with the reference registers resolved
-   * - SDC, scan shift mode
-     - ``constraints/itic_shift.sdc``
-     - source file, not written with the views
+   * - SDC, functional and scan shift modes
+     - ``build/views/itic_MODE_CORNER.sdc`` (MODE ``func`` or ``shift``, CORNER ``ss`` or ``ff``)
+     - ``make views``, one session per mode and corner, with each port delay given against its reference register
 
-``make doc-figures`` then regenerates the layout tables of *ITIC integration notes* from the same layout and views.
+``make views-check`` reads the views back: the LEF against the DEF, each written SDC in a fresh session, and the
+LEF and Liberty views as a macro in a one-instance wrapper timed with the port budgets (*Hand-off views and their
+read-back* in ``runs/``). ``make doc-figures`` then regenerates the layout tables of *ITIC integration notes* from the same layout and views.
 
 
 Known limits
@@ -95,8 +94,6 @@ Known limits
   views, or flat with the netlist and SPEF.
 * The LEF abstract obstructs all layers, M8 and M9 included, over the whole outline. Your M8 and M9 straps over the
   block must land on its supply pins.
-* The source constraints take their reference registers from the sign-off command's SDC helper. The functional SDC
-  of the views has them resolved, but the scan shift mode has only its source file, which needs that helper.
 * The margins are small. Setup has 23.6 ps to spare on the ``det_ready`` paths at SS, and hold 6.4 ps at FF.
 
 

@@ -120,3 +120,53 @@ that decided something is linked in the last column.
      - 0
      - 44,329, 55.7%
      - *Release sign-off from a clean checkout*
+   * - 11
+     - run 10's flow rebuilt, unit boxes measured
+     - route
+     - +12.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 44,329, 55.9%
+     - *Unit placement*
+   * - 12
+     - output queue fenced in an east strip 18 x 60 um at the ``det_*`` pins
+     - route
+     - +13.0
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 43,798, 55.7%
+     - *Unit placement*
+   * - 13
+     - strip 40 um tall
+     - route
+     - +10.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 43,793, 55.7%
+     - *Unit placement*
+   * - 14
+     - strip 80 um tall
+     - route
+     - +12.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 44,816, 56.1%
+     - *Unit placement*
+   * - 15
+     - hand-off views of run 10's layout, SDC of both modes at both corners, read back
+     - views
+     - +20.5
+     - 0
+     - +6.4
+     -
+     -
+     - 44,329, 55.7%
+     - *Hand-off views and their read-back*

@@ -80,7 +80,8 @@ DEF, and the floorplan and scan check, and it took 10 minutes on this machine. O
 | Target | Result |
 | --- | --- |
 | `make sim` | every testbench run on the RTL, in the simulator |
-| `make final views` | the routed GDS, DEF and netlist in `build/final/`, and the LEF, SS and FF Liberty, SPEF and SDC in `build/views/` |
+| `make final views` | the routed GDS, DEF and netlist in `build/final/`, and the LEF, netlist, SS and FF Liberty and SPEF, and the SDC of each mode and corner in `build/views/` |
+| `make views-check` | the views read back: the LEF against the DEF, each written SDC against the flow's timing, and the LEF and Liberty as a macro against the block's own timing and the sign-off reports in `build/signoff/` |
 | `make signoff` | the whole flow, `signoff run signoff/itic.toml`, and the own checks |
 | `make unit-boxes unit-picture` | each unit's box on the routed layout in `build/final/units.log`, and the picture of the placed units in `build/final/itic_units.png`, which `make doc-picture` copies to `doc/layout.png` |
 | `make doc-figures` | the tables of pins, supply straps, obstructions and clock insertion in `doc/generated/`, from the final layout and views |
