@@ -9,8 +9,10 @@ RTL_FILES ?= rtl/itic_pkg.sv $(filter-out rtl/itic_pkg.sv,$(sort $(wildcard rtl/
 SDC_FILE ?= constraints/itic_func.sdc
 SDC_INCLUDE_DIR ?= /opt/signoff
 SIGNOFF_CONFIG := signoff/itic.toml
+READY_CLOCK_BRANCHES ?= 1
+REPAIR_AFTER_TREE ?= 1
 
-export DESIGN TAPS FLOW_THREADS SIM_THREADS RTL_FILES SDC_FILE SDC_INCLUDE_DIR
+export DESIGN TAPS FLOW_THREADS SIM_THREADS RTL_FILES SDC_FILE SDC_INCLUDE_DIR READY_CLOCK_BRANCHES REPAIR_AFTER_TREE
 export BUILD_DIR := $(abspath $(BUILD))
 export QT_QPA_PLATFORM := offscreen
 
@@ -20,7 +22,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SDC_ALL := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
 EQUIV_LIBS = $(shell tclsh flow/list_files.tcl libs SS)
 
-.PHONY: all synth floorplan place cts route final views ci-flow equivalence picture unit-boxes unit-picture doc-picture \
+.PHONY: all synth floorplan place cts route eco final views ci-flow equivalence picture unit-boxes unit-picture doc-picture \
         rtl-lint sim early signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -71,7 +73,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.stamp
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/cts/inputs.stamp: $(BUILD)/place/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) flow/cts.tcl FORCE
-	$(call stamp,cts $(CTS_ARGS))
+	$(call stamp,cts $(CTS_ARGS) READY_CLOCK_BRANCHES=$(READY_CLOCK_BRANCHES) REPAIR_AFTER_TREE=$(REPAIR_AFTER_TREE))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.stamp
 	$(call layout_run,flow/cts.tcl,$(BUILD)/cts/cts.log)
@@ -80,15 +82,24 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.stamp
 route: $(BUILD)/route/$(DESIGN).odb
 
 $(BUILD)/route/inputs.stamp: $(BUILD)/cts/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) flow/route.tcl FORCE
-	$(call stamp,route)
+	$(call stamp,route REPAIR_AFTER_TREE=$(REPAIR_AFTER_TREE))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.stamp
 	$(call layout_run,flow/route.tcl,$(BUILD)/route/route.log)
 
+# Post-route ECO on extracted parasitics
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+$(BUILD)/eco/inputs.stamp: $(BUILD)/route/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) flow/eco.tcl FORCE
+	$(call stamp,eco)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.stamp
+	$(call layout_run,flow/eco.tcl,$(BUILD)/eco/eco.log)
+
 # Fill and GDS
 final: $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/final/inputs.stamp: $(BUILD)/route/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) flow/final.tcl flow/gds.py FORCE
+$(BUILD)/final/inputs.stamp: $(BUILD)/eco/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) flow/final.tcl flow/gds.py FORCE
 	$(call stamp,final)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.stamp
@@ -183,7 +194,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds views
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
 	  $(BUILD)/views $(BUILD)/equivalence
 
 FORCE:

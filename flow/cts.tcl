@@ -123,6 +123,14 @@ set ready_clock_pins {}
 foreach pin [get_pins -of_objects [get_cells -of_objects [get_fanout -from [get_ports det_ready] -endpoints_only]] -filter "is_clock"] {
   dict lappend ready_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
 }
+
+# Leave them on their leaves when the branches are turned off
+# READY_CLOCK_BRANCHES=0 builds the tree without these branches, for trials of the post-route ECO.
+if {!$::env(READY_CLOCK_BRANCHES)} {
+  puts "cts: det_ready capture registers left on their leaves"
+  set ready_clock_pins {}
+}
+
 # Try each branch under the leaf's input and keep the nearest to the aim
 dict for {leaf pins} $ready_clock_pins {
   set leaf_driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
@@ -158,8 +166,11 @@ unset_case_analysis [get_ports scan_en]
 report_clock_skew > $out_dir/skew.rpt
 
 # Repair setup and hold at both corners
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# REPAIR_AFTER_TREE=0 leaves it out here and in routing, for trials of the post-route ECO.
+if {$::env(REPAIR_AFTER_TREE)} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,6 @@
 # Fill and final views
 
-set design_input $::env(BUILD_DIR)/route/$::env(DESIGN).odb
+set design_input $::env(BUILD_DIR)/eco/$::env(DESIGN).odb
 source [file join [file dirname [info script]] setup.tcl]
 set out_dir $build_dir/final
 file mkdir $out_dir

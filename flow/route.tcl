@@ -18,10 +18,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # Repair against global routes
+# REPAIR_AFTER_TREE=0 leaves the repair out, as in the clock tree stage.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$::env(REPAIR_AFTER_TREE)} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -118,3 +118,9 @@ set hold_buffer BUFx2_ASAP7_75t_L
 # Scan
 set scan_chains 16
 set scan_chain_slow 15
+
+# Post-route ECO
+# Modes and their constraints as the sign-off times them, with scan_en held by case analysis in each
+set eco_modes {func itic_func.sdc shift itic_shift.sdc}
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0

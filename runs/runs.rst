@@ -170,3 +170,43 @@ that decided something is linked in the last column.
      -
      - 44,329, 55.7%
      - *Hand-off views and their read-back*
+   * - 16
+     - post-route ECO stage added, run 10's flow (A)
+     - sign-off slack, electrical
+     - +23.6
+     - 0
+     - +6.4
+     -
+     - 0
+     - 44,329, 55.7%
+     - *Post-route ECO stage*
+   * - 17
+     - tree without the ``det_ready`` branches (B)
+     - sign-off slack, electrical
+     - +5.2
+     - 0
+     - +5.9
+     -
+     - 0
+     -
+     - *Post-route ECO stage*
+   * - 18
+     - no repair after the tree, ECO repairs 497 hold and 51 slew misses (C)
+     - sign-off slack, electrical
+     - +4.7
+     - 0
+     - +5.3
+     -
+     - 0
+     - 1,154 cells added by the ECO
+     - *Post-route ECO stage*
+   * - 19
+     - neither branches nor repair after the tree (D)
+     - ECO, fails
+     - -6.5
+     - -142.9
+     - +7.1
+     -
+     - 0
+     - 1,196 cells added by the ECO
+     - *Post-route ECO stage*
