@@ -15,4 +15,4 @@ itic,power_mw,64.8661
 itic,setup_slack_ns,0.023565
 itic,synth_cells,39070
 itic,timed_endpoints,23398
-itic,wire_length_um,291696
+itic,wire_length_um,280159
