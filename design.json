@@ -50,6 +50,7 @@
     "files": [
       "model/itic_model_pkg.sv",
       "sim/itic_sram_probe.sv",
+      "tb/itic_bench_probe.sv",
       "tb/itic_tb.sv"
     ],
     "inc": [],
@@ -65,7 +66,8 @@
       "+test=reset +seed=7",
       "+test=workload +load=full",
       "+test=workload +load=one",
-      "+test=workload +load=idle"
+      "+test=workload +load=idle",
+      "+test=same_cycle +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

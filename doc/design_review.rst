@@ -149,5 +149,5 @@ Second review
      - BUSY stays 1 until the last cleaned word is accepted at ``det_*``. The refusal is decided in the clk cycle
        in which the write would act, and a take in that cycle also refuses it.
      - ``test=apb``, a coefficient write and read after a segment's last read with ``det_ready`` held low, both
-       refused, and BUSY read as 1. A write in the same cycle as a take cannot be placed from the pins and is not
-       tested.
+       refused, and BUSY read as 1. ``test=same_cycle``, coefficient reads and writes in the cycle of a take and
+       one cycle to each side, at four ``pclk`` phases. It fails when BUSY lacks the take cycle.

@@ -215,6 +215,8 @@ processed and returned in the order received, and the cleaned words of a segment
 The block stores two segments. Each input writes its next segment as soon as that slot is free, independently of
 the other input, so either input can run up to a whole segment ahead. An input's ready is 0 while the slot that it
 would write next is loaded or still in use. Filling continues while ENABLE is 0 until both slots are loaded.
+Because ready counts a word that may arrive in the same cycle, it alternates between 1 and 0 while the sender
+withholds the last word of a slot, and that word is taken one or two cycles after its valid rises.
 
 With ``det_ready`` held at 1 a final pass sends one word a cycle. Its first word appears at the port 5 cycles
 after the SRAM samples the first read address (limit 8). A non-final pass takes at most 560 cycles (530 planned at

@@ -716,8 +716,24 @@ Verification
 ------------
 
 A bit-exact reference model (``model/itic_model_pkg.sv``) comes before the RTL. The self-checking testbench is
-written from *ITIC interface*, not from the RTL, checks each output word against the model, and
-reads no signal inside the design. It finds the read edge E0 through the SRAM models' probe package.
+written from *ITIC interface*, not from the RTL, checks each output word against the model, and reads no signal
+inside the design. It finds the read edge E0 through the SRAM models' probe package.
+
+The same bench is also built with two checkers bound into the design (``tb/itic_bench_binds.sv``). Sign-off runs
+this bound bench as an extra bench for coverage and mutants, with ``test=same_cycle`` and the one-neighbor
+workload, and ``make sim`` runs every run with it. The binds file defines ``ITIC_BOUND_CHECKS``, and the bench
+then requires what the checkers find:
+
+* A checker in every ``ICGx1_ASAP7_75t_L`` cell finds the 16 tree-1 gates by their instance path
+  (``g_lane[L].u_lane.g_neighbor[K].u_tree1_gate``), which the RTL and every netlist keep. At each falling edge
+  of the gate's clock it asserts that the enable is low unless the previous cycle's SRAM read belonged to a
+  segment with neighbor ``K`` enabled. The check rests from the fall of ``rst_n`` until two edges after the
+  synchronized reset clears, because the reset opens every gate. A run fails unless each of the 16 gates is found
+  exactly once.
+* A cover in ``itic_regfile`` counts the register accesses whose clk-side cycle is the cycle of a take or of a
+  segment end. It exists only in the hierarchical RTL. In a flat netlist the bind finds no target, and
+  ``test=same_cycle`` then says in its log that the covers are not bound and checks the outcomes alone. ``make
+  sim`` fails a run that says so, because it simulates the RTL.
 
 RTL and netlist simulations use the project's models of the two SRAMs, with a plain write, a registered read and
 unknown read data in a cycle without a read. The kit's models OR each write into the old word.
@@ -735,14 +751,33 @@ unknown read data in a cycle without a read. The kit's models OR each write into
        each other by up to a segment
    * - ``test=backpressure``
      - random and long ``det_ready`` low, across segment ends
+   * - ``test=skew``
+     - samples leading the neighbor bits by a segment, the reverse, and a partial lead with random gaps
+   * - ``test=back_to_back``
+     - 17 segments that follow each other's last read, with every pair of neighbor enables and pass counts
    * - ``test=apb``
-     - all registers and error cases, coefficient access at each cycle around a take and a segment end
-   * - ``test=resets``
+     - all registers and error cases, coefficient access during a segment and after its last read, IRQ and STATUS
+       reads while the last word of a segment is accepted
+   * - ``test=reset``
      - each reset alone and both together at the minimum length, from a random start state, mid-traffic, in each
        cycle of an APB transfer, and an access in the first cycle after each reset
    * - ``test=workload``
      - sustained traffic with ``load=full``, ``load=one`` or ``load=idle``, which prints ``FIGURE pass_cycles N``
        and ``FIGURE latency_cycles N`` and gives the activity for each power workload
+   * - ``test=same_cycle``
+     - a COEF read, a COEF write, a CTRL write and a SECTOR write in the cycle of a take, and a PENDING clear in
+       the cycle of a segment end, each also one clk cycle before and after, at four ``pclk`` phases
+
+In ``test=same_cycle`` the bench delays the pclk edge that starts each access to a set phase after the rising
+clk edge, then lets the event go a chosen number of clk edges later. It releases a segment's second-to-last
+sample word for a take, because the block's ready alternates each cycle while the last word is withheld, and one
+cleaned word through ``det_ready`` for a segment end. A STATUS read shows BUSY from the take cycle on, and an IRQ
+read shows PENDING from the cycle after the segment end. At each phase the bench therefore first steps such a read
+across the event until its value turns, which marks the offset at which an access meets the event, and then runs
+each case at that offset and one cycle to each side. The outcomes are judged at the ports and registers against
+*ITIC interface* (PSLVERR, read data, the CTRL and SECTOR readback, IRQ, SEG_COUNT and the next segment's
+output), so the run needs nothing inside the block. Where the covers are bound, the run also fails if an access
+did not land where the scan placed it, or if a case never met its event.
 
 *ITIC design review* maps each finding of the review to the run that covers it. The project's scripts cover
 what sign-off does not measure: a scan shift simulation through all chains, a short four-state run in which no

@@ -18,7 +18,8 @@ OUTLINE_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 
 CELL_MODELS := $(CHECKS_DIR)/cells.v
 NETLIST_MODELS = $(CELL_MODELS) sim/itic_sram_probe.sv sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
-WORKLOAD_FILES = model/itic_model_pkg.sv sim/itic_sram_probe.sv tb/itic_tb.sv $(CHECK_NETLIST) \
+BENCH_SOURCES := tb/itic_bench_probe.sv tb/itic_tb.sv
+WORKLOAD_FILES = model/itic_model_pkg.sv sim/itic_sram_probe.sv $(BENCH_SOURCES) $(CHECK_NETLIST) \
   $(CELL_MODELS) sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
 WORKLOADS := full one idle
 CLK_PERIOD_NS := 0.889
@@ -76,7 +77,7 @@ four-state-check: $(CELL_MODELS)
 # Workload runs on the netlist
 # The four-state run prints the window and the latency, and the two-state run
 # records the activity inside the window.
-$(CHECKS_DIR)/workload/%.log: $(CHECK_NETLIST) tb/itic_tb.sv $(CELL_MODELS)
+$(CHECKS_DIR)/workload/%.log: $(CHECK_NETLIST) $(BENCH_SOURCES) $(CELL_MODELS)
 	@mkdir -p $(@D)
 	@echo "power: $* workload on $(CHECK_NETLIST)"
 	@$(call check_sim,$@.run,itic_tb,$(WORKLOAD_FILES) +test=workload +load=$* +period_ns=$(CLK_PERIOD_NS)) \

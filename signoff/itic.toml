@@ -16,6 +16,16 @@ model = ["sim/itic_sram_probe.sv", "sim/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# The same bench with the checkers bound into the design: the tree-1 clock gate check in every view, and the
+# register cover in the hierarchical RTL. The design's bench may not reach inside the block, so the binds stand
+# in a file of their own that only this bench compiles. It counts for coverage and mutants.
+[[extra_bench]]
+top = "itic_tb"
+files = ["model/itic_model_pkg.sv", "sim/itic_sram_probe.sv", "tb/itic_bench_probe.sv", "tb/itic_tree1_check.sv",
+         "tb/itic_register_cover.sv", "tb/itic_bench_binds.sv", "tb/itic_tb.sv"]
+plusargs = ["+test=same_cycle +seed=8", "+test=workload +load=one"]
+timescale = "1ns/1ps"
+
 # Modes
 [[mode]]
 name = "func"

@@ -6,6 +6,7 @@ module itic_tb;
   timeprecision 1ps;
 
   import itic_model_pkg::*;
+  import itic_bench_probe::*;
 
   localparam bit [11:0] ADDR_CTRL = 12'h000;
   localparam bit [11:0] ADDR_STATUS = 12'h004;
@@ -82,6 +83,7 @@ module itic_tb;
   int clk_low_ps = 445;
   int clk_high_ps = 444;
   int pclk_offset_ps = 0;
+  int pclk_delay_ps = 0;
   bit clocks_ready = 1'b0;
   longint cycle = 0;
   longint pcycle = 0;
@@ -160,6 +162,10 @@ module itic_tb;
       #(PCLK_HALF_PS);
       pclk = 1'b0;
       #(PCLK_HALF_PS);
+      if (pclk_delay_ps > 0) begin
+        #(pclk_delay_ps);
+        pclk_delay_ps = 0;
+      end
     end
   end
 
@@ -503,11 +509,14 @@ module itic_tb;
   int smp_stalled = 0;
   int nbr_stalled = 0;
   bit traffic_flush = 1'b0;
+  int smp_hold_segment = -1;
 
   function automatic bit smp_word_ready();
     if (smp_seg >= seg_created)
       return 1'b0;
     if (smp_word == SEG_WORDS - 1 && !seg_released[slot(smp_seg)])
+      return 1'b0;
+    if (smp_word == SEG_WORDS - 2 && smp_seg == smp_hold_segment)
       return 1'b0;
     return 1'b1;
   endfunction
@@ -586,6 +595,7 @@ module itic_tb;
   int pass_cycles_max = 0;
   bit measure_passes = 1'b0;
   longint reads_checked = 0;
+  longint enabled_read_cycle [2] = '{-10, -10};
 
   always @(negedge clk) begin
     longint count;
@@ -607,6 +617,9 @@ module itic_tb;
           fail($sformatf("segment %0d pass %0d word %0d read 0x%016h from the SRAM, wrote 0x%016h",
                          id, read_pass, read_word, itic_sram_probe::last_read_data, seg_smp[s][read_word]));
         reads_checked++;
+        for (int k = 0; k < 2; k++)
+          if (seg_en[s][k])
+            enabled_read_cycle[k] = cycle;
         if (read_word == 0) begin
           if (measure_passes && pass_start_last >= 0 && cycle - pass_start_last > pass_cycles_max)
             pass_cycles_max = int'(cycle - pass_start_last);
@@ -633,6 +646,47 @@ module itic_tb;
       end
     end
   end
+
+  // Tell the tree-1 check which neighbors may open their gates
+  // A read at E0 in cycle c raises valid_e1 in cycle c + 1, so an enabled neighbor's read allows that one cycle.
+  // The check rests while reset may force the enables, from the pin's fall until two edges after rst clears.
+  int reset_quiet = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || clk_sync[0] || clk_sync[1] || clk_sync[2])
+      reset_quiet = 0;
+    else if (reset_quiet < 2)
+      reset_quiet++;
+    itic_bench_probe::tree1_armed = reset_acted && reset_quiet >= 2;
+    for (int k = 0; k < 2; k++)
+      itic_bench_probe::tree1_allowed[k] = (enabled_read_cycle[k] == cycle - 1);
+  end
+
+  // Require every tree-1 gate once where the checkers are bound
+  task automatic check_tree1_gates();
+    int missing;
+    longint checked [2];
+`ifndef ITIC_BOUND_CHECKS
+    note("tree-1 gates: NOT checked, since this build has no bound checkers");
+    return;
+`endif
+    missing = 0;
+    checked = '{0, 0};
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (itic_bench_probe::tree1_found[lane][k] != 1) begin
+          missing++;
+          fail($sformatf("tree-1 gate of lane %0d, neighbor %0d found %0d times, expected once", lane, k,
+                         itic_bench_probe::tree1_found[lane][k]));
+        end
+        checked[k] += itic_bench_probe::tree1_checked[lane][k];
+      end
+    end
+    if (itic_bench_probe::tree1_violations != 0)
+      fail($sformatf("%0d cycles with a disabled neighbor's tree-1 gate enabled", itic_bench_probe::tree1_violations));
+    note($sformatf("tree-1 gates: %0d of 16 found, enable checked low in %0d and %0d gate cycles of neighbor 0 and 1",
+                   16 - missing, checked[0], checked[1]));
+  endtask
 
   // Act as the detector
 
@@ -1864,6 +1918,450 @@ module itic_tb;
     check_coefs("end of reset run");
   endtask
 
+  // Slide register accesses over takes and segment ends
+
+  // A STATUS read shows BUSY from the take cycle on, and an IRQ read shows PENDING from the cycle after the
+  // segment end, so the event offset at which such a read turns marks the access that meets the event. The scan
+  // finds it at each pclk phase from the ports alone, and the cases then run there and one cycle to each side.
+  localparam int EVENT_TAKE = 0;
+  localparam int EVENT_END = 1;
+  localparam int PHASES = 4;
+  localparam int SCAN_LIMIT = 24;
+
+  access_t take_cases [4] = '{ACCESS_COEF_READ, ACCESS_COEF_WRITE, ACCESS_CTRL_WRITE, ACCESS_SECTOR_WRITE};
+
+  // Run each case's access that meets the event last, so that the state it leaves reaches the next take
+  int case_steps [3] = '{1, -1, 0};
+
+  int phase_ps [PHASES] = '{default: 0};
+  int plan_phase [2] = '{0, 0};
+  int plan_step [2] = '{0, 0};
+  int plan_offset [2] = '{10, 12};
+  int plan_previous [2] = '{0, 0};
+  int plan_boundary [2] = '{0, 0};
+  int plan_scans [2] = '{0, 0};
+  bit plan_scanned [2] = '{1'b0, 1'b0};
+  bit plan_late [2] = '{1'b0, 1'b0};
+  bit plan_done [2] = '{1'b0, 1'b0};
+  int coef_check_k = -1;
+  int coef_check_j = 0;
+
+  function automatic int plan_cases(int event_kind);
+    return (event_kind == EVENT_TAKE) ? 3 * 4 : 3;
+  endfunction
+
+  function automatic string event_name(int event_kind);
+    return (event_kind == EVENT_TAKE) ? "take" : "segment end";
+  endfunction
+
+  function automatic string access_name(access_t kind);
+    case (kind)
+      ACCESS_STATUS_READ: return "STATUS read";
+      ACCESS_COEF_READ: return "COEF read";
+      ACCESS_COEF_WRITE: return "COEF write";
+      ACCESS_CTRL_WRITE: return "CTRL write";
+      ACCESS_SECTOR_WRITE: return "SECTOR write";
+      ACCESS_IRQ_READ: return "IRQ read";
+      ACCESS_PENDING_CLEAR: return "PENDING clear";
+      default: return "no access";
+    endcase
+  endfunction
+
+  // Pick the next trial of a plan
+  function automatic void plan_next(int event_kind, output access_t kind, output int offset);
+    int index;
+    kind = ACCESS_OTHER;
+    offset = 0;
+    if (plan_done[event_kind])
+      return;
+    if (plan_step[event_kind] == 0) begin
+      kind = (event_kind == EVENT_TAKE) ? ACCESS_STATUS_READ : ACCESS_IRQ_READ;
+      offset = plan_offset[event_kind];
+    end else begin
+      index = plan_step[event_kind] - 1;
+      kind = (event_kind == EVENT_TAKE) ? take_cases[index / 3] : ACCESS_PENDING_CLEAR;
+      offset = plan_boundary[event_kind] + case_steps[index % 3];
+    end
+  endfunction
+
+  // Decide whether an access at this offset acts at or after the take, or after the segment end
+  function automatic bit expect_late(int event_kind, int offset);
+    if (event_kind == EVENT_TAKE)
+      return offset <= plan_boundary[event_kind];
+    return offset < plan_boundary[event_kind];
+  endfunction
+
+  // Move the scan, or step through the cases and phases
+  task automatic plan_record(int event_kind, bit late);
+    int low;
+    string side;
+    if (plan_step[event_kind] == 0) begin
+      side = "early";
+      if (late)
+        side = "late";
+      note($sformatf("same-cycle: %s scan at phase %0d ps, offset %0d: the read came %s", event_name(event_kind),
+                     phase_ps[plan_phase[event_kind]], plan_offset[event_kind], side));
+      if (plan_scanned[event_kind] && late != plan_late[event_kind]) begin
+        low = (plan_previous[event_kind] < plan_offset[event_kind]) ? plan_previous[event_kind] : plan_offset[event_kind];
+        plan_boundary[event_kind] = (event_kind == EVENT_TAKE) ? low : low + 1;
+        plan_step[event_kind] = 1;
+        note($sformatf("same-cycle: at phase %0d ps an access meets the %s at offset %0d", phase_ps[plan_phase[event_kind]],
+                       event_name(event_kind), plan_boundary[event_kind]));
+        return;
+      end
+      plan_scans[event_kind]++;
+      if (plan_scans[event_kind] > SCAN_LIMIT || plan_offset[event_kind] < 1) begin
+        fail($sformatf("same-cycle: no %s offset found where a read lands in the event's cycle", event_name(event_kind)));
+        plan_done[event_kind] = 1'b1;
+        return;
+      end
+      plan_scanned[event_kind] = 1'b1;
+      plan_late[event_kind] = late;
+      plan_previous[event_kind] = plan_offset[event_kind];
+      plan_offset[event_kind] += late ? 1 : -1;
+      return;
+    end
+    plan_step[event_kind]++;
+    if (plan_step[event_kind] > plan_cases(event_kind)) begin
+      plan_phase[event_kind]++;
+      plan_step[event_kind] = 0;
+      plan_scans[event_kind] = 0;
+      plan_scanned[event_kind] = 1'b0;
+      plan_offset[event_kind] = plan_boundary[event_kind];
+      if (plan_phase[event_kind] == PHASES)
+        plan_done[event_kind] = 1'b1;
+    end
+  endtask
+
+  // Place the next rising pclk edge at a phase after the rising clk edge
+  task automatic align_pclk(int phase);
+    longint next_rise;
+    int phase_now;
+    wait_pclk(4);
+    @(posedge pclk);
+    next_rise = $time + 2 * PCLK_HALF_PS;
+    phase_now = int'((next_rise - clk_low_ps) % clk_period_ps);
+    pclk_delay_ps = (phase - phase_now + clk_period_ps) % clk_period_ps;
+  endtask
+
+  // Count the cycles from the event to the access, where the covers are bound
+  longint trial_relation = 0;
+
+  function automatic longint cover_relation(int event_kind);
+    if (event_kind == EVENT_TAKE)
+      return itic_bench_probe::access_cycle - itic_bench_probe::take_cycle;
+    return itic_bench_probe::access_cycle - itic_bench_probe::done_cycle;
+  endfunction
+
+  // Start an access at the aligned pclk edge and let the event go a number of clk edges later
+  task automatic timed_access(int event_kind, access_t kind, bit [11:0] address, bit [31:0] wdata, int offset,
+                              output bit [31:0] rdata, output bit error);
+    bit write;
+    bit completed;
+    write = kind inside {ACCESS_COEF_WRITE, ACCESS_CTRL_WRITE, ACCESS_SECTOR_WRITE, ACCESS_PENDING_CLEAR};
+    align_pclk(phase_ps[plan_phase[event_kind]]);
+    fork
+      apb_access(write, address, wdata, rdata, error, completed);
+      begin
+        wait (apb_psel === 1'b1);
+        wait_clk(offset);
+        @(negedge clk);
+        if (event_kind == EVENT_TAKE)
+          smp_hold_segment = -1;
+        else
+          det_grant = 1;
+      end
+    join
+    if (!completed)
+      fail($sformatf("same-cycle: %s never completed", access_name(kind)));
+    trial_relation = cover_relation(event_kind);
+  endtask
+
+  task automatic check_relation(int event_kind, access_t kind, int offset, bit late, bit scan);
+    longint relation;
+    if (!itic_bench_probe::covers_bound)
+      return;
+    relation = trial_relation;
+    if (scan && late != (event_kind == EVENT_TAKE ? relation >= 0 : relation >= 1))
+      fail($sformatf("same-cycle: %s at offset %0d read as late %0d, but it came %0d cycles after the %s",
+                     access_name(kind), offset, late, relation, event_name(event_kind)));
+    if (!scan && relation != plan_boundary[event_kind] - offset)
+      fail($sformatf("same-cycle: %s at offset %0d came %0d cycles after the %s, expected %0d", access_name(kind),
+                     offset, relation, event_name(event_kind), plan_boundary[event_kind] - offset));
+  endtask
+
+  // Release a segment's last word to the detector, with an IRQ access around the segment end
+  task automatic end_trial(int id);
+    access_t kind;
+    int offset;
+    bit [31:0] data;
+    bit error;
+    bit late;
+    bit pending;
+    plan_next(EVENT_END, kind, offset);
+    if (kind == ACCESS_OTHER)
+      det_grant = 1;
+    else
+      timed_access(EVENT_END, kind, ADDR_IRQ, 32'h3, offset, data, error);
+    while (!seg_out_done[slot(id)])
+      @(posedge clk);
+    wait_clk(4);
+
+    // Judge the access
+    pending = 1'b1;
+    if (kind == ACCESS_IRQ_READ) begin
+      if (error || (data !== 32'h2 && data !== 32'h3))
+        fail($sformatf("same-cycle: IRQ read at offset %0d gave 0x%08h, PSLVERR %0d", offset, data, error));
+      late = data[0];
+      check_relation(EVENT_END, kind, offset, late, 1'b1);
+      plan_record(EVENT_END, late);
+    end else if (kind == ACCESS_PENDING_CLEAR) begin
+      late = expect_late(EVENT_END, offset);
+      pending = !late;
+      note($sformatf("same-cycle: PENDING clear %0d cycles after the segment end, PENDING expected %0d",
+                     plan_boundary[EVENT_END] - offset, pending));
+      if (error)
+        fail($sformatf("same-cycle: PENDING clear at offset %0d refused", offset));
+      reg_check(ADDR_IRQ, {30'd0, 1'b1, pending});
+      check_relation(EVENT_END, kind, offset, late, 1'b0);
+      plan_record(EVENT_END, late);
+    end
+    if (irq !== pending)
+      fail($sformatf("same-cycle: irq is %b after the segment end, expected %b", irq, pending));
+
+    // Check the count, then clear PENDING
+    reg_check(ADDR_STATUS, {16'd0, 8'(segments_done), 8'h00});
+    reg_write(ADDR_IRQ, 32'h3);
+    reg_check(ADDR_IRQ, 32'h2);
+
+    // Read back a coefficient that a trial wrote or kept
+    if (coef_check_k >= 0) begin
+      reg_check(coef_address(coef_check_k, coef_check_j), 32'(itic_model_pkg::coef[coef_check_k][coef_check_j]));
+      coef_check_k = -1;
+    end
+  endtask
+
+  // Model a segment with the settings its take will sample, then access a register around the take
+  task automatic take_trial(int id, inout bit [31:0] ctrl_now, inout bit sector_now);
+    access_t kind;
+    int offset;
+    int s;
+    int k;
+    int j;
+    int value;
+    bit late;
+    bit sector_after;
+    bit [1:0] enables;
+    bit [31:0] ctrl_new;
+    bit [31:0] data;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    bit error;
+    int slot_bit;
+    string outcome;
+
+    plan_next(EVENT_TAKE, kind, offset);
+    late = expect_late(EVENT_TAKE, offset);
+    s = slot(id);
+
+    // Prepare the access
+    k = rand_range(0, 0, 1);
+    j = rand_range(0, 0, dut_taps - 1);
+    value = rand_range(0, -2048, 2047);
+    if (value == itic_model_pkg::coef[k][j])
+      value = -value - 1;
+    ctrl_new = ctrl_value(1'b1, 1, 2'(ctrl_now[5:4] + 2'd1), 10 + (int'(ctrl_now[11:8]) - 9) % 5);
+
+    // Arm START over a cleared one, since a write of 0 in the take cycle looks the same whichever wins
+    if (kind == ACCESS_SECTOR_WRITE && sector_now) begin
+      reg_write(ADDR_SECTOR, 32'h0);
+      sector_now = 1'b0;
+    end
+
+    address = ADDR_STATUS;
+    wdata = '0;
+    case (kind)
+      ACCESS_COEF_READ: address = coef_address(k, j);
+      ACCESS_COEF_WRITE: begin
+        address = coef_address(k, j);
+        wdata = 32'(value);
+      end
+      ACCESS_CTRL_WRITE: begin
+        address = ADDR_CTRL;
+        wdata = ctrl_new;
+      end
+      ACCESS_SECTOR_WRITE: begin
+        address = ADDR_SECTOR;
+        wdata = 32'h1;
+      end
+      default: ;
+    endcase
+
+    // Model what the take must sample
+    enables = ctrl_now[5:4];
+    seg_shift[s] = int'(ctrl_now[11:8]);
+    seg_sector[s] = sector_now;
+    if (kind == ACCESS_COEF_WRITE && !late)
+      itic_model_pkg::coef[k][j] = value;
+    if (kind == ACCESS_CTRL_WRITE && !late) begin
+      enables = ctrl_new[5:4];
+      seg_shift[s] = int'(ctrl_new[11:8]);
+    end
+    if (kind == ACCESS_SECTOR_WRITE && !late)
+      seg_sector[s] = 1'b1;
+    seg_passes[s] = 1;
+    seg_en[s] = enables;
+    model_segment(id);
+    det_grant = SEG_WORDS - 1;
+
+    // Access and take
+    if (kind == ACCESS_OTHER)
+      smp_hold_segment = -1;
+    else
+      timed_access(EVENT_TAKE, kind, address, wdata, offset, data, error);
+    while (!seg_taken[s])
+      @(posedge clk);
+    if (kind != ACCESS_OTHER && kind != ACCESS_STATUS_READ) begin
+      outcome = "the take sees the access";
+      if (late)
+        outcome = "the take keeps the old state";
+      note($sformatf("same-cycle: %s %0d cycles after the take, %s", access_name(kind), plan_boundary[EVENT_TAKE] - offset,
+                     outcome));
+    end
+
+    // Judge the access at the port and in the registers
+    sector_after = 1'b0;
+    case (kind)
+      ACCESS_STATUS_READ: begin
+        slot_bit = 1 + (id - reset_base) % 2;
+        late = data[0];
+        if (error || data[31:16] != 0 || data[7:3] != 0 || data[15:8] != 8'(segments_done) || data[3 - slot_bit] != 0
+            || (late && !data[slot_bit]))
+          fail($sformatf("same-cycle: STATUS read at offset %0d gave 0x%08h, PSLVERR %0d", offset, data, error));
+        check_relation(EVENT_TAKE, kind, offset, late, 1'b1);
+      end
+      ACCESS_COEF_READ: begin
+        if (error !== late)
+          fail($sformatf("same-cycle: COEF read at offset %0d PSLVERR %0d, expected %0d", offset, error, late));
+        else if (late && data !== 32'h0)
+          fail($sformatf("same-cycle: refused COEF read returned 0x%08h", data));
+        else if (!late && data !== 32'(itic_model_pkg::coef[k][j]))
+          fail($sformatf("same-cycle: h[%0d][%0d] read 0x%08h, model %0d", k, j, data, itic_model_pkg::coef[k][j]));
+        check_relation(EVENT_TAKE, kind, offset, late, 1'b0);
+      end
+      ACCESS_COEF_WRITE: begin
+        if (error !== late)
+          fail($sformatf("same-cycle: COEF write at offset %0d PSLVERR %0d, expected %0d", offset, error, late));
+        coef_check_k = k;
+        coef_check_j = j;
+        check_relation(EVENT_TAKE, kind, offset, late, 1'b0);
+      end
+      ACCESS_CTRL_WRITE: begin
+        if (error)
+          fail($sformatf("same-cycle: CTRL write at offset %0d refused", offset));
+        reg_check(ADDR_CTRL, ctrl_new);
+        ctrl_now = ctrl_new;
+        ctrl_shadow = ctrl_new;
+        check_relation(EVENT_TAKE, kind, offset, late, 1'b0);
+      end
+      ACCESS_SECTOR_WRITE: begin
+        if (error)
+          fail($sformatf("same-cycle: SECTOR write at offset %0d refused", offset));
+        sector_after = late;
+        check_relation(EVENT_TAKE, kind, offset, late, 1'b0);
+      end
+      default: ;
+    endcase
+    reg_check(ADDR_SECTOR, {31'd0, sector_after});
+    sector_now = sector_after;
+    if (kind != ACCESS_OTHER)
+      plan_record(EVENT_TAKE, late);
+  endtask
+
+  task automatic test_same_cycle();
+    int id;
+    int previous;
+    int base;
+    int rounds;
+    bit closing;
+    bit [31:0] ctrl_now;
+    bit sector_now;
+
+    base = rand_range(0, 60, 180);
+    for (int i = 0; i < PHASES; i++)
+      phase_ps[i] = base + i * (clk_period_ps / PHASES);
+    note($sformatf("same-cycle: pclk phases %0d, %0d, %0d and %0d ps after the rising clk edge", phase_ps[0], phase_ps[1],
+                   phase_ps[2], phase_ps[3]));
+    random_coefs(600, 2 * dut_taps);
+    irq_hold = 1;
+    reg_write(ADDR_IRQ, 32'h2);
+    ctrl_now = ctrl_value(1'b1, 1, 2'b11, 12);
+    write_ctrl(ctrl_now);
+    sector_now = 1'b1;
+
+    // Hold each segment's last two sample words until its take trial
+    // While a slot's last word is withheld, the block's ready alternates each cycle, so the take would move by
+    // a cycle with the length of the hold. Ready stays 1 while the word before it is withheld.
+    id = new_segment(DATA_RANDOM, 1, 2'b11, 12, 1'b0);
+    smp_hold_segment = id;
+    seg_released[slot(id)] = 1'b1;
+    previous = -1;
+    rounds = 0;
+    closing = 1'b0;
+    forever begin
+      rounds++;
+      if (rounds > 150) begin
+        fail("same-cycle: trials still planned after 150 segments");
+        break;
+      end
+
+      // Wait for this segment's inputs and the previous segment's last word
+      while (!(smp_seg == id && smp_word == SEG_WORDS - 2 && nbr_seg > id))
+        @(posedge clk);
+      if (previous >= 0) begin
+        while (!(seg_read_done[slot(previous)] && det_valid === 1'b1 && det_grant == 0 && expect_data.size() == 1))
+          @(posedge clk);
+        end_trial(previous);
+      end
+      take_trial(id, ctrl_now, sector_now);
+      previous = id;
+
+      // Start the next segment, and one more after the last trial
+      if (closing)
+        break;
+      closing = plan_done[EVENT_TAKE] && plan_done[EVENT_END];
+      id = new_segment(id % 2 ? DATA_RANDOM : DATA_CHANNEL, 1, 2'b11, 12, 1'b0);
+      smp_hold_segment = id;
+      seg_released[slot(id)] = 1'b1;
+    end
+    det_grant = -1;
+    wait_idle("same-cycle run");
+    check_coefs("end of same-cycle run");
+    check_status_idle("end of same-cycle run");
+    note($sformatf("same-cycle: %0d segments", rounds));
+
+    // Judge the covers where they are bound
+    if (!itic_bench_probe::covers_bound) begin
+      note("same-cycle: covers NOT bound (no bound checkers, or a netlist without itic_regfile). Only the outcomes at the ports are checked.");
+      return;
+    end
+    foreach (take_cases[i])
+      if (itic_bench_probe::take_hits[take_cases[i]] == 0)
+        fail($sformatf("same-cycle: no %s in the cycle of a take", access_name(take_cases[i])));
+    if (itic_bench_probe::take_hits[ACCESS_STATUS_READ] == 0)
+      fail("same-cycle: no STATUS read in the cycle of a take");
+    if (itic_bench_probe::done_hits[ACCESS_PENDING_CLEAR] == 0)
+      fail("same-cycle: no PENDING clear in the cycle of a segment end");
+    if (itic_bench_probe::done_hits[ACCESS_IRQ_READ] == 0)
+      fail("same-cycle: no IRQ read in the cycle of a segment end");
+    note($sformatf("same-cycle covers, accesses in the take cycle: STATUS read %0d, COEF read %0d, COEF write %0d, CTRL write %0d, SECTOR write %0d",
+                   itic_bench_probe::take_hits[ACCESS_STATUS_READ], itic_bench_probe::take_hits[ACCESS_COEF_READ],
+                   itic_bench_probe::take_hits[ACCESS_COEF_WRITE], itic_bench_probe::take_hits[ACCESS_CTRL_WRITE],
+                   itic_bench_probe::take_hits[ACCESS_SECTOR_WRITE]));
+    note($sformatf("same-cycle covers, accesses in the segment-end cycle: IRQ read %0d, PENDING clear %0d",
+                   itic_bench_probe::done_hits[ACCESS_IRQ_READ], itic_bench_probe::done_hits[ACCESS_PENDING_CLEAR]));
+  endtask
+
   // Run the sustained workload
 
   task automatic test_workload();
@@ -1955,10 +2453,12 @@ module itic_tb;
       "apb": test_apb();
       "reset": test_reset();
       "workload": test_workload();
+      "same_cycle": test_same_cycle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     note($sformatf("%0d words checked on det_data, %0d SRAM reads checked", det_words, reads_checked));
+    check_tree1_gates();
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -17,14 +17,21 @@ filter=${2:-}
 mkdir -p "$out" || exit 2
 
 # List sources: probe first, then SRAM and clock-gate models, RTL, model and bench
+# The bench files are those of the sign-off's bound bench, so that these RTL runs carry the checkers.
 python3 - "$out" <<'EOF' || exit 2
 import json
 import sys
+import tomllib
 
 out = sys.argv[1]
 design = json.load(open("design.json"))
+with open("signoff/itic.toml", "rb") as handle:
+    config = tomllib.load(handle)
+bound = [bench for bench in config.get("extra_bench", []) if bench["top"] == design["bench"]["top"]]
+if len(bound) != 1:
+    sys.exit("bench: expected one bound bench of %s in signoff/itic.toml, found %d" % (design["bench"]["top"], len(bound)))
 models = ["sim/itic_sram_probe.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_256x32.sv", "sim/icg_cell.sv"]
-files = models + design["files"] + [f for f in design["bench"]["files"] if f not in models]
+files = models + design["files"] + [f for f in bound[0]["files"] if f not in models]
 with open(out + "/files.f", "w") as handle:
     handle.write("\n".join(files) + "\n")
 with open(out + "/runs.txt", "w") as handle:
@@ -53,7 +60,11 @@ while read -r args; do
   code=$?
   seconds=$(( $(date +%s) - start ))
   last=$(tail -n 1 "$log")
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  # These runs are on the RTL, where the register covers must be bound
+  if grep -q "covers NOT bound" "$log"; then
+    echo "bench: FAIL in ${seconds} s, the covers were not bound in the RTL, see $log"
+    status=1
+  elif [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     echo "bench: pass in ${seconds} s"
   else
     echo "bench: FAIL in ${seconds} s (exit $code, last line: $last), see $log"

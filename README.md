@@ -53,18 +53,19 @@ Closed:
 - the review findings R1 to R11 and the three cases of the second review, each with the run that covers it
   (*ITIC design review*);
 - CI: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the
-  placed netlist, the early sign-off and the floorplan and scan check.
+  placed netlist, the early sign-off and the floorplan and scan check;
+- the same-cycle orders of *ITIC interface* (COEF, CTRL and SECTOR accesses in the cycle of a take, a PENDING clear
+  in the cycle of a segment end), tested by `test=same_cycle` at four `pclk` phases.
 
 Open:
 
-- One mutant survives: a disabled neighbor's tree-1 gate enable stuck at 1. It changes clock activity only, and
-  no port can show it.
+- Mutant 96, a disabled neighbor's tree-1 gate enable stuck at 1, changes clock activity only, and no port can
+  show it. It is caught by the bound bench, whose checker asserts that such a gate stays closed. A release counts
+  the design's own bench alone, in which it survives (19 of 20 control mutants).
 - Margins are small: setup +23.6 ps on the `det_ready` paths and hold +6.4 ps at FF. Paths through the SRAMs rest
   on typical-only views with a 10% derate.
 - The block has about 44,300 placed cells, under the 50,000 planned, at TAPS 20, the largest accepted value.
 - Static IR drop is fed at the block's M9 pins, as the sign-off command does. The top's grid adds its own drop.
-- A coefficient access, a SECTOR write or a PENDING clear in the very cycle of a take or of a segment's end
-  cannot be placed from the ports, so those orders are specified but not tested.
 - A single level has no flat-timing step.
 
 ## Building and testing
@@ -79,7 +80,7 @@ DEF, and the floorplan and scan check, and it took 10 minutes on this machine. O
 
 | Target | Result |
 | --- | --- |
-| `make sim` | every testbench run on the RTL, in the simulator |
+| `make sim` | every testbench run on the RTL, in the simulator, with the bound checkers |
 | `make final views` | the routed GDS, DEF and netlist in `build/final/`, and the LEF, netlist, SS and FF Liberty and SPEF, and the SDC of each mode and corner in `build/views/` |
 | `make views-check` | the views read back: the LEF against the DEF, each written SDC against the flow's timing, and the LEF and Liberty as a macro against the block's own timing and the sign-off reports in `build/signoff/` |
 | `make signoff` | the whole flow, `signoff run signoff/itic.toml`, and the own checks |
