@@ -210,3 +210,23 @@ that decided something is linked in the last column.
      - 0
      - 1,196 cells added by the ECO
      - *Post-route ECO stage*
+   * - 20
+     - outline goal locked, output queue fenced, post-route ECO stage, ``make signoff`` from a clean checkout
+     - whole sign-off, fails the record check (wire length)
+     - +10.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 43,798, 55.5%
+     - *Closure and release sign-off*
+   * - 21
+     - bound checkers and the same-cycle run in the bench, ``make signoff`` from a clean checkout (release 1.0)
+     - whole sign-off
+     - +10.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 43,798, 55.5%
+     - *Closure and release sign-off*
