@@ -7,66 +7,86 @@ from the samples, refines the response between passes from the correlation of th
 bits, and streams the cleaned samples to the detector, eight samples a cycle. The block holds six SRAMs and about
 44,000 placed cells, with two-level clock gating and operand isolation of a disabled neighbor.
 
-![Routed layout](doc/layout.png)
+Release 1.0 is commit `a1ef355`, signed off by run 21 of the table of runs in `runs/`. *ITIC release notes* in
+`doc/` say what it contains and how its views are built.
 
-The routed block, 173.2 x 108.3 um: sample SRAMs in the west band, the lanes and correlator in the middle, the
-output queue at the east edge.
+![Placed units](doc/layout.png)
+
+The placed block, 173.2 x 108.3 um, each unit's cells shaded: SRAM columns in the west band, the lanes and
+correlator in the middle, the output queue fenced at the `det_*` pins on the east edge.
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit `e9acbba` (run 10 of the table of runs in `runs/`),
-which rebuilt the block to GDS, ran the whole sign-off and then the project's own checks. Standard-cell power is
-at TT with the testbench's activity. SRAM timing and power rest on typical-only views, so those figures are
-estimates.
+Figures are from `make signoff` on a clean checkout of commit `a1ef355` (run 21), which rebuilt the block to GDS
+through the post-route ECO stage, wrote and read back the views, ran the whole sign-off and then the project's
+own checks and the worst-path report. Standard-cell power is at TT with the testbench's activity. SRAM timing
+and power rest on typical-only views, so those figures are estimates. Later commits change only documents.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | release sign-off |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | 0 ps at 889 ps | +23.6 ps | release sign-off |
-| Setup at SS, scan shift at 5 ns | 0 ps | +167.2 ps | release sign-off |
-| Hold at FF, both modes | 0 ps | +6.4 ps | release sign-off |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | 0 ps at 889 ps | +10.5 ps (`det_ready` into the output stage) | release sign-off |
+| Setup at SS, scan shift at 5 ns | 0 ps | +142.0 ps | release sign-off |
+| Hold at FF, both modes | 0 ps | +7.1 ps | release sign-off |
 | Detector, sample, neighbor, APB and interrupt port budgets | 578, 400, 400, 2,500 and 445 ps | met, counted from the mean clock arrival | release sign-off (sdc, slack) |
-| Port registers from the mean clock arrival | 30 ps | 21.0 ps | release sign-off |
-| Clock-pin slew at TT | 60 ps | 36.0 ps | release sign-off |
+| Port registers from the mean clock arrival | 44.5 ps (5% of the period) | 18.9 ps | release sign-off (clocks) |
+| Clock-pin slew at TT | 60 ps | 31.2 ps | release sign-off |
 | Pass length | 560 cycles | 532 cycles | testbench workload run |
-| Latency, final pass's first read to the first word at the port | 8 cycles | 5 cycles | testbench workload run |
-| Static IR drop, SRAMs at 4 and 2 mW | 3% | 1.34% | release sign-off |
-| Outline | rectangle, 1.6:1, 53% | core 169.776 x 106.110 um, 1.600, 53.1% at the floorplan (55.7% routed) | own metrics check, release sign-off |
+| Latency, final pass's first read to the first word at the port | 8 cycles | 5 cycles | testbench workload run, own metrics check |
+| Static IR drop, SRAMs at 4 and 2 mW | 3% | 1.34% (VDD), 1.30% (VSS) | release sign-off |
+| Outline | rectangle, 1.6:1, 53%, die at most 18,756 um2 | die 173.232 x 108.270 um (18,755.8 um2), core 169.776 x 106.110 um, 1.600, 53.1% at the floorplan (55.5% routed) | own metrics check, release sign-off (goals) |
 | Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | release sign-off (routing) |
-| Placed cells | about 50,000 | 44,329 at TAPS 20, the largest accepted | release sign-off |
-| SLVT share | 28% | 14.0% (6,200 of 44,329 cells) | own metrics check |
-| Idle power | 15% of full load | 4.8% (1.093 of 22.682 mW) | own power check |
-| One-neighbor pass power | 60% of full load | 56.4% (12.793 of 22.682 mW) | own power check |
+| Placed cells | about 50,000 | 43,798 at TAPS 20, the largest accepted | release sign-off |
+| SLVT share | 28% | 11.5% (5,030 of 43,798 cells) | own metrics check |
+| Idle power | 15% of full load | 4.6% (1.030 of 22.285 mW) | own power check |
+| One-neighbor pass power | 60% of full load | 56.4% (12.576 of 22.285 mW) | own power check |
 | Flops behind clock gates | 90% | 94.2% (5,240 of 5,564) | own power check |
 | Scan chains | 16, full scan | 16 chains shift, 366 or 367 clk flops each, 69 on pclk | own scan check |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (19 of 20 by the design's own bench alone) | release sign-off |
+
+*Closure and release sign-off* in `runs/` gives the worst setup and hold path of each timing class of run 21.
 
 ## Status
 
-The block is signed off: `make signoff` gives SIGNOFF PASS, and the own scan, four-state, power and metrics
-checks pass in the same run. The RTL is frozen at commit `544261f`. The outline is fixed there at a core of
-169.776 x 106.110 um (393 rows of 3,144 sites) in a die of 173.232 x 108.270 um, sized from the measured cell and
-SRAM areas at 53% and 1.6:1. A later RTL change needs a reason from a report, a review or a failing test.
+Release 1.0 is signed off: `make signoff` on a clean checkout gives SIGNOFF PASS, and the own scan, four-state,
+power, metrics (with latency) and views checks pass in the same run. The RTL is frozen at commit `544261f`, and
+the outline is fixed there at a core of 169.776 x 106.110 um (393 rows of 3,144 sites) in a die of
+173.232 x 108.270 um, sized from the measured cell and SRAM areas at 53% and 1.6:1. The locked limits hold the
+die area as a goal. A later RTL change needs a reason from a report, a review or a failing test.
 
 Closed:
 
 - every target in the table above, with the sign-off verdict SIGNOFF PASS;
 - the review findings R1 to R11 and the three cases of the second review, each with the run that covers it
   (*ITIC design review*);
-- CI: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the
-  placed netlist, the early sign-off and the floorplan and scan check;
 - the same-cycle orders of *ITIC interface* (COEF, CTRL and SECTOR accesses in the cycle of a take, a PENDING clear
-  in the cycle of a segment end), tested by `test=same_cycle` at four `pclk` phases.
+  in the cycle of a segment end), tested by `test=same_cycle` at four `pclk` phases;
+- the gating of a disabled neighbor, checked in every lane by a checker bound into the clock gates, which catches
+  mutant 96;
+- a post-route ECO stage on the extracted routed layout, shown repairing 497 hold and 51 slew misses
+  (*Post-route ECO stage*);
+- the output queue fenced within 21 um of the `det_*` pins, and each unit's box measured (*Unit placement*);
+- the hand-off views (GDS, LEF, SS and FF Liberty, scan-inserted netlist, SS and FF SPEF, SDC of both modes at
+  both corners), read back as a macro in a wrapper within 7.4 ps of the block's sign-off (*Hand-off views and
+  their read-back*);
+- CI: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the
+  placed netlist, the early sign-off and the floorplan and scan check.
 
 Open:
 
-- Mutant 96, a disabled neighbor's tree-1 gate enable stuck at 1, changes clock activity only, and no port can
-  show it. It is caught by the bound bench, whose checker asserts that such a gate stays closed. A release counts
-  the design's own bench alone, in which it survives (19 of 20 control mutants).
-- Margins are small: setup +23.6 ps on the `det_ready` paths and hold +6.4 ps at FF. Paths through the SRAMs rest
-  on typical-only views with a 10% derate.
-- The block has about 44,300 placed cells, under the 50,000 planned, at TAPS 20, the largest accepted value.
+- The sign-off design check allows no bench that reaches inside the block, so the bound checkers run in an extra
+  bench. A release counts the design's own bench alone, in which mutant 96 survives (19 of 20 control mutants,
+  above the bar of 14).
+- Margins are small: setup +10.5 ps on the `det_ready` paths and hold +7.1 ps at FF. The fence shortened the
+  `det_ready` paths, and hold repair then put a buffer on a net that their setup paths share, which cost 13 ps
+  against run 10. Paths through the SRAMs rest on typical-only views with a 10% derate.
+- The LEF abstract obstructs every layer over the outline, M8 and M9 included, so the top's grid must land on the
+  block's M8 and M9 supply pins.
+- The block has about 43,800 placed cells, under the 50,000 planned, at TAPS 20, the largest accepted value.
 - Static IR drop is fed at the block's M9 pins, as the sign-off command does. The top's grid adds its own drop.
 - A single level has no flat-timing step.
+- The testbench drives `apb_penable` at the pclk edge at which the APB bridge samples it, so the length of an
+  access differs by one pclk cycle between the two simulators. The runs do not depend on it.
 
 ## Building and testing
 
@@ -81,12 +101,13 @@ DEF, and the floorplan and scan check, and it took 10 minutes on this machine. O
 | Target | Result |
 | --- | --- |
 | `make sim` | every testbench run on the RTL, in the simulator, with the bound checkers |
+| `make eco` | the post-route ECO stage: the routed layout extracted and timed in both modes at SS and FF, repaired where it fails, in `build/eco/` |
 | `make final views` | the routed GDS, DEF and netlist in `build/final/`, and the LEF, netlist, SS and FF Liberty and SPEF, and the SDC of each mode and corner in `build/views/` |
 | `make views-check` | the views read back: the LEF against the DEF, each written SDC against the flow's timing, and the LEF and Liberty as a macro against the block's own timing and the sign-off reports in `build/signoff/` |
-| `make signoff` | the whole flow, `signoff run signoff/itic.toml`, and the own checks |
+| `make signoff` | the whole flow and the views, `signoff run signoff/itic.toml`, the own checks and the worst-path report |
 | `make unit-boxes unit-picture` | each unit's box on the routed layout in `build/final/units.log`, and the picture of the placed units in `build/final/itic_units.png`, which `make doc-picture` copies to `doc/layout.png` |
 | `make doc-figures` | the tables of pins, supply straps, obstructions and clock insertion in `doc/generated/`, from the final layout and views |
-| `make own-checks` | scan shift through the 16 chains, the four-state reset run, the power of the three workloads, and the SLVT, outline and latency figures |
+| `make own-checks` | scan shift through the 16 chains, the four-state reset run, the power of the three workloads, the SLVT, outline and latency figures, and the views read back |
 | `make path-classes` | after `make signoff`, the worst setup path at SS and hold path at FF of each timing class, on the final layout with the sign-off's parasitics, as a table in `build/paths/` |
 
 Make `build/` a link to a folder outside the checkout before a long run. Each stage saves its database and DEF
