@@ -127,8 +127,8 @@ Units
 
 These add up to about 32,000 logic cells before buffering, scan, clock tree and hold repair, which are expected to
 add 30 to 40% (estimate). The lanes, the coefficient bank and the correlator scale with ``TAPS``. As built, TAPS is
-20, synthesis gives 39,076 cells with 5,564 registers, and the routed block holds 44,329 cells (release sign-off,
-run 10 of the table of runs).
+20, synthesis gives 39,070 cells with 5,564 registers, and the routed block holds 43,798 cells (release sign-off,
+run 21 of the table of runs).
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``itic_sram_256x64``, ``itic_sram_256x32``,
 ``itic_clock_gate``, ``itic_sync``). The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_256x32``: single
@@ -663,12 +663,14 @@ Port budgets count from the mean clock arrival at the registers, and each regist
    * - Left for the input buffer, two buffer levels and the load-enable multiplexers
      - about 200
 
-In the release sign-off (run 10 of the table of runs) the clock tree reaches the registers 268 ps after the clock
-pin at SS, with 32 ps of skew. The derates on
+In the release sign-off (run 21 of the table of runs) the clock tree reaches the registers 267 ps after the clock
+pin at SS on average, and every port register lies within 18.9 ps of that mean. The derates on
 that insertion cost the ``det_ready`` path about 35 ps, because its budget counts from the mean arrival taken late
 and its capture register is taken early. The clock tree stage therefore gives each group of ``det_ready`` capture
 registers the branch that clocks it about 18 ps after the mean, inside the 30 ps window, and the path meets setup
-with 23.6 ps to spare.
+with 10.5 ps to spare. With the output queue fenced at the pins, the paths from ``det_ready`` are short enough
+that hold repair at FF adds delay on some of them, so the setup margin is 13 ps below that of the unfenced layout
+(*Closure and release sign-off*).
 
 This covers two buffer levels to about 75 loads: 65 port register bits, the queue's read pointer and count, and
 the credit and done flops. The outputs ``det_data`` and ``det_valid`` leave the same 311 ps, less uncertainty, skew,
@@ -707,9 +709,9 @@ and accumulators, and the root gates sit near the clock root. The window also ho
 bits at zero, so the bit-select and carry-save logic in front of its gated tree-1 registers stands still in all
 eight lanes.
 
-On the routed layout of the release sign-off (run 10 of the table of runs), at TT, the standard cells draw 22.7 mW
+On the routed layout of the release sign-off (run 21 of the table of runs), at TT, the standard cells draw 22.3 mW
 at full load. A one-neighbor pass draws 56.4% of that
-and idle 4.8%, and 94.2% of the flops sit behind clock gates. The SRAMs are not part of these ratios.
+and idle 4.6%, and 94.2% of the flops sit behind clock gates. The SRAMs are not part of these ratios.
 
 
 Verification
