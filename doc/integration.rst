@@ -8,9 +8,8 @@ edge. Ports, registers and reset behavior are specified in *ITIC interface*, and
 
 The tables of pins, supply straps, obstructions and clock insertion are generated from the final layout and its
 views by ``make doc-figures``, which you run after ``make final views``. Each generated table names the checksum of
-the DEF that it was made from. The committed tables come from the layout of run 10 of the table of runs, whose DEF
-has the same checksum in the sign-off report of that run. The slacks and the IR drop below are taken from the
-release sign-off, run 10 (commit ``e9acbba``).
+the DEF that it was made from. The committed tables come from the layout of run 21 of the table of runs, the
+release sign-off of commit ``a1ef355``, whose report gives the same checksum for its DEF.
 
 
 Pins
@@ -47,11 +46,11 @@ Liberty view of each corner.
 .. include:: generated/clocks.rst
 
 The Liberty views also carry the insertion, as minimum and maximum clock tree path arcs against the input
-transition. Balance your tree against the mean arrival, because the port budgets count from it. Section Reading the views at
-the top gives the reference registers that the budgets count from.
+transition. Balance your tree against the mean arrival, because the port budgets count from it. Section Reading
+the views at the top gives the reference registers that the budgets count from.
 
-In run 10 the sign-off, which extracts the parasitics itself and drives each clock pin through a
-``BUFx2_ASAP7_75t_R``, measured a mean arrival of 267.9 ps for ``clk`` and 75.7 ps for ``pclk`` at SS.
+In run 21 the sign-off, which extracts the parasitics itself and drives each clock pin through a
+``BUFx2_ASAP7_75t_R``, measured a mean arrival of 267.2 ps for ``clk`` and 75.6 ps for ``pclk`` at SS.
 
 ``irq`` is a level from a flop in the clk domain. Synchronize it if your interrupt controller runs on another
 clock.
@@ -65,7 +64,7 @@ arrival is the arrival at the block's clock pin plus the mean insertion above. T
 for all ports, so data must not change before that mean arrival. The block was timed with a
 ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output, with 5% OCV.
 
-The slacks are the worst of each group in run 10, read from the sign-off's timing tables of the functional mode (the
+The slacks are the worst of each group in run 21, read from the sign-off's timing tables of the functional mode (the
 scan ports from those of the shift mode). These tables keep the worst path of each endpoint. Setup is given at SS
 and hold at FF, the worse corner for all groups.
 
@@ -80,36 +79,37 @@ and hold at FF, the worse corner for all groups.
      - Worst setup path
    * - ``det_*``
      - 578 ps each way
-     - 23.6
-     - 27.6
+     - 10.5
+     - 17.6
      - ``det_ready`` to the port register
    * - ``smp_*``
      - 400 ps each way
-     - 205.6
-     - 10.9
+     - 165.2
+     - 16.2
      - ``smp_ready`` out
    * - ``nbr_*``
      - 400 ps each way
-     - 216.2
-     - 18.5
-     - ``nbr_data`` to the write register
+     - 216.8
+     - 17.1
+     - ``nbr_ready`` out
    * - ``apb_*``
      - 2.5 ns each way
-     - 2,107.5
-     - 10.5
+     - 2,111.8
+     - 11.3
      - ``apb_penable`` to the held address
    * - ``irq``
      - 445 ps out
-     - 272.9
-     - 53.3
+     - 241.7
+     - 68.2
      - ``irq`` out
    * - ``scan_in``, ``scan_out``
      - 2.5 ns each way, shift mode
-     - 2,190.0
-     - 6.4
-     - ``scan_out[1]`` out
+     - 2,183.0
+     - 13.4
+     - ``scan_out[0]`` out
 
-The registers on port paths lie within 21.0 ps of the mean arrival in run 10, against a window of 30 ps.
+The registers on port paths lie within 18.9 ps of the mean arrival at SS, inside the specification's window of
+30 ps. The sign-off holds them to 44.5 ps, 5% of the period.
 
 The detector sits across the die and shares its input with the live read path, so the top has no retiming flop
 on ``det_*``. The 578 ps cover the wire across the die and the detector's input selection and setup. If you add a
@@ -122,8 +122,8 @@ Reading the views at the top
 
 The Liberty views model the block as one cell whose arcs count from its clock pin, with the block's clock tree
 inside them. Their ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest early and the latest late
-arrival of any register (242 and 300 ps at SS, 139 and 172 ps at FF), not the mean, so they are no reference for the
-port budgets.
+arrival of any register (at zero input transition, 242 and 296 ps at SS and 139 and 168 ps at FF), not the mean, so
+they are no reference for the port budgets.
 
 The block's sign-off offsets every port delay by the arrival of one register near the mean, which the written SDC
 names with ``-reference_pin``. It takes that register's late arrival in setup and its early arrival in hold, on
@@ -145,9 +145,9 @@ the budgets as follows:
    * - Output delay, ``-min``
      - minus the early arrival
 
-The arrivals below were measured by ``make views`` in run 15 of the table of runs, on the layout of run 10. They
-include the ``BUFx2_ASAP7_75t_R`` that the block's timing assumes at each clock pin. Each view's own figures are
-written to ``build/views/itic_MODE_CORNER.figures``.
+The Liberty figures above and the arrivals below come from the views that ``make views`` wrote in run 21. The
+arrivals include the ``BUFx2_ASAP7_75t_R`` that the block's timing assumes at each clock pin. Each view's own
+figures are written to ``build/views/itic_MODE_CORNER.figures``.
 
 .. list-table::
    :header-rows: 1
@@ -160,24 +160,24 @@ written to ``build/views/itic_MODE_CORNER.figures``.
      - Late (ps)
    * - SS
      - ``clk``
-     - ``u_output_queue.storage[346]``
-     - 245.7
-     - 289.9
+     - ``u_window.g_neighbor[0].history[7]``
+     - 246.7
+     - 288.9
    * - SS
      - ``pclk``
-     - ``u_apb_bridge.request``
-     - 70.6
-     - 82.4
+     - ``u_apb_bridge.state[1]``
+     - 69.6
+     - 81.4
    * - FF
      - ``clk``
-     - ``u_window.g_neighbor[1].window_e4[9]``
-     - 143.1
-     - 166.4
+     - ``u_correlator.g_neighbor[1].accumulator[45]``
+     - 143.2
+     - 166.5
    * - FF
      - ``pclk``
-     - ``u_apb_bridge.apb_prdata[25]``
-     - 39.5
-     - 45.6
+     - ``u_apb_bridge.apb_prdata[6]``
+     - 39.2
+     - 45.3
 
 Mark the clocks propagated even where no tree lies between the clock port and the block. With an ideal clock,
 OpenROAD takes the model's own clock tree delays off the arcs, which moves the reference to the earliest or the
@@ -185,7 +185,9 @@ latest register. In a trial on the views of run 15 timed so, with the bare budge
 ``det_ready`` read 33 ps more setup slack and 67 ps more hold slack at SS than the sign-off gave. Apply the chip's
 5% derates, because the model's clock to output arcs are nominal while its setup and hold checks already carry the
 block's derates. ``make views-check`` times the views so in a one-instance wrapper and compares every budgeted port
-with the flat timing of the routed block and each port class with the block's sign-off.
+with the flat timing of the routed block and each port class with the block's sign-off. In the same run the views
+gave every class 1.2 to 9.6 ps less setup slack than the sign-off, and a hold slack from 0.8 ps less to 7.0 ps more
+(``irq`` at SS).
 
 
 Resets
@@ -218,7 +220,7 @@ Scan
 ----
 
 In shift mode hold ``scan_en`` at 1 and run both clocks at 5 ns. ``scan_en`` also opens all clock gates through
-its test enable. Hold it at 0 in functional mode. The chain lengths below are those of the scan check in run 10.
+its test enable. Hold it at 0 in functional mode. The chain lengths below are those of the scan check in run 21.
 
 .. list-table::
    :header-rows: 1
@@ -262,27 +264,27 @@ Because the view obstructs M8 and M9 over the whole outline, a router that honor
 your straps across the block. Place your M8 and M9 straps over the block on the block's pins, with the widths and
 centers in the supply table, or connect to the pins from outside the outline.
 
-The static IR drop of the block was analyzed at TT (0.70 V) with ideal sources on all M9 straps and 64.9 mW in
-all. Of that, 39.0 mW is SRAM power, each SRAM taken at the power of its typical view with the testbench's activity
-plus the specification's 4 mW (256x64) or 2 mW (256x32). The drop therefore rests on the SRAM views and is an
-estimate.
+The static IR drop of the block was analyzed in run 21 at TT (0.70 V) with ideal sources on all M9 straps and
+64.3 mW in all. Of that, 39.0 mW is SRAM power, each SRAM taken at the power of its typical view with the
+testbench's activity plus the specification's 4 mW (256x64) or 2 mW (256x32). The drop therefore rests on the SRAM
+views and is an estimate.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 20 20 44
 
    * - Rail
-     - Block's drop in run 10
+     - Block's drop
      - Limit
      - Left for the top
    * - ``VDD``
-     - 1.34% (9.40 mV)
+     - 1.34% (9.37 mV)
      - 3%
      - 1.66%
    * - ``VSS``
-     - 1.31% (9.17 mV)
+     - 1.30% (9.10 mV)
      - 3%
-     - 1.69%
+     - 1.70%
 
 The drops of the levels add. If the chip holds 3% per rail from its supply to the cells, your drop to the block's
 M9 pins must stay within the remainder.
@@ -292,7 +294,7 @@ Power
 -----
 
 The three workloads are defined in *ITIC specification*, section Power. The standard-cell figures are from the
-power check of run 10, at TT with the testbench's activity on the routed netlist. They do not count glitches. The
+power check of run 21, at TT with the testbench's activity on the routed netlist. They do not count glitches. The
 SRAM figure is the specification's 4 mW for each 256x64 and 2 mW for each 256x32 at full rate, 20 mW for the six.
 
 .. list-table::
@@ -304,17 +306,17 @@ SRAM figure is the specification's 4 mW for each 256x64 and 2 mW for each 256x32
      - SRAMs (mW)
      - Total (mW)
    * - Full load
-     - 22.682
+     - 22.285
      - 20.0, estimate
-     - 42.7, estimate
+     - 42.3, estimate
    * - One neighbor
-     - 12.793
+     - 12.576
      - 20.0, estimate
-     - 32.8, estimate
+     - 32.6, estimate
    * - Idle
-     - 1.093
+     - 1.030
      - 20.0, estimate
-     - 21.1, estimate
+     - 21.0, estimate
 
 The SRAM figure is kept at full rate in all three workloads. A one-neighbor pass makes the same SRAM reads and fill
 writes as full load, because each neighbor word holds the bits of both neighbors. In idle no SRAM is accessed, but
@@ -341,6 +343,6 @@ are estimates:
    * - SRAM power
      - The SRAM column and the totals of the power table.
    * - IR drop
-     - The SRAM instances carry 39.0 mW of the 64.9 mW in the drop analysis.
+     - The SRAM instances carry 39.0 mW of the 64.3 mW in the drop analysis.
 
 When real SRAM views are available, the block must be timed and its drop analyzed again before these figures hold.

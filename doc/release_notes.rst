@@ -10,16 +10,19 @@ at 889 ps with TAPS 20. It contains:
 * the RTL, one module per file, with its SRAM, clock gate and synchronizer wrappers;
 * the bit-exact reference model, the self-checking testbench and the simulation models of the two SRAMs;
 * the constraints of the functional and scan shift modes;
-* the flow from synthesis to GDS (synthesis, floorplan, power grid, placement, scan stitch, clock tree, routing and
-  fill), driven by make;
-* the sign-off configuration, the project's checks beyond sign-off and the hand-off views that the flow builds.
+* the flow from synthesis to GDS (synthesis, floorplan, power grid, placement, scan stitch, clock tree, routing,
+  post-route ECO and fill), driven by make. The floorplan fences the output queue in an east strip at the ``det_*``
+  pins. The ECO stage times the routed layout with extracted parasitics and repairs it before fill, and in the
+  release run it found nothing to repair;
+* the sign-off configuration, the project's checks beyond sign-off, and the hand-off views that the flow builds
+  with their read-back (``make views-check``);
+* a report of the worst setup and hold path of each timing class after sign-off (``make path-classes``).
 
 Release run
 ~~~~~~~~~~~
 
 The release is the commit whose ``make signoff`` from a clean checkout gives SIGNOFF PASS and passes the
-project's checks. The table holds the figures of run 10 of the table of runs, which is the last such run. At the
-release, the release commit and its run replace the values marked *release*.
+project's checks. The table holds the figures of that run, run 21 of the table of runs.
 
 .. list-table::
    :header-rows: 1
@@ -27,18 +30,18 @@ release, the release commit and its run replace the values marked *release*.
 
    * - Field
      - Value
-   * - Release commit (*release*)
-     - ``e9acbba``
-   * - Release run (*release*)
-     - run 10, ``make signoff`` from a clean checkout
-   * - Verdict (*release*)
-     - SIGNOFF PASS (29 checks passed, 5 not applicable), project checks 4 of 4 passed
-   * - Setup WNS at SS, functional and scan shift (*release*)
-     - +23.6 ps and +167.2 ps
-   * - Hold WNS at FF, both modes (*release*)
-     - +6.4 ps
-   * - Placed cells (*release*)
-     - 44,329
+   * - Release commit
+     - ``a1ef355``
+   * - Release run
+     - run 21, ``make signoff`` from a clean checkout, 29 minutes
+   * - Verdict
+     - SIGNOFF PASS (29 checks passed, 5 not applicable), project checks 5 of 5 passed
+   * - Setup WNS at SS, functional and scan shift
+     - +10.5 ps and +142.0 ps
+   * - Hold WNS at FF, both modes
+     - +7.1 ps
+   * - Placed cells
+     - 43,798
 
 The port slacks, insertion delays, IR drop and power of the same run are given in *ITIC integration notes*.
 
@@ -80,7 +83,8 @@ because a model that counts the driver into every arc hides hold at the top.
 
 ``make views-check`` reads the views back: the LEF against the DEF, each written SDC in a fresh session, and the
 LEF and Liberty views as a macro in a one-instance wrapper timed with the port budgets (*Hand-off views and their
-read-back* in ``runs/``). ``make doc-figures`` then regenerates the layout tables of *ITIC integration notes* from the same layout and views.
+read-back* in ``runs/``). ``make doc-figures`` then regenerates the layout tables of *ITIC integration notes* from
+the same layout and views.
 
 
 Known limits
@@ -94,10 +98,10 @@ Known limits
   views, or flat with the netlist and SPEF.
 * The LEF abstract obstructs all layers, M8 and M9 included, over the whole outline. Your M8 and M9 straps over the
   block must land on its supply pins.
-* The margins are small. Setup has 23.6 ps to spare on the ``det_ready`` paths at SS, and hold 6.4 ps at FF.
+* The margins are small. Setup has 10.5 ps to spare on the ``det_ready`` paths at SS, and hold 7.1 ps at FF.
 
 
 Pending items
 -------------
 
-``signoff/pending`` lists no open item at the release commit (*release*), so no figure is pending.
+``signoff/pending`` lists no open item at the release commit, so no figure is pending.
