@@ -530,7 +530,7 @@ layout). A strip 40 um tall (68% full) lost 2 ps of setup against the 60 um stri
 port register further along the edge with no gain in slack.
 
 The boxes below hold 90% of each unit's cell area. They were measured on the routed layout of run 12 of the
-table of runs with ``make unit-boxes``. A unit's unnamed cells are assigned to it by connection, since synthesis
+table of runs with ``make unit-boxes``, and the release layout of run 21 gave the same boxes. A unit's unnamed cells are assigned to it by connection, since synthesis
 names only the registers. The full boxes, cell counts and areas are written to ``build/final/units.log``.
 
 .. list-table:: Regions
