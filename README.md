@@ -96,7 +96,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan and
 placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed
-DEF, and the floorplan and scan check, and it took 10 minutes on this machine. Other targets:
+DEF, and the floorplan and scan check. On a clean clone of `71ea9f8` with an empty HOME it took 13 minutes
+on this machine. Other targets:
 
 | Target | Result |
 | --- | --- |
