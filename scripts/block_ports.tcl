@@ -1,6 +1,6 @@
 # Port slacks of the routed block
 
-source flow/settings.tcl
+source scripts/read_libraries.tcl
 set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
@@ -20,13 +20,8 @@ file mkdir $out_dir
 
 # Time the block as its sign-off does
 puts "views: block $corner timing $netlist_file with $sdc_file and $spef_file"
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [corner_libs [dict get $corner_lib_names $corner]] {
-  read_liberty $lib
-}
+read_library_lefs
+read_corner_liberty $corner
 read_verilog $netlist_file
 link_design $design
 read_sdc $sdc_file

@@ -1,6 +1,6 @@
 # Abstract against the routed layout
 
-source flow/settings.tcl
+source scripts/read_libraries.tcl
 set lef_file $::env(VIEWS_LEF)
 set def_file $::env(CHECK_DEF)
 set design $::env(DESIGN)
@@ -27,10 +27,7 @@ foreach path [list $lef_file $def_file] {
 
 # Read the layout and the abstract
 puts "views: abstract $lef_file against $def_file"
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
+read_library_lefs
 read_lef $lef_file
 read_def $def_file
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 # Written constraints in a fresh session
 
-source flow/settings.tcl
+source scripts/read_libraries.tcl
 set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
@@ -51,13 +51,8 @@ foreach name {setup_wns hold_wns} {
 
 # Read the routed netlist, the constraints and the parasitics
 puts "views: $label reading $netlist_file, $sdc_file and $spef_file"
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [corner_libs [dict get $corner_lib_names $corner]] {
-  read_liberty $lib
-}
+read_library_lefs
+read_corner_liberty $corner
 read_verilog $netlist_file
 link_design $design
 if {[catch {read_sdc $sdc_file} message]} {

@@ -1,6 +1,6 @@
 # Clock insertion delay at one corner
 
-source flow/settings.tcl
+source scripts/read_libraries.tcl
 
 set corner $::env(DOC_CORNER)
 set def_file $::env(DOC_DEF)
@@ -17,14 +17,9 @@ foreach path [list $def_file $spef_file] {
 
 # Read the routed block and its parasitics
 puts "doc: reading $def_file at corner $corner"
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
+read_library_lefs
 read_def $def_file
-foreach lib [corner_libs [string toupper $corner]] {
-  read_liberty $lib
-}
+read_corner_liberty $corner
 read_spef $spef_file
 set_cmd_units -time ps -capacitance fF
 
