@@ -61,3 +61,6 @@ define equivalence_run
 	cp -r $(3) $(1)/in/stages
 	cd $(1) && $(EQUIVALENCE) --config job.yaml
 endef
+
+# Synthesis of the CLIP ECO logic alone: folder
+clip_synth_run = $(SYNTHESIS) --run-record $(1)/run.json tools/clip_synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
