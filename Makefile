@@ -185,17 +185,18 @@ sim:
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
-# Sign-off and the project's own checks, both run whatever the other gives
+# Sign-off and the project's own checks of 1.0 and of the CLIP ECO, each run whatever the others give
 signoff: $(BUILD)/final/$(DESIGN).gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory path-classes || status=1; \
+	$(MAKE) --no-print-directory clip-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
-	  $(BUILD)/views $(BUILD)/equivalence
+	  $(BUILD)/views $(BUILD)/equivalence $(BUILD)/clip
 
 FORCE:
 

@@ -16,10 +16,12 @@ CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 OUTLINE_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 
+# Testbench and model, here or in a patched copy
+SOURCE_DIR ?= .
 CELL_MODELS := $(CHECKS_DIR)/cells.v
 NETLIST_MODELS = $(CELL_MODELS) sim/itic_sram_probe.sv sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
-BENCH_SOURCES := tb/itic_bench_probe.sv tb/itic_tb.sv
-WORKLOAD_FILES = model/itic_model_pkg.sv sim/itic_sram_probe.sv $(BENCH_SOURCES) $(CHECK_NETLIST) \
+BENCH_SOURCES := $(SOURCE_DIR)/tb/itic_bench_probe.sv $(SOURCE_DIR)/tb/itic_tb.sv
+WORKLOAD_FILES = $(SOURCE_DIR)/model/itic_model_pkg.sv sim/itic_sram_probe.sv $(BENCH_SOURCES) $(CHECK_NETLIST) \
   $(CELL_MODELS) sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
 WORKLOADS := full one idle
 CLK_PERIOD_NS := 0.889
