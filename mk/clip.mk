@@ -11,7 +11,8 @@ CLIP_RTL := $(patsubst rtl/%,$(CLIP_SOURCES)/rtl/%,$(RTL_FILES))
 CLIP_LOGIC_FILES := $(sort $(wildcard eco/logic/*.sv)) eco/itic_clip_logic.sdc
 CLIP_MAKE = $(MAKE) --no-print-directory BUILD=$(CLIP) -o $(CLIP)/route/$(DESIGN).odb
 CLIP_CHECKS = BUILD=$(CLIP) SOURCE_DIR=$(CLIP_SOURCES) OUTLINE_DEF=$(BUILD)/floorplan/$(DESIGN).def \
-  SIGNOFF_TIMING=$(BUILD)/signoff/$(CLIP_NAME)/timing PATHS_SPEF_DIR=$(BUILD)/signoff/$(CLIP_NAME)/parasitics
+  SIGNOFF_TIMING=$(BUILD)/signoff/$(CLIP_NAME)/timing PATHS_SPEF_DIR=$(BUILD)/signoff/$(CLIP_NAME)/parasitics \
+  PATHS_ECO=clip
 
 .PHONY: clip-sources clip-synth clip-logic clip-route clip-final clip-views clip-signoff clip-own-checks \
         clip-path-classes ci-clip-bench

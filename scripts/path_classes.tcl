@@ -42,6 +42,12 @@ set classes [list \
   shift "Every path" [list [list {} {}]] \
 ]
 
+# Add the class of the CLIP ECO's registers on its layout
+if {[info exists ::env(PATHS_ECO)] && $::env(PATHS_ECO) eq "clip"} {
+  set clip {registers {^u_(output_queue|regfile)\.clip_}}
+  lappend classes func "CLIP count and register" [list [list {} $clip] [list $clip endpoints]]
+}
+
 # The constraints cut hold between the two clocks, because the synchronizers absorb it.
 set hold_cut {"APB crossing between clk and pclk"}
 
