@@ -66,8 +66,8 @@
       "+test=reset +seed=7",
       "+test=workload +load=full",
       "+test=workload +load=one",
-      "+test=workload +load=idle",
-      "+test=same_cycle +seed=8"
+      "+test=same_cycle +seed=8",
+      "+test=clip +seed=9"
     ],
     "timescale": "1ns/1ps"
   },
