@@ -6,10 +6,18 @@ edge and the detector input to its east edge. APB, the interrupt, scan, the cloc
 edge. Ports, registers and reset behavior are specified in *ITIC interface*, and the hand-off views are listed in
 *ITIC release notes*.
 
+Release 1.1 adds the CLIP register at offset 0x014 (*ITIC interface*) by a functional ECO on the routed 1.0
+block. Pins, pin order, outline, supply pins, keep-outs and the clock tree's cells and places are those of 1.0, and
+the block gains 39 flops on existing clock leaves. You integrate 1.1 from the views in ``build/clip/views``
+(*ITIC release notes*). Its timing differs from that of 1.0 by a few picoseconds.
+
 The tables of pins, supply straps, obstructions and clock insertion are generated from the final layout and its
-views by ``make doc-figures``, which you run after ``make final views``. Each generated table names the checksum of
-the DEF that it was made from. The committed tables come from the layout of run 21 of the table of runs, the
-release sign-off of commit ``a1ef355``, whose report gives the same checksum for its DEF.
+views by ``make doc-figures``, which you run after ``make final views`` (for 1.1, ``make clip-views`` and ``make
+doc-figures BUILD=build/clip``). Each generated table names the checksum of the DEF that it was made from. The
+committed tables come from the 1.1 layout of runs 23 to 25 of the table of runs, whose sign-off report gives the
+same checksum for its DEF. The other figures of these notes are still those of release 1.0 (run 21). For 1.1, run
+25 gave the same worst port slacks within 0.5 ps (``det_*`` setup 10.5 ps, hold 17.7 ps), and the ECO added 39
+sinks to the ``clk`` tree.
 
 
 Pins

@@ -275,6 +275,12 @@ The register file is reached over APB3 with 32-bit accesses at byte addresses. `
      - RO
      - [4:0] TAPS
      - TAPS
+   * - 0x014
+     - CLIP
+     - RO
+     - [12:0] CLIP_COUNT, samples of the last completed segment that were clipped on their way to ``det_data``
+       (0 to 4,096). Added in release 1.1.
+     - 0
    * - 0x100 + 0x80 k + 4 j
      - COEF[k][j]
      - RW
@@ -296,6 +302,12 @@ Fields
   accepted. ``det_ready`` reaches only a flop in that cycle, to keep its path short. ``irq`` is a flop of
   ``PENDING & IRQ_EN``, so it rises one cycle after PENDING. Clearing PENDING or IRQ_EN lowers ``irq`` one cycle
   after the write.
+* CLIP_COUNT counts the samples whose final-pass residual lay outside -128 to 127 and was saturated to a byte.
+  It is loaded in the cycle in which PENDING is set for the segment, and holds until the next segment completes.
+  Each segment gets its own count with back-to-back segments, although the next segment's words reach the
+  saturation before the last word of the previous one is accepted. ``rst_n`` clears CLIP and the count of the
+  segment in progress, and ``presetn`` alone does not. Firmware's retry sequencer reads it after PENDING to choose
+  the pass count of the next retry.
 
 Errors
 ~~~~~~
@@ -308,7 +320,7 @@ An access completes with ``apb_pslverr`` at 1 in these cases. It then has no eff
 * A CTRL write with SHIFT outside 10 to 14. CTRL keeps all its fields.
 * Any access while the clk domain is seen in reset by the pclk side.
 
-Writes to STATUS and TAPS are ignored without an error. Reads have no side effects.
+Writes to STATUS, TAPS and CLIP are ignored without an error. Reads have no side effects.
 
 APB timing
 ~~~~~~~~~~
@@ -427,6 +439,12 @@ order is free.
      - PENDING stays 1, and SEG_COUNT counts both segments.
    * - STATUS read while its fields change
      - Returns the value of the clk cycle in which the request is taken.
+   * - CLIP read in the cycle in which CLIP loads
+     - Returns the old value, the count of the segment before, as a STATUS read in that cycle returns the old
+       SEG_COUNT. A read taken one cycle later returns the new count.
+   * - ``rst_n`` during a segment
+     - CLIP reads 0 after the reset. The interrupted segment gives no count, and the next segment is counted from
+       0.
    * - APB access while the clk domain is in reset
      - Completes with PSLVERR, no effect, read data 0.
    * - ``rst_n`` alone in any cycle of an APB access

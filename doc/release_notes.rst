@@ -1,6 +1,67 @@
 ITIC release notes
 ==================
 
+Release 1.1
+-----------
+
+Release 1.1 adds CLIP, a read-only register at offset 0x014 that gives the number of samples of the last completed
+segment that were clipped on their way to ``det_data`` (*ITIC interface*, section Registers). Nothing else changes
+at the ports, and the latency of 5 cycles and the pass length of 532 cycles stay as they are. A read of 0x014 no
+longer gives PSLVERR.
+
+The change reaches the block as a functional ECO on the routed 1.0 database (*ITIC specification*, section CLIP
+count). The ECO adds 207 synthesized cells and 39 flops, and keeps every 1.0 cell in its place. The frozen check of
+its sign-off holds the ports, pins, pin order, outline, placement and clock tree to the 1.0 layout, the new flops
+excepted. Scan stays full, with 368 or 369 clk flops on each of chains 0 to 14 and 69 pclk flops on chain 15.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` from a clean checkout rebuilds 1.0 to GDS, then the ECO, and signs off both:
+
+* ``make final views`` builds release 1.0 under ``build/`` exactly as before, from the frozen RTL, constraints
+  and flow. Its sign-off is ``signoff/itic.toml``.
+* ``make clip-final clip-views`` patches a copy of the sources with ``eco/clip.patch`` under ``build/clip/src``,
+  synthesizes the patched RTL and the ECO logic, runs the ECO on ``build/final/itic.odb``, repairs and fills the
+  result, and writes the 1.1 views under ``build/clip``. Its sign-off is ``signoff/itic_clip.toml``
+  (``itic-clip``).
+
+Sign-off of 1.1
+~~~~~~~~~~~~~~~
+
+Release 1.1 is not released yet: ``make signoff`` from a clean checkout, which rebuilds 1.0 and then the ECO and
+runs both configurations with the project's checks, has not been run. The table gives the figures of run 25 of the
+table of runs, the whole sign-off of the ECO'd layout in a working copy whose 1.0 stages were those of run 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - Run
+     - run 25, ``signoff run signoff/itic_clip.toml`` in a working copy of commit ``6c23b09``
+   * - Verdict
+     - SIGNOFF PASS ``itic-clip`` (29 checks passed, 5 not applicable, the record check writing its rows)
+   * - Setup WNS at SS, functional mode
+     - +10.5 ps (``det_ready`` into the output stage, as in 1.0)
+   * - Hold WNS at FF, both modes
+     - +7.5 ps
+   * - ECO cells added, resized, moved, removed
+     - 243 (207 of the change and 36 hold buffers), 10, 0, 0
+   * - Nets routed again
+     - 384
+   * - Placed cells
+     - 44,041
+
+Views of 1.1
+~~~~~~~~~~~~
+
+The views of 1.1 are those of the table below, in ``build/clip`` in place of ``build``: GDS, scan-inserted
+netlist, LEF, SS and FF Liberty and SPEF, and the SDC of both modes at both corners. ``make clip-views`` writes
+them and ``make clip-own-checks`` reads them back as for 1.0.
+
+
 Release 1.0
 -----------
 

@@ -82,7 +82,7 @@ Units
      - 400
    * - Register file (``itic_regfile``)
      - clk
-     - CTRL, STATUS, IRQ, SECTOR, TAPS, coefficient access
+     - CTRL, STATUS, IRQ, SECTOR, TAPS, CLIP (from release 1.1), coefficient access
      - 800
    * - Sequencer (``itic_sequencer``)
      - clk
@@ -122,7 +122,7 @@ Units
      - 1,500
    * - Output queue (``itic_output_queue``)
      - clk
-     - 11 storage entries, the port register and the credit return
+     - 11 storage entries, the port register, the credit return and the clipped-sample count (from release 1.1)
      - 1,800
 
 These add up to about 32,000 logic cells before buffering, scan, clock tree and hold repair, which are expected to
@@ -714,6 +714,57 @@ at full load. A one-neighbor pass draws 56.4% of that
 and idle 4.6%, and 94.2% of the flops sit behind clock gates. The SRAMs are not part of these ratios.
 
 
+CLIP count (release 1.1)
+------------------------
+
+Release 1.1 adds CLIP, a read-only count of the samples of the last completed segment whose final-pass residual
+lay outside -128 to 127 and was saturated to a byte on its way to ``det_data``. Firmware's retry sequencer reads
+it after PENDING to choose the pass count of the next retry.
+
+The count is taken at E4, where the output queue saturates the residual, before the queue's storage. A 10-bit
+residual clips exactly when its top three bits differ, so each lane gives one flag from ``r_e4[9:7]``, and the
+eight flags of a final-pass word add to a 4-bit count. Two 13-bit registers in the output queue, on the queue's
+gated clock, hold the sum of the segment in progress (``clip_sum``) and the total of the last segment whose last
+word has entered the queue (``clip_total``). The last word loads its segment's total and restarts the sum, so the
+next segment counts on its own while the previous segment's last words still wait in the queue for ``det_ready``.
+The register file loads CLIP (``clip_count``) from ``clip_total`` in the cycle in which PENDING is set. The next
+segment's last word can enter the queue only some 500 cycles after this one's is accepted, so ``clip_total``
+never changes before CLIP takes it. ``rst_n`` clears all three registers.
+
+Nothing of this touches the data path. ``det_ready`` still reaches only flops in its cycle, and the latency of 5
+cycles and the pass length of 532 cycles stay as they are.
+
+Release 1.1 reaches the block as a functional ECO on the routed 1.0 database, as a change comes to a block after
+hand-off. The 1.0 RTL, model, testbench, constraints and flow stay as they are, so ``make`` still rebuilds the
+1.0 layout exactly. The change to the RTL, the model and the testbench is a patch, ``eco/clip.patch``, which
+``make`` applies to a copy under ``build/clip/src``. The ECO itself is ``flow/clip_eco.tcl`` on the 1.0 final
+database:
+
+#. It reads the ECO logic, a netlist that synthesis builds from ``eco/logic`` alone. That logic takes the QN pins
+   of the 1.0 registers that it reads (``r_e4[9:7]`` of each lane, ``valid_e4``, the tag's last and final-pass
+   bits, ``seg_done``, the APB bridge's request and held address), and it takes over the next state of the
+   response registers (``resp_rdata[12:0]`` and ``resp_err``), whose D pins move to its outputs. 1.0 answers
+   offset 0x014 with an error and read data 0, so the count is ORed into the data and the error is cleared for
+   that offset. A synthesis of the change alone keeps the patch on the routed block to the new logic, where a
+   new synthesis of the whole RTL would have renamed every gate.
+#. It removes the fill, creates the cells with the new flops made scan flops at once, and places each new cell
+   at the mean of its nets, counting the 1.0 pins where they stand. Once the flops are clocked their leaf nets
+   weigh four times a data net, to keep them near their leaf drivers. Every 1.0 cell is then locked, and the
+   legalizer moves only the new cells.
+#. It clocks each new flop from the leaf net of its nearest 1.0 neighbor on the same clock and gate: the count
+   and total from the leaves of the queue's gated clock, CLIP from a leaf of the free-running clock.
+#. It stitches each new flop into the nearest clk chain that is still short, after that chain's nearest flop, so
+   the clk chains stay within one flop of each other. A flop may therefore go to a chain farther away.
+#. It reroutes the nets on the new cells alone, with incremental global and detailed routing.
+
+The flow's own post-route ECO stage then times the result in both modes at SS and FF with extracted parasitics
+and repairs what fails, and the final stage fills the rows and writes the GDS. ``make clip-final clip-views``
+runs all of it, and the views of 1.1 are written and read back as those of 1.0. Sign-off of 1.1 is its own
+configuration, ``signoff/itic_clip.toml`` (``itic-clip``), with the same locked limits, the patched RTL's
+synthesized netlist for equivalence, the patched bench, and a frozen table that holds ports, pins, pin order,
+outline, placement and the clock tree to the 1.0 final layout, the new flops excepted.
+
+
 Verification
 ------------
 
@@ -768,7 +819,13 @@ unknown read data in a cycle without a read. The kit's models OR each write into
        and ``FIGURE latency_cycles N`` and gives the activity for each power workload
    * - ``test=same_cycle``
      - a COEF read, a COEF write, a CTRL write and a SECTOR write in the cycle of a take, and a PENDING clear in
-       the cycle of a segment end, each also one clk cycle before and after, at four ``pclk`` phases
+       the cycle of a segment end, each also one clk cycle before and after, at four ``pclk`` phases. From release
+       1.1 also a CLIP read at the segment end and one cycle to each side.
+   * - ``test=clip`` (release 1.1)
+     - every sample clipping low, none, every sample clipping high, residuals of 127, 128, -128 and -129 for each
+       neighbor, a two-pass segment whose first pass clips, six back-to-back segments with different counts and
+       ``det_ready`` stalls across each segment end, and ``rst_n`` in a first pass, in a final pass and while a last
+       word waits at the port
 
 In ``test=same_cycle`` the bench delays the pclk edge that starts each access to a set phase after the rising
 clk edge, then lets the event go a chosen number of clk edges later. It releases a segment's second-to-last
@@ -780,6 +837,12 @@ each case at that offset and one cycle to each side. The outcomes are judged at 
 *ITIC interface* (PSLVERR, read data, the CTRL and SECTOR readback, IRQ, SEG_COUNT and the next segment's
 output), so the run needs nothing inside the block. Where the covers are bound, the run also fails if an access
 did not land where the scan placed it, or if a case never met its event.
+
+The release 1.1 bench reads CLIP after every segment of every run and checks it against the model's count. A
+background reader reads it after each segment end, and the runs that time their own accesses or resets check it
+themselves. The same bench drives the APB inputs at the falling ``pclk`` edge, so that every simulator sees them
+settled at the rising edge that samples them. The sign-off takes at most 12 runs, so the ECO configuration's list
+gives ``test=clip`` the place of ``test=workload +load=idle``, which the power check still runs on each layout.
 
 *ITIC design review* maps each finding of the review to the run that covers it. The project's scripts cover
 what sign-off does not measure: a scan shift simulation through all chains, a short four-state run in which no

@@ -230,3 +230,43 @@ that decided something is linked in the last column.
      - 0
      - 43,798, 55.5%
      - *Closure and release sign-off*
+   * - 22
+     - CLIP ECO on the 1.0 final database, ECO logic synthesized for area
+     - ECO repair
+     - -7.8
+     - -15.9
+     - +1.0
+     - 0
+     - 0
+     - 43,992 (194 added)
+     - *CLIP functional ECO*
+   * - 23
+     - ECO logic synthesized for speed, new flops kept near their clock leaves
+     - ECO repair
+     - +9.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 44,041 (243 added)
+     - *CLIP functional ECO*
+   * - 24
+     - first sign-off of the ECO'd layout, with the 1.0 testbench
+     - whole sign-off (``itic-clip``)
+     - +10.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 44,041, 55.8%
+     - *CLIP functional ECO*
+   * - 25
+     - patched model and testbench, ``signoff run signoff/itic_clip.toml --record`` in the working copy
+     - whole sign-off (``itic-clip``)
+     - +10.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 44,041, 55.8%
+     - *CLIP functional ECO*

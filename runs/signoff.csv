@@ -16,3 +16,20 @@ itic,setup_slack_ns,0.023565
 itic,synth_cells,39070
 itic,timed_endpoints,23398
 itic,wire_length_um,280159
+itic-clip,bench_latency_cycles,5
+itic-clip,bench_pass_cycles,532
+itic-clip,bench_window_end_ns,6016
+itic-clip,bench_window_start_ns,4597
+itic-clip,cell_area_um2,6445.32
+itic-clip,core_area_um2,18014.9
+itic-clip,die_area_um2,18755.8
+itic-clip,excepted_endpoints,2436
+itic-clip,exceptions,9
+itic-clip,hold_slack_ns,0.00749
+itic-clip,max_delays_ns,0.889
+itic-clip,period_ns,0.889
+itic-clip,power_mw,64.3449
+itic-clip,setup_slack_ns,0.010491
+itic-clip,synth_cells,38783
+itic-clip,timed_endpoints,23554
+itic-clip,wire_length_um,284058

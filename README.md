@@ -8,7 +8,10 @@ bits, and streams the cleaned samples to the detector, eight samples a cycle. Th
 44,000 placed cells, with two-level clock gating and operand isolation of a disabled neighbor.
 
 Release 1.0 is commit `a1ef355`, signed off by run 21 of the table of runs in `runs/`. *ITIC release notes* in
-`doc/` say what it contains and how its views are built.
+`doc/` say what it contains and how its views are built. Release 1.1, which adds the CLIP count of clipped
+samples (offset 0x014) as a functional ECO on the routed 1.0 block, is in progress: its sign-off `itic-clip`
+passed in a working copy (run 25), and its run from a clean checkout is still to come. The target table below is
+that of release 1.0.
 
 ![Placed units](doc/layout.png)
 
@@ -48,6 +51,18 @@ and power rest on typical-only views, so those figures are estimates. Later comm
 
 ## Status
 
+Release 1.1 (open): `eco/clip.patch` adds CLIP to a copy of the frozen RTL, model and testbench, and
+`flow/clip_eco.tcl` adds the change's 207 synthesized cells to the 1.0 final database (`make clip-final
+clip-views`). `signoff run signoff/itic_clip.toml` passed on that layout in a working copy of commit `6c23b09`
+(run 25, *CLIP functional ECO* in `runs/`): SIGNOFF PASS with 29 checks passed, setup +10.5 ps, hold +7.5 ps,
+243 cells added, 10 resized, none moved or removed, and the frozen check holding ports, pins, outline, placement
+and the clock tree to 1.0. Still open for 1.1: `make signoff` from a clean checkout of both configurations, the
+own checks of the ECO'd layout with the patched testbench (they passed with the 1.0 testbench, views-check
+included), the README table and the integration notes' figures from that run. In the ECO configuration the
+bench list gives `test=clip` the place of the idle workload run, because the sign-off takes at most 12 runs. The
+draw of mutants put none into the new logic, so the count rests on the bench's own checks and on hand-made
+mutants, each of which failed the bench.
+
 Release 1.0 is signed off: `make signoff` on a clean checkout gives SIGNOFF PASS, and the own scan, four-state,
 power, metrics (with latency) and views checks pass in the same run. The RTL is frozen at commit `544261f`, and
 the outline is fixed there at a core of 169.776 x 106.110 um (393 rows of 3,144 sites) in a die of
@@ -85,8 +100,9 @@ Open:
 - The block has about 43,800 placed cells, under the 50,000 planned, at TAPS 20, the largest accepted value.
 - Static IR drop is fed at the block's M9 pins, as the sign-off command does. The top's grid adds its own drop.
 - A single level has no flat-timing step.
-- The testbench drives `apb_penable` at the pclk edge at which the APB bridge samples it, so the length of an
-  access differs by one pclk cycle between the two simulators. The runs do not depend on it.
+- The 1.0 testbench drives `apb_penable` at the pclk edge at which the APB bridge samples it, so the length of an
+  access differs by one pclk cycle between the two simulators. The runs do not depend on it. The 1.1 testbench
+  in `eco/clip.patch` drives the APB inputs at the falling edge.
 
 ## Building and testing
 
@@ -96,8 +112,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan and
 placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed
-DEF, and the floorplan and scan check. On a clean clone of `71ea9f8` with an empty HOME it took 13 minutes
-on this machine. Other targets:
+DEF, and the floorplan and scan check. It also patches the sources for release 1.1 and runs the ECO
+configuration's lock, design and bench. On a clean clone of `6c23b09` with an empty HOME it took 15 minutes on
+this machine, beside a running sign-off. Other targets:
 
 | Target | Result |
 | --- | --- |
@@ -108,6 +125,8 @@ on this machine. Other targets:
 | `make signoff` | the whole flow and the views, `signoff run signoff/itic.toml`, the own checks and the worst-path report |
 | `make unit-boxes unit-picture` | each unit's box on the routed layout in `build/final/units.log`, and the picture of the placed units in `build/final/itic_units.png`, which `make doc-picture` copies to `doc/layout.png` |
 | `make doc-figures` | the tables of pins, supply straps, obstructions and clock insertion in `doc/generated/`, from the final layout and views |
+| `make clip-final clip-views` | release 1.1: the patched sources, the patched synthesis, the ECO on `build/final/itic.odb`, its repair and fill, and the views, all under `build/clip/` |
+| `make clip-signoff` | `signoff run signoff/itic_clip.toml`, the own checks and the worst-path report on the ECO'd layout (`make signoff` runs it after 1.0) |
 | `make own-checks` | scan shift through the 16 chains, the four-state reset run, the power of the three workloads, the SLVT, outline and latency figures, and the views read back |
 | `make path-classes` | after `make signoff`, the worst setup path at SS and hold path at FF of each timing class, on the final layout with the sign-off's parasitics, as a table in `build/paths/` |
 
@@ -126,6 +145,7 @@ four main tools stands in `tools/`.
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the two SRAMs, a read probe and the clock gate |
 | `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
+| `eco/` | release 1.1: the patch to the RTL, model and testbench, the ECO logic and its constraints, and the ECO configuration's design file |
 | `constraints/` | the SDC of the functional and scan shift modes |
 | `flow/` | the layout scripts, one file a stage, with their settings |
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
