@@ -54,7 +54,7 @@ VIEWS_BAD_FAULTS = \
 
 views-check-bad:
 	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)/views
-	@for file in $(VIEW_FILES); do case $$file in $(VIEWS_DIR)/*) ln -s $(abspath $$file) $(VIEWS_BAD_DIR)/views/;; esac; done
+	@for file in $(VIEW_FILES); do case $$file in $(VIEWS_DIR)/*) ln -s "$$(readlink -f $$file)" $(VIEWS_BAD_DIR)/views/;; esac; done
 	@rm $(VIEWS_BAD_DIR)/views/$(DESIGN).lef $(VIEWS_BAD_DIR)/views/$(DESIGN)_ff.spef $(VIEWS_BAD_DIR)/views/$(DESIGN)_func_ss.figures
 	@sed '/^  PIN det_valid$$/,/^  END det_valid$$/d' $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_BAD_DIR)/views/$(DESIGN).lef
 	@awk '$$1 == "reference" && $$2 == "clk" { $$5 += 20 } { print }' $(VIEWS_DIR)/$(DESIGN)_func_ss.figures \
