@@ -186,9 +186,11 @@ early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
 # Sign-off and the project's own checks of 1.0 and of the CLIP ECO, each run whatever the others give
+# The sign-off applies the release bars, under which nothing may be open; give SIGNOFF_RELEASE= for a working run.
+SIGNOFF_RELEASE ?= --release
 signoff: $(BUILD)/final/$(DESIGN).gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory path-classes || status=1; \
 	$(MAKE) --no-print-directory clip-signoff || status=1; \
