@@ -67,6 +67,7 @@ clip-signoff: clip-synth clip-views
 	signoff run $(CLIP_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
 	$(MAKE) --no-print-directory clip-own-checks || status=1; \
 	$(MAKE) --no-print-directory clip-path-classes || status=1; \
+	$(MAKE) --no-print-directory clip-mutants || status=1; \
 	exit $$status
 
 clip-own-checks:
@@ -78,3 +79,36 @@ clip-path-classes:
 # CI: the ECO configuration's lock, design and bench on the patched sources
 ci-clip-bench: clip-sources
 	signoff run $(CLIP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-clip-bench
+
+# Hand-made mutants of the CLIP logic, each of which the patched bench must catch
+# The sign-off's draw of mutants may put none into the new logic, so these stand beside it.
+CLIP_MUTANTS_DIR = $(CLIP)/mutants
+CLIP_MUTANT_JOBS ?= 4
+# Each mutant runs the CLIP run, then the same-cycle run, whose CLIP read in the loading cycle catches a count
+# loaded ahead of PENDING.
+clip_mutants = python3 scripts/clip_mutants.py --sim $(bench_simulator) --source-dir $(CLIP_SOURCES) \
+  --design eco/itic_clip_design.json --config $(CLIP_CONFIG) --jobs $(CLIP_MUTANT_JOBS) \
+  --run "+test=clip +seed=9" --run "+test=same_cycle +seed=8"
+
+.PHONY: clip-mutants clip-mutants-bad
+
+clip-mutants: clip-sources
+	@rm -rf $(CLIP_MUTANTS_DIR)
+	$(clip_mutants) --mutants eco/clip_mutants.json --out $(CLIP_MUTANTS_DIR)
+
+# Reject an equivalent mutant and one whose text is not in the file
+CLIP_MUTANTS_BAD_FAULTS = \
+  "clip-mutants: FAIL same_count survived" \
+  "clip-mutants: FAIL absent_text: the text to replace stands 0 times"
+
+clip-mutants-bad: clip-sources
+	@rm -rf $(CLIP_MUTANTS_DIR)-bad && mkdir -p $(CLIP_MUTANTS_DIR)-bad
+	@if $(clip_mutants) --mutants tests/cases/clip_mutants_bad/mutants.json --out $(CLIP_MUTANTS_DIR)-bad \
+	  > $(CLIP_MUTANTS_DIR)-bad/check.log 2>&1; then \
+	  cat $(CLIP_MUTANTS_DIR)-bad/check.log; echo "clip-mutants-bad: FAIL the bad mutants passed"; exit 1; \
+	fi
+	@missing=0; for fault in $(CLIP_MUTANTS_BAD_FAULTS); do \
+	  if grep -qF -- "$$fault" $(CLIP_MUTANTS_DIR)-bad/check.log; then echo "rejected as expected: $$fault"; \
+	  else echo "not rejected: $$fault"; missing=1; fi; \
+	done; \
+	test $$missing -eq 0
