@@ -14,10 +14,10 @@ the block gains 39 flops on existing clock leaves. You integrate 1.1 from the vi
 The tables of pins, supply straps, obstructions and clock insertion are generated from the final layout and its
 views by ``make doc-figures``, which you run after ``make final views`` (for 1.1, ``make clip-views`` and ``make
 doc-figures BUILD=build/clip``). Each generated table names the checksum of the DEF that it was made from. The
-committed tables come from the 1.1 layout of runs 23 to 25 of the table of runs, whose sign-off report gives the
-same checksum for its DEF. The other figures of these notes are still those of release 1.0 (run 21). For 1.1, run
-25 gave the same worst port slacks within 0.5 ps (``det_*`` setup 10.5 ps, hold 17.7 ps), and the ECO added 39
-sinks to the ``clk`` tree.
+committed tables come from the 1.1 layout, whose DEF had the same checksum in runs 23, 26 and 27 of the table of
+runs.
+The other figures of these notes are those of release 1.1 in its release run, run 27, unless they name 1.0. The
+ECO added 39 sinks to the ``clk`` tree and changed the worst port slacks of 1.0 (run 21) by 1.1 ps at most.
 
 
 Pins
@@ -57,8 +57,9 @@ The Liberty views also carry the insertion, as minimum and maximum clock tree pa
 transition. Balance your tree against the mean arrival, because the port budgets count from it. Section Reading
 the views at the top gives the reference registers that the budgets count from.
 
-In run 21 the sign-off, which extracts the parasitics itself and drives each clock pin through a
-``BUFx2_ASAP7_75t_R``, measured a mean arrival of 267.2 ps for ``clk`` and 75.6 ps for ``pclk`` at SS.
+In run 27 the sign-off, which extracts the parasitics itself and drives each clock pin through a
+``BUFx2_ASAP7_75t_R``, measured a mean arrival of 267.3 ps for ``clk`` and 75.6 ps for ``pclk`` at SS (1.0:
+267.2 ps and 75.6 ps).
 
 ``irq`` is a level from a flop in the clk domain. Synchronize it if your interrupt controller runs on another
 clock.
@@ -72,7 +73,7 @@ arrival is the arrival at the block's clock pin plus the mean insertion above. T
 for all ports, so data must not change before that mean arrival. The block was timed with a
 ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output, with 5% OCV.
 
-The slacks are the worst of each group in run 21, read from the sign-off's timing tables of the functional mode (the
+The slacks are the worst of each group in run 27, read from the sign-off's timing tables of the functional mode (the
 scan ports from those of the shift mode). These tables keep the worst path of each endpoint. Setup is given at SS
 and hold at FF, the worse corner for all groups.
 
@@ -88,35 +89,35 @@ and hold at FF, the worse corner for all groups.
    * - ``det_*``
      - 578 ps each way
      - 10.5
-     - 17.6
+     - 17.7
      - ``det_ready`` to the port register
    * - ``smp_*``
      - 400 ps each way
-     - 165.2
-     - 16.2
+     - 165.4
+     - 16.6
      - ``smp_ready`` out
    * - ``nbr_*``
      - 400 ps each way
-     - 216.8
-     - 17.1
+     - 217.0
+     - 17.5
      - ``nbr_ready`` out
    * - ``apb_*``
      - 2.5 ns each way
      - 2,111.8
-     - 11.3
+     - 11.4
      - ``apb_penable`` to the held address
    * - ``irq``
      - 445 ps out
-     - 241.7
-     - 68.2
+     - 241.5
+     - 68.0
      - ``irq`` out
    * - ``scan_in``, ``scan_out``
      - 2.5 ns each way, shift mode
-     - 2,183.0
-     - 13.4
+     - 2,181.9
+     - 13.7
      - ``scan_out[0]`` out
 
-The registers on port paths lie within 18.9 ps of the mean arrival at SS, inside the specification's window of
+The registers on port paths lie within 18.8 ps of the mean arrival at SS, inside the specification's window of
 30 ps. The sign-off holds them to 44.5 ps, 5% of the period.
 
 The detector sits across the die and shares its input with the live read path, so the top has no retiming flop
@@ -153,9 +154,10 @@ the budgets as follows:
    * - Output delay, ``-min``
      - minus the early arrival
 
-The Liberty figures above and the arrivals below come from the views that ``make views`` wrote in run 21. The
-arrivals include the ``BUFx2_ASAP7_75t_R`` that the block's timing assumes at each clock pin. Each view's own
-figures are written to ``build/views/itic_MODE_CORNER.figures``.
+The Liberty figures above and the arrivals below come from the 1.1 views that ``make clip-views`` wrote in run
+27. The 1.0 views name other reference registers, whose arrivals differ by 1.1 ps at most. The arrivals include the
+``BUFx2_ASAP7_75t_R`` that the block's timing assumes at each clock pin. Each view's own figures are written to
+``build/clip/views/itic_MODE_CORNER.figures`` (``build/views`` for 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -168,22 +170,22 @@ figures are written to ``build/views/itic_MODE_CORNER.figures``.
      - Late (ps)
    * - SS
      - ``clk``
-     - ``u_window.g_neighbor[0].history[7]``
-     - 246.7
-     - 288.9
+     - ``g_lane[4].u_lane.g_neighbor[1].tree_e2[3][8]``
+     - 247.1
+     - 289.0
    * - SS
      - ``pclk``
-     - ``u_apb_bridge.state[1]``
-     - 69.6
+     - ``u_apb_bridge.apb_prdata[12]``
+     - 69.7
      - 81.4
    * - FF
      - ``clk``
-     - ``u_correlator.g_neighbor[1].accumulator[45]``
-     - 143.2
-     - 166.5
+     - ``u_fill.smp_write_data[39]``
+     - 144.3
+     - 165.7
    * - FF
      - ``pclk``
-     - ``u_apb_bridge.apb_prdata[6]``
+     - ``u_apb_bridge.held_wdata[4]``
      - 39.2
      - 45.3
 
@@ -193,8 +195,8 @@ latest register. In a trial on the views of run 15 timed so, with the bare budge
 ``det_ready`` read 33 ps more setup slack and 67 ps more hold slack at SS than the sign-off gave. Apply the chip's
 5% derates, because the model's clock to output arcs are nominal while its setup and hold checks already carry the
 block's derates. ``make views-check`` times the views so in a one-instance wrapper and compares every budgeted port
-with the flat timing of the routed block and each port class with the block's sign-off. In the same run the views
-gave every class 1.2 to 9.6 ps less setup slack than the sign-off, and a hold slack from 0.8 ps less to 7.0 ps more
+with the flat timing of the routed block and each port class with the block's sign-off. In run 27 the 1.1 views
+gave every class 0.6 to 9.9 ps less setup slack than the sign-off, and a hold slack from equal to 7.1 ps more
 (``irq`` at SS).
 
 
@@ -228,7 +230,9 @@ Scan
 ----
 
 In shift mode hold ``scan_en`` at 1 and run both clocks at 5 ns. ``scan_en`` also opens all clock gates through
-its test enable. Hold it at 0 in functional mode. The chain lengths below are those of the scan check in run 21.
+its test enable. Hold it at 0 in functional mode. The chain lengths below are those of the scan check of the 1.1
+layout in run 27. The ECO stitched each of its 39 flops into a clk chain; in 1.0, chains 0, 1, 3, 4, 6, 7, 9, 10,
+12 and 13 held 366 flops and chains 2, 5, 8, 11 and 14 held 367.
 
 .. list-table::
    :header-rows: 1
@@ -238,13 +242,13 @@ its test enable. Hold it at 0 in functional mode. The chain lengths below are th
      - Clock
      - Flops
      - Shifted out
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+   * - 0
      - ``clk``
-     - 366
+     - 368
      - the bits shifted in
-   * - 2, 5, 8, 11, 14
+   * - 1 to 14
      - ``clk``
-     - 367
+     - 369
      - their complement
    * - 15
      - ``pclk``
@@ -252,7 +256,7 @@ its test enable. Hold it at 0 in functional mode. The chain lengths below are th
      - their complement
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an inverting output, so a chain of odd
-length returns the complement of what was shifted in. One load of the longest chain takes 1.835 us at 5 ns. No
+length returns the complement of what was shifted in. One load of the longest chain takes 1.845 us at 5 ns. No
 chain mixes clocks. If you join chains of different clocks at the top, place a lockup latch between them.
 
 
@@ -272,7 +276,7 @@ Because the view obstructs M8 and M9 over the whole outline, a router that honor
 your straps across the block. Place your M8 and M9 straps over the block on the block's pins, with the widths and
 centers in the supply table, or connect to the pins from outside the outline.
 
-The static IR drop of the block was analyzed in run 21 at TT (0.70 V) with ideal sources on all M9 straps and
+The static IR drop of the block was analyzed in run 27 at TT (0.70 V) with ideal sources on all M9 straps and
 64.3 mW in all. Of that, 39.0 mW is SRAM power, each SRAM taken at the power of its typical view with the
 testbench's activity plus the specification's 4 mW (256x64) or 2 mW (256x32). The drop therefore rests on the SRAM
 views and is an estimate.
@@ -302,8 +306,9 @@ Power
 -----
 
 The three workloads are defined in *ITIC specification*, section Power. The standard-cell figures are from the
-power check of run 21, at TT with the testbench's activity on the routed netlist. They do not count glitches. The
-SRAM figure is the specification's 4 mW for each 256x64 and 2 mW for each 256x32 at full rate, 20 mW for the six.
+power check of the 1.1 layout in run 27, at TT with the testbench's activity on the routed netlist. They do not
+count glitches. The SRAM figure is the specification's 4 mW for each 256x64 and 2 mW for each 256x32 at full rate,
+20 mW for the six.
 
 .. list-table::
    :header-rows: 1
@@ -314,17 +319,17 @@ SRAM figure is the specification's 4 mW for each 256x64 and 2 mW for each 256x32
      - SRAMs (mW)
      - Total (mW)
    * - Full load
-     - 22.285
+     - 22.317
      - 20.0, estimate
      - 42.3, estimate
    * - One neighbor
-     - 12.576
+     - 12.608
      - 20.0, estimate
      - 32.6, estimate
    * - Idle
-     - 1.030
+     - 1.052
      - 20.0, estimate
-     - 21.0, estimate
+     - 21.1, estimate
 
 The SRAM figure is kept at full rate in all three workloads. A one-neighbor pass makes the same SRAM reads and fill
 writes as full load, because each neighbor word holds the bits of both neighbors. In idle no SRAM is accessed, but

@@ -29,9 +29,10 @@ Rebuilding
 Sign-off of 1.1
 ~~~~~~~~~~~~~~~
 
-Release 1.1 is not released yet: ``make signoff`` from a clean checkout, which rebuilds 1.0 and then the ECO and
-runs both configurations with the project's checks, has not been run. The table gives the figures of run 25 of the
-table of runs, the whole sign-off of the ECO'd layout in a working copy whose 1.0 stages were those of run 21.
+The release is the commit whose ``make signoff`` from a clean checkout gives SIGNOFF PASS for both configurations
+under the sign-off's release bars and passes the project's checks on both layouts. The table holds the figures of
+that run, run 27 of the table of runs. Run 26, the same command on commit ``c59b99d`` without the release bars,
+gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -39,20 +40,30 @@ table of runs, the whole sign-off of the ECO'd layout in a working copy whose 1.
 
    * - Field
      - Value
-   * - Run
-     - run 25, ``signoff run signoff/itic_clip.toml`` in a working copy of commit ``6c23b09``
+   * - Release commit
+     - ``996d1b8``
+   * - Release run
+     - run 27, ``make signoff`` from a clean checkout, 66 minutes for both configurations
    * - Verdict
-     - SIGNOFF PASS ``itic-clip`` (29 checks passed, 5 not applicable, the record check writing its rows)
-   * - Setup WNS at SS, functional mode
-     - +10.5 ps (``det_ready`` into the output stage, as in 1.0)
+     - SIGNOFF PASS ``itic`` (29 checks passed, 5 not applicable) and SIGNOFF PASS ``itic-clip`` (30 checks passed,
+       4 not applicable), both with ``--release``; project checks 5 of 5 passed on each layout
+   * - Setup WNS at SS, functional and scan shift
+     - +10.5 ps (``det_ready`` into the output stage, as in 1.0) and +78.5 ps (held APB address into the read data
+       register, through the new CLIP select; 1.0 had +142.0 ps)
    * - Hold WNS at FF, both modes
      - +7.5 ps
+   * - Frozen against the 1.0 final DEF
+     - ports, pins, pin order, outline, placement and clock tree unchanged, the 39 CLIP flops excepted
    * - ECO cells added, resized, moved, removed
      - 243 (207 of the change and 36 hold buffers), 10, 0, 0
    * - Nets routed again
      - 384
    * - Placed cells
      - 44,041
+   * - Scan chains
+     - chain 0 368 clk flops, chains 1 to 14 369 each, chain 15 69 pclk flops
+
+The port slacks, insertion delays, IR drop and power of the same run are given in *ITIC integration notes*.
 
 Views of 1.1
 ~~~~~~~~~~~~
@@ -96,7 +107,8 @@ project's checks. The table holds the figures of that run, run 21 of the table o
    * - Release run
      - run 21, ``make signoff`` from a clean checkout, 29 minutes
    * - Verdict
-     - SIGNOFF PASS (29 checks passed, 5 not applicable), project checks 5 of 5 passed
+     - SIGNOFF PASS (29 checks passed, 5 not applicable, without the release bars), project checks 5 of 5
+       passed
    * - Setup WNS at SS, functional and scan shift
      - +10.5 ps and +142.0 ps
    * - Hold WNS at FF, both modes
@@ -104,7 +116,9 @@ project's checks. The table holds the figures of that run, run 21 of the table o
    * - Placed cells
      - 43,798
 
-The port slacks, insertion delays, IR drop and power of the same run are given in *ITIC integration notes*.
+Run 27, the release run of 1.1, rebuilt the same 1.0 layout from a clean checkout and signed it off under the
+release bars (SIGNOFF PASS ``itic``, setup +10.5 ps, hold +7.1 ps). The port slacks, insertion delays, IR drop and
+power of 1.0 in run 21 were given in the integration notes of ``a1ef355``; the notes now give those of 1.1.
 
 
 Views
@@ -159,7 +173,15 @@ Known limits
   views, or flat with the netlist and SPEF.
 * The LEF abstract obstructs all layers, M8 and M9 included, over the whole outline. Your M8 and M9 straps over the
   block must land on its supply pins.
-* The margins are small. Setup has 10.5 ps to spare on the ``det_ready`` paths at SS, and hold 7.1 ps at FF.
+* The margins are small. Setup has 10.5 ps to spare on the ``det_ready`` paths at SS, and hold 7.1 ps at FF in
+  1.0 and 7.5 ps in 1.1.
+* 1.1: the ECO's hold repair resized 10 cells of 1.0 in place and added 36 hold buffers, for one miss of 0.9 ps at
+  FF; the frozen check allows a resize, since the placement is kept.
+* 1.1: the ECO configuration's bench list gives ``test=clip`` the place of the idle workload run, because the
+  sign-off takes at most 12 runs. The idle workload still runs in the project's power check of the ECO'd layout.
+* 1.1: the sign-off's draw of mutants put none into the CLIP logic. ``make clip-mutants`` runs nine hand-made
+  mutants of it against the patched bench instead, in CI and in ``make signoff``; it came after the release commit,
+  and in run 28 each of the nine failed the bench.
 
 
 Pending items

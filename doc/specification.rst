@@ -762,7 +762,9 @@ and repairs what fails, and the final stage fills the rows and writes the GDS. `
 runs all of it, and the views of 1.1 are written and read back as those of 1.0. Sign-off of 1.1 is its own
 configuration, ``signoff/itic_clip.toml`` (``itic-clip``), with the same locked limits, the patched RTL's
 synthesized netlist for equivalence, the patched bench, and a frozen table that holds ports, pins, pin order,
-outline, placement and the clock tree to the 1.0 final layout, the new flops excepted.
+outline, placement and the clock tree to the 1.0 final layout, the new flops excepted. The sign-off's draw of
+mutants may put none into the new logic, so ``make clip-mutants`` runs nine hand-made mutants of it against the
+patched bench, each of which must fail it.
 
 
 Verification

@@ -181,7 +181,89 @@ with the sign-off's parasitics (``make path-classes`` and ``make clip-path-class
 The APB crossing lost 63.5 ps because the CLIP select now sits between the held address and the response
 registers. It keeps 78.5 ps against its 889 ps bound.
 
-Not yet run: ``make signoff`` from a clean checkout, which rebuilds 1.0 and then the ECO and runs both
-configurations with the own checks. The own checks of the ECO'd layout ran in the working copy before the
-testbench was patched: scan, four-state, power and metrics passed with the 1.0 testbench, and views-check passed
-10 of 10 once the shared library script was committed. They were not run again with the patched testbench.
+Run 26: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff`` on a clean clone of ``c59b99d``, with ``build/`` an empty folder, rebuilt 1.0 through its final
+stage and views and signed it off, ran the own checks and the worst-path report on it, then patched the sources,
+made the ECO, wrote the 1.1 views and ran ``signoff run signoff/itic_clip.toml``, the own checks and the
+worst-path report on the ECO'd layout. It took 62 minutes and ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS itic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   views-check: 10 passed, 0 failed
+   own-checks: 5 passed, 0 failed
+   SIGNOFF PASS itic-clip: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   views-check: 10 passed, 0 failed
+   own-checks: 5 passed, 0 failed
+
+The record check of ``itic-clip`` passed 19 of 19 against the rows that run 25 wrote, each figure equal to
+run 25's, and the ECO'd DEF had run 25's checksum (``2ddb4dc2374fd6dd``). The worst-path table of the ECO'd
+layout was the same as in run 24, and ``make doc-figures BUILD=build/clip`` gave the committed tables unchanged.
+The own checks of the ECO'd layout ran with the patched sources (``SOURCE_DIR=build/clip/src``):
+
+.. code-block:: text
+
+   scan: PASS 16 chains, 5603 flops, clk chains 368 to 369, pclk chain 69
+   four-state: PASS 527 samples of six control outputs, none unknown after reset
+   power: PASS one 12.608 mW is 56.5% of full load 22.317 mW (at most 60%)
+   power: PASS idle 1.052 mW is 4.7% of full load 22.317 mW (at most 15%)
+   power: PASS 5266 of 5603 flops behind clock gates, 94.0% (at least 90%)
+   metrics: PASS slvt_share 11.4%, 5031 of 44041 cells (at most 28%)
+   metrics: PASS latency 5 cycles (at most 8)
+   views-check: 10 passed, 0 failed
+
+Run 26 ran the sign-off without its release bars. Under them coverage and mutants count the design's own bench
+alone and nothing may be open, which is how a release is judged.
+
+Run 27: release run
+-------------------
+
+``make signoff`` now passes ``--release`` to both sign-off runs (``996d1b8``). The same command on a clean clone
+of that commit took 66 minutes and ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS itic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   views-check: 10 passed, 0 failed
+   own-checks: 5 passed, 0 failed
+   SIGNOFF PASS itic-clip: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   views-check: 10 passed, 0 failed
+   own-checks: 5 passed, 0 failed
+
+Both reports give the release bars as applied. Under them the mutants check counts the design's own bench alone:
+``itic-clip`` caught 30 of 30 and 19 of 20 in control, mutant 96 surviving as in 1.0, and coverage stayed at 99.3%
+of lines and 99.1% of branches. Every figure of ``itic-clip`` equalled run 26's (record check 19 of 19), the
+ECO'd DEF had the same checksum, the worst-path table and the 1.1 views' figures were the same, and ``make
+doc-figures BUILD=build/clip`` left the committed tables unchanged. The 1.0 sign-off gave run 21's setup and hold
+(+10.5 ps and +7.1 ps) and +142.0 ps in scan shift.
+Run 28: hand-made mutants of the CLIP logic
+-------------------------------------------
+
+The sign-off's draw of mutants put none into the CLIP logic in runs 25 to 27. ``make clip-mutants``
+(``scripts/clip_mutants.py``, mutants in ``eco/clip_mutants.json``) therefore writes nine mutants of it into copies
+of the patched RTL and runs each with the ECO configuration's bound bench, first ``+test=clip +seed=9`` and, if that
+passes, ``+test=same_cycle +seed=8``. The unchanged sources must pass both runs first. On ``28a7b61``:
+
+.. code-block:: text
+
+   clip-mutants: unchanged sources pass +test=clip +seed=9, +test=same_cycle +seed=8
+   clip-mutants: caught limit_high (upper limit moved by one, 128 counted as in range)
+   clip-mutants: caught limit_low (lower limit moved by one, -128 counted as clipped)
+   clip-mutants: caught lane_dropped (the last lane of a word not counted)
+   clip-mutants: caught sum_not_cleared (the sum of a segment carried into the next)
+   clip-mutants: caught last_word_dropped (the segment's last word left out of its total)
+   clip-mutants: caught sum_not_reset (rst_n in mid-segment leaves the partial sum)
+   clip-mutants: caught loaded_early (CLIP follows the queue's total, not the segment end)
+   clip-mutants: caught wrong_offset (CLIP decoded at word 0x006)
+   clip-mutants: caught top_bit_lost (bit 12 of the count not read, 4,096 reads 0)
+   clip-mutants: PASS 9 of 9 mutants caught
+
+Eight failed the CLIP run. ``loaded_early``, which loads CLIP when the segment's last word enters the queue
+rather than in the cycle of PENDING, passed it: that run reads each count once after PENDING, when both designs
+hold the same value. The same-cycle run caught it, since its CLIP read in the loading cycle expects the count of
+the segment before. A run of the nine mutants through six bench runs (``clip``, ``same_cycle``, ``back_to_back``,
+``backpressure``, ``reset``, ``random``) gave the same result. ``make clip-mutants-bad`` shows the check failing
+on an equivalent mutant (``4'd1`` written ``4'h1``), which survives both runs, and on a text that is not in the
+file.

@@ -270,3 +270,33 @@ that decided something is linked in the last column.
      - 0
      - 44,041, 55.8%
      - *CLIP functional ECO*
+   * - 26
+     - ``make signoff`` from a clean checkout of ``c59b99d``: 1.0 rebuilt, the ECO made and both configurations signed off
+     - whole sign-off (``itic`` and ``itic-clip``)
+     - +10.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 44,041, 55.6%
+     - *CLIP functional ECO*
+   * - 27
+     - the release bars applied, ``make signoff`` from a clean checkout of ``996d1b8`` (release 1.1)
+     - whole sign-off (``itic`` and ``itic-clip``, ``--release``)
+     - +10.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 44,041, 55.6%
+     - *CLIP functional ECO*
+   * - 28
+     - ``make clip-mutants`` and ``make clip-mutants-bad`` on ``28a7b61``: nine hand-made mutants of the CLIP logic
+     - patched bench
+     -
+     -
+     -
+     -
+     -
+     - 9 of 9 mutants caught
+     - *CLIP functional ECO*
