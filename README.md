@@ -126,9 +126,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan and
 placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed
-DEF, and the floorplan and scan check. It also patches the sources for release 1.1 and runs the ECO
-configuration's lock, design and bench. On a clean clone of `6c23b09` with an empty HOME it took 15 minutes on
-this machine, beside a running sign-off. Other targets:
+DEF, and the floorplan and scan check. It also patches the sources for release 1.1, runs the ECO
+configuration's lock, design and bench, and runs the hand-made CLIP mutants and their bad case. On a clean clone
+of `e01fa98` with an empty HOME it took 14 minutes on this machine. Other targets:
 
 | Target | Result |
 | --- | --- |
