@@ -238,6 +238,7 @@ of lines and 99.1% of branches. Every figure of ``itic-clip`` equalled run 26's 
 ECO'd DEF had the same checksum, the worst-path table and the 1.1 views' figures were the same, and ``make
 doc-figures BUILD=build/clip`` left the committed tables unchanged. The 1.0 sign-off gave run 21's setup and hold
 (+10.5 ps and +7.1 ps) and +142.0 ps in scan shift.
+
 Run 28: hand-made mutants of the CLIP logic
 -------------------------------------------
 
