@@ -1,0 +1,52 @@
+# Spare cell ECO on the routed 1.1 block
+
+# The 1.1 function does not change, so the spare layout is held to the patched sources and netlist of 1.1.
+SPARE := $(BUILD)/spare
+SPARE_CONFIG := signoff/itic_spare.toml
+SPARE_NAME := itic-spare
+SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) -o $(SPARE)/route/$(DESIGN).odb
+SPARE_CHECKS = BUILD=$(SPARE) SOURCE_DIR=$(CLIP_SOURCES) SYNTH_NETLIST=$(CLIP)/synth/$(DESIGN).v \
+  OUTLINE_DEF=$(BUILD)/floorplan/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(SPARE_NAME)/timing \
+  PATHS_SPEF_DIR=$(BUILD)/signoff/$(SPARE_NAME)/parasitics PATHS_ECO=clip
+
+.PHONY: spare-route spare-final spare-views spare-signoff spare-own-checks spare-path-classes ci-spare-design spare-rerouted
+
+# Place the spares on the 1.1 final database and route their tie nets
+spare-route: clip-final
+	$(MAKE) --no-print-directory $(SPARE)/route/$(DESIGN).odb
+
+$(SPARE)/route/inputs.stamp: $(CLIP)/final/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) flow/spare_eco.tcl flow/spare_settings.tcl FORCE
+	$(call stamp,spare route)
+
+$(SPARE)/route/$(DESIGN).odb: $(SPARE)/route/inputs.stamp
+	export BUILD_DIR=$(abspath $(SPARE)) ECO_START=$(CLIP)/final/$(DESIGN).odb; \
+	  $(call layout_run,flow/spare_eco.tcl,$(SPARE)/route/route.log)
+
+# Time, fill and write the views with the flow's own stages
+spare-final: spare-route
+	$(SPARE_MAKE) $(SPARE)/final/$(DESIGN).gds
+
+spare-views: spare-final
+	$(SPARE_MAKE) views
+
+# Sign-off of the spare layout and its own checks
+spare-signoff: clip-synth spare-views
+	status=0; \
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	$(MAKE) --no-print-directory spare-path-classes || status=1; \
+	exit $$status
+
+spare-own-checks:
+	$(MAKE) --no-print-directory own-checks spare-check $(SPARE_CHECKS)
+
+spare-path-classes:
+	$(MAKE) --no-print-directory path-classes $(SPARE_CHECKS)
+
+# CI: the spare configuration's lock and design
+ci-spare-design: clip-sources
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci-spare-design
+
+# Nets that the spare ECO routed again, against the 1.1 layout
+spare-rerouted:
+	python3 scripts/rerouted_nets.py $(CLIP)/final/$(DESIGN).def $(SPARE)/final/$(DESIGN).def

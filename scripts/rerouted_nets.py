@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Rerouted nets between two DEFs"""
+
+import argparse
+import re
+import sys
+
+
+def read_nets(path):
+    """Return each regular net's connections and wiring, as text."""
+    nets = {}
+    inside = False
+    name = None
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                inside = False
+                break
+            if not inside:
+                continue
+            text = line.strip()
+            if text.startswith("- "):
+                name = text.split()[1]
+                lines = [text]
+            elif name is not None:
+                lines.append(text)
+            if name is not None and text.endswith(";"):
+                whole = " ".join(lines)
+                split = whole.find("+ ROUTED")
+                pins = whole if split < 0 else whole[:split]
+                wiring = "" if split < 0 else whole[split:]
+                nets[name] = (pins, wiring)
+                name = None
+    if not nets:
+        sys.exit(f"rerouted: FAIL no NETS section in {path}")
+    return nets
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("start", help="DEF before the ECO")
+    parser.add_argument("final", help="DEF after the ECO")
+    parser.add_argument("--new", default=r"^spare_c\d+_tie_\d+$", help="names of the nets that the ECO adds")
+    parser.add_argument("--list", type=int, default=40, help="nets to name in each group")
+    options = parser.parse_args()
+
+    print(f"rerouted: reading {options.start} and {options.final}")
+    start = read_nets(options.start)
+    final = read_nets(options.final)
+    new_pattern = re.compile(options.new)
+
+    # Sort the differences
+    added = sorted(name for name in final if name not in start)
+    removed = sorted(name for name in start if name not in final)
+    unexpected = [name for name in added if not new_pattern.match(name)]
+    rewired = []
+    rerouted = []
+    for name, (pins, wiring) in start.items():
+        if name not in final:
+            continue
+        final_pins, final_wiring = final[name]
+        if final_pins != pins:
+            rewired.append(name)
+        elif final_wiring != wiring:
+            rerouted.append(name)
+
+    # Report
+    print(f"rerouted: {len(start)} nets before, {len(final)} after")
+    print(f"rerouted: {len(added)} nets added, {len(unexpected)} of them not named as new nets")
+    print(f"rerouted: {len(removed)} nets removed, {len(rewired)} with other connections")
+    print(f"rerouted: {len(rerouted)} nets with the same connections routed again")
+    for label, names in (("added", unexpected), ("removed", removed), ("rewired", rewired), ("rerouted", rerouted)):
+        for name in sorted(names)[:options.list]:
+            print(f"rerouted: {label} {name}")
+        if len(names) > options.list:
+            print(f"rerouted: {label} and {len(names) - options.list} more")
+    return 1 if unexpected or removed or rewired else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
