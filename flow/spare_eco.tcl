@@ -311,8 +311,13 @@ write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 write_verilog $out_dir/$design.v
 
-# Fail on what the router left
+# Fail on a cluster spread beyond what the grid leaves of the reach, or on what the router left
 set failed 0
+if {$farthest > round($spare_spread * $dbu)} {
+  puts [format "spare: FAIL a spare stands %.1f um from its cluster's point, more than %.1f um" \
+    [expr {double($farthest) / $dbu}] $spare_spread]
+  set failed 1
+}
 if {[file size $out_dir/drc.rpt] > 0} {
   puts "spare: FAIL the router left violations, see $out_dir/drc.rpt"
   set failed 1

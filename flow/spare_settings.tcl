@@ -31,4 +31,5 @@ set spare_tie_max_length 12.0
 # grid point, and the rest of the 25 um reach is left for the spread of a cluster's cells about its point.
 set spare_reach 25.0
 set spare_pitch 18.0
+set spare_spread 7.0
 set spare_prefix spare_c
