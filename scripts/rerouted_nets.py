@@ -40,11 +40,50 @@ def read_nets(path):
     return nets
 
 
+def read_places(path, pattern):
+    """Return the placed origin of each component whose name matches, in DEF units."""
+    places = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not inside:
+                continue
+            fields = line.split()
+            if len(fields) > 2 and fields[0] == "-" and pattern.match(fields[1]):
+                found = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                if not found:
+                    sys.exit(f"rerouted: FAIL no place for {fields[1]} on one line of {path}")
+                places.append((int(found.group(1)), int(found.group(2))))
+    return places
+
+
+def units_per_micron(path):
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                return int(found.group(1))
+    sys.exit(f"rerouted: FAIL no units in {path}")
+
+
+def changed_points(before, after):
+    """Points of a net's new wiring that its old wiring does not have."""
+    point = re.compile(r"\( (-?\d+) (-?\d+)")
+    old = set(point.findall(before))
+    return [(int(x), int(y)) for x, y in point.findall(after) if (x, y) not in old]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start", help="DEF before the ECO")
     parser.add_argument("final", help="DEF after the ECO")
     parser.add_argument("--new", default=r"^spare_c\d+_tie_\d+$", help="names of the nets that the ECO adds")
+    parser.add_argument("--cells", default=r"^spare_c\d+_", help="names of the cells that the ECO adds")
     parser.add_argument("--list", type=int, default=40, help="nets to name in each group")
     options = parser.parse_args()
 
@@ -68,11 +107,24 @@ def main():
         elif final_wiring != wiring:
             rerouted.append(name)
 
+    # Measure how far each rerouted net's new wiring lies from the nearest added cell
+    places = read_places(options.final, re.compile(options.cells))
+    units = units_per_micron(options.final)
+    distances = {}
+    for name in rerouted:
+        points = changed_points(start[name][1], final[name][1]) or changed_points(final[name][1], start[name][1])
+        if points and places:
+            distances[name] = min(abs(x - px) + abs(y - py) for x, y in points for px, py in places) / units
+
     # Report
     print(f"rerouted: {len(start)} nets before, {len(final)} after")
     print(f"rerouted: {len(added)} nets added, {len(unexpected)} of them not named as new nets")
     print(f"rerouted: {len(removed)} nets removed, {len(rewired)} with other connections")
     print(f"rerouted: {len(rerouted)} nets with the same connections routed again")
+    if distances:
+        farthest = max(distances, key=distances.get)
+        print(f"rerouted: the changed wiring of every rerouted net passes within {distances[farthest]:.1f} um of "
+              f"one of the {len(places)} added cells, {farthest} the farthest")
     for label, names in (("added", unexpected), ("removed", removed), ("rewired", rewired), ("rerouted", rerouted)):
         for name in sorted(names)[:options.list]:
             print(f"rerouted: {label} {name}")
