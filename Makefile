@@ -149,7 +149,7 @@ unit-boxes: $(BUILD)/final/units.log
 
 unit-picture: $(BUILD)/final/$(DESIGN)_units.png
 
-$(BUILD)/%/units.log $(BUILD)/%/unit_cells.txt: $(BUILD)/%/$(DESIGN).odb scripts/unit_boxes.tcl
+$(BUILD)/%/units.log $(BUILD)/%/unit_cells.txt: $(BUILD)/%/$(DESIGN).odb scripts/unit_boxes.tcl scripts/clock_trace.tcl flow/spare_settings.tcl
 	UNIT_DEF=$(BUILD)/$*/$(DESIGN).def UNIT_CELLS=$(BUILD)/$*/unit_cells.txt \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/unit_boxes.tcl > $(BUILD)/$*/units.run 2>&1; \
 	  status=$$?; grep "^units:" $(BUILD)/$*/units.run; test $$status -eq 0 && mv $(BUILD)/$*/units.run $(BUILD)/$*/units.log

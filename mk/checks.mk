@@ -27,7 +27,7 @@ WORKLOADS := full one idle
 CLK_PERIOD_NS := 0.889
 
 OWN_CHECKS := scan-check four-state-check power-check metrics-check
-BAD_CHECKS := scan-check-bad four-state-check-bad power-check-bad metrics-check-bad
+BAD_CHECKS := scan-check-bad scan-spare-check-bad four-state-check-bad power-check-bad metrics-check-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(BAD_CHECKS)
 
@@ -140,6 +140,13 @@ endef
 
 scan-check-bad:
 	$(call expect_failure,scan-check,$(BAD_CASES)/scan_bad,CHECK_NETLIST=$(BAD_CASES)/scan_bad/itic.v)
+
+# Spare flops in a chain, of the wrong cell or tied from another cluster, and a
+# functional flop left out
+.PHONY: scan-spare-check-bad
+scan-spare-check-bad: override CHECKS_DIR := $(CHECKS_DIR)/spare_case
+scan-spare-check-bad:
+	$(call expect_failure,scan-check,$(BAD_CASES)/scan_spare_bad,CHECK_NETLIST=$(BAD_CASES)/scan_spare_bad/itic.v)
 
 four-state-check-bad:
 	$(call expect_failure,four-state-check,$(BAD_CASES)/four_state_bad,SYNTH_NETLIST=$(BAD_CASES)/four_state_bad/itic.sv CHECK_NETLIST=$(BAD_CASES)/four_state_bad/itic.sv)

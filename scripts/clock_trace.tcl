@@ -56,3 +56,28 @@ proc clock_source {iterm} {
   }
   return [list "" "clock path deeper than 64 cells"]
 }
+
+# Spare cells by name
+# A spare is named <prefix><cluster>_<type>_<index>, with the prefix and the types
+# of flow/spare_settings.tcl. The result is {cluster type}, or empty for any other
+# cell.
+proc spare_name {name} {
+  global spare_prefix
+  set pattern "^[regsub -all {\W} $spare_prefix {\\&}](\\d+)_(\\w+)_\\d+\$"
+  if {[regexp $pattern [string map {\\ ""} $name] -> cluster type]} {
+    return [list $cluster $type]
+  }
+  return {}
+}
+
+# Spare flop types of the mix, with their cells
+proc spare_flop_cells {} {
+  global spare_mix
+  set cells [dict create]
+  foreach {type cell count} $spare_mix {
+    if {[is_flop $cell]} {
+      dict set cells $type $cell
+    }
+  }
+  return $cells
+}

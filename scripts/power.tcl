@@ -18,12 +18,13 @@ proc fail {message} {
   puts "power: FAIL $message"
 }
 
-foreach path [concat $def_file [lmap workload $workloads {file join $activity_dir $workload.saif}]] {
+foreach path [concat $def_file flow/spare_settings.tcl [lmap workload $workloads {file join $activity_dir $workload.saif}]] {
   if {![file readable $path]} {
     puts "power: FAIL cannot read $path"
     exit 1
   }
 }
+source flow/spare_settings.tcl
 suppress_message ORD 2011
 suppress_message STA 1212
 
@@ -60,12 +61,19 @@ if {$routed} {
 }
 
 # Share of flops behind clock gates
+# Spare flops have their clock tied off and are counted apart. The scan check
+# holds them to the cell and ties of the mix.
 set flops 0
 set gated 0
 set untraced 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![is_flop $master_name]} {
+    continue
+  }
+  if {[llength [spare_name [$inst getName]]]} {
+    incr spare_flops
     continue
   }
   incr flops
@@ -199,6 +207,27 @@ proc report_unread {workload report_file} {
   }
 }
 
+# Spare cells, ties included
+set spare_cells {}
+set other_cells {}
+foreach cell [get_cells *] {
+  if {[llength [spare_name [get_full_name $cell]]]} {
+    lappend spare_cells $cell
+  } else {
+    lappend other_cells $cell
+  }
+}
+puts "power: [llength $spare_cells] spare cells of [expr {[llength $spare_cells] + [llength $other_cells]}]"
+
+# Total power of a group of cells, in W
+proc group_power {cells} {
+  set sum 0.0
+  foreach cell $cells {
+    set sum [expr {$sum + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+  }
+  return $sum
+}
+
 # Power of each workload
 set power [dict create]
 file mkdir $out_dir
@@ -242,6 +271,19 @@ foreach workload $workloads {
   puts [format "power: %s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), SRAMs %.3f mW" \
       $workload $cell_mw [expr {1000.0 * $sequential}] [expr {1000.0 * $combinational}] [expr {1000.0 * $clock}] \
       [expr {1000.0 * $macro}]]
+
+  # Split off the spare cells
+  # The two groups must add up to the design total, SRAMs included, or the split is wrong.
+  set spare_mw [expr {1000.0 * [group_power $spare_cells]}]
+  set other_mw [expr {1000.0 * [group_power $other_cells]}]
+  set total_mw [expr {1000.0 * $total}]
+  if {abs($spare_mw + $other_mw - $total_mw) > 1e-4 * $total_mw} {
+    fail [format "%s spare cells %.4f mW and other cells %.4f mW do not add up to the total %.4f mW" \
+        $workload $spare_mw $other_mw $total_mw]
+  }
+  puts [format "power: %s spare cells %.5f mW, %.3f%% of the standard cells and %.3f%% of the total %.3f mW" \
+      $workload $spare_mw [expr {$cell_mw > 0.0 ? 100.0 * $spare_mw / $cell_mw : 0.0}] \
+      [expr {$total_mw > 0.0 ? 100.0 * $spare_mw / $total_mw : 0.0}] $total_mw]
 }
 
 # Ratios against full load
@@ -264,6 +306,7 @@ if {$verdict eq "FAIL"} {
   incr failures
 }
 puts [format "power: %s %d of %d flops behind clock gates, %.1f%% (at least %.0f%%)" $verdict $gated $flops $gated_share $gated_limit]
+puts "power: $spare_flops spare flops, with their clock tied off, are not counted"
 
 if {$failures > 0} {
   puts "power: FAIL $failures problems"

@@ -24,12 +24,13 @@ proc finish {summary} {
   exit 1
 }
 
-foreach path [list $netlist_file $log_file] {
+foreach path [list $netlist_file $log_file flow/spare_settings.tcl] {
   if {![file readable $path]} {
     puts "scan: FAIL cannot read $path"
     exit 1
   }
 }
+source flow/spare_settings.tcl
 
 # Read the netlist
 suppress_message ORD 2011
@@ -43,10 +44,19 @@ link_design itic
 set block [ord::get_db_block]
 
 # Count the flops of each clock
+# Spare flops are set apart by name and checked on their own below.
 set counts [dict create clk 0 pclk 0]
 set plain_flops 0
+set spare_flop_cells [spare_flop_cells]
+set spare_flops {}
+set functional_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  set spare [spare_name [$inst getName]]
+  if {[llength $spare] && ([is_flop $master_name] || [dict exists $spare_flop_cells [lindex $spare 1]])} {
+    lappend spare_flops $inst
+    continue
+  }
   if {![is_flop $master_name]} {
     continue
   }
@@ -57,6 +67,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+  lappend functional_flops $inst
   lassign [clock_source [$inst findITerm CLK]] port detail
   if {$port eq ""} {
     fail "flop [$inst getName]: $detail"
@@ -73,8 +84,148 @@ set clk_flops [dict get $counts clk]
 set pclk_flops [dict get $counts pclk]
 puts "scan: netlist has $clk_flops clk and $pclk_flops pclk scan flops"
 
+# Check the spare flops
+# A spare flop must be the flop cell of the mix, with D, SI, SE and CLK on a tie
+# cell of its own cluster and QN open.
+foreach inst $spare_flops {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  lassign [spare_name $name] cluster type
+  if {![dict exists $spare_flop_cells $type]} {
+    fail "flop $name ($master_name) is named as a spare $type, which is no flop of the mix"
+    continue
+  }
+  set cell [dict get $spare_flop_cells $type]
+  if {$master_name ne $cell} {
+    fail "spare flop $name is $master_name, not $cell"
+    continue
+  }
+  foreach pin {D SI SE CLK} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      fail "spare flop $name has $pin unconnected"
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {[llength [$net getBTerms]] > 0 || $driver eq ""} {
+      fail "spare flop $name has $pin on net [$net getName], which no tie cell drives"
+      continue
+    }
+    set driver_name [$driver getName]
+    set driver_master [[$driver getMaster] getName]
+    if {[spare_name $driver_name] ne [list $cluster $spare_tie_type] || $driver_master ne $spare_tie_cell} {
+      fail "spare flop $name has $pin driven by $driver_name ($driver_master), not a tie cell of cluster $cluster"
+    }
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        fail "spare flop $name drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from QN"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      fail "spare flop $name drives port [$bterm getName] from QN"
+    }
+  }
+}
+
+# Flop or port behind a scan net
+# The walk passes buffers and inverters. The result is {flop inst}, {port name}
+# or {other reason}.
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list other "an unconnected pin"]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return [list other "net [$net getName] with no driver"]
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[is_flop $master_name]} {
+      return [list flop $inst]
+    }
+    if {![is_clock_buffer $master_name] || [$inst findITerm A] eq "NULL"} {
+      return [list other "[$inst getName] ($master_name)"]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list other "a path deeper than 64 cells"]
+}
+
+# Trace the chains in the netlist
+# Each chain is followed from its scan_out port back through the SI pins. The
+# shift run measures the lengths, and this trace names the flops on each chain.
+set chain_of [dict create]
+set flop_limit [expr {[llength $functional_flops] + [llength $spare_flops] + 1}]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  lassign [scan_source [$bterm getNet]] kind source
+  set steps 0
+  while {$kind eq "flop" && ![dict exists $chain_of [$source getName]] && [incr steps] <= $flop_limit} {
+    dict set chain_of [$source getName] $chain
+    set si [$source findITerm SI]
+    if {$si eq "NULL"} {
+      lassign [list other "[$source getName], which has no SI pin"] kind source
+    } else {
+      lassign [scan_source [$si getNet]] kind source
+    }
+  }
+  if {$kind eq "flop"} {
+    fail "chain $chain meets flop [$source getName] a second time"
+  } elseif {$kind eq "port" && $source ne "scan_in\[$chain\]"} {
+    fail "chain $chain starts at port $source"
+  } elseif {$kind ne "port"} {
+    fail "chain $chain is cut at $source"
+  }
+}
+
+# Judge the flops against the trace
+set outside 0
+foreach inst $functional_flops {
+  if {![dict exists $chain_of [$inst getName]]} {
+    incr outside
+    if {$outside <= 5} {
+      fail "functional flop [$inst getName] is outside the chains"
+    }
+  }
+}
+if {$outside > 0} {
+  fail "$outside functional flops are outside the chains"
+}
+set spares_outside 0
+foreach inst $spare_flops {
+  if {[dict exists $chain_of [$inst getName]]} {
+    fail "spare flop [$inst getName] is in chain [dict get $chain_of [$inst getName]]"
+  } else {
+    incr spares_outside
+  }
+}
+puts "scan: $spares_outside spare flops outside the chains"
+
 # Expected chain lengths
-# The clk flops are split evenly over chains 0 to 14, and chain 15 holds the pclk flops.
+# The functional clk flops are split evenly over chains 0 to 14, and chain 15
+# holds the pclk flops.
 set shortest [expr {$clk_flops / $clk_chains}]
 set longest [expr {($clk_flops + $clk_chains - 1) / $clk_chains}]
 for {set i 0} {$i < $chain_count} {incr i} {

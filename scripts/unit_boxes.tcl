@@ -1,5 +1,6 @@
 # Unit bounding boxes
 
+source [file join [file dirname [info script]] clock_trace.tcl]
 source flow/settings.tcl
 
 set def_file [expr {[info exists ::env(UNIT_DEF)] ? $::env(UNIT_DEF) : "build/final/itic.def"}]
@@ -63,10 +64,13 @@ set report_units {
   sequencer       {sequencer}
 }
 
-if {![file readable $def_file]} {
-  puts "units: FAIL cannot read $def_file"
-  exit 1
+foreach path [list $def_file flow/spare_settings.tcl] {
+  if {![file readable $path]} {
+    puts "units: FAIL cannot read $path"
+    exit 1
+  }
 }
+source flow/spare_settings.tcl
 
 # Read the layout
 puts "units: reading $def_file"
@@ -80,7 +84,8 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # Sort the instances
 # Taps, fill and decaps belong to no unit. Named cells take their unit from the
-# name, and the SRAMs form the columns.
+# name, and the SRAMs form the columns. Spare cells are kept by cluster, out of
+# every unit.
 set failures 0
 set unplaced 0
 array set label {}
@@ -88,6 +93,7 @@ array set area {}
 array set box {}
 array set members {sram_columns {}}
 array set sram {}
+array set spare {}
 set free {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -104,6 +110,11 @@ foreach inst [$block getInsts] {
   set box($name) [list [expr {[$bbox xMin] / $micron}] [expr {[$bbox yMin] / $micron}] \
     [expr {[$bbox xMax] / $micron}] [expr {[$bbox yMax] / $micron}]]
   set area($name) [expr {[$master getWidth] * double([$master getHeight]) / ($micron * $micron)}]
+  set spare_of [spare_name $name]
+  if {[llength $spare_of]} {
+    set spare($name) [lindex $spare_of 0]
+    continue
+  }
   if {[$master isBlock]} {
     lappend members(sram_columns) $name
     set sram($name) 1
@@ -125,6 +136,8 @@ if {$unplaced} {
   incr failures
 }
 puts "units: [array size label] cells named by unit, [llength $members(sram_columns)] SRAMs, [llength $free] cells to assign by connection"
+set clusters [lsort -unique [lmap name [array names spare] {set spare($name)}]]
+puts "units: [array size spare] spare cells in [llength $clusters] clusters"
 
 # Build the connections
 # Clock pins, scan inputs and scan enables carry no data, so they are left out.
@@ -143,6 +156,9 @@ foreach net [$block getNets] {
   set scan 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    if {[info exists spare([$inst getName])]} {
+      continue
+    }
     set mterm [$iterm getMTerm]
     set pin [$mterm getName]
     if {[$iterm isOutputSignal]} {
@@ -441,6 +457,10 @@ if {$cells_file ne "" && !$failures} {
       [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]]
   }
   foreach name [array names box] {
+    if {[info exists spare($name)]} {
+      puts $out [format "spare %s %.3f %.3f %.3f %.3f" $spare($name) {*}$box($name)]
+      continue
+    }
     if {[info exists sram($name)]} {
       set unit sram_columns
     } elseif {[info exists label($name)]} {

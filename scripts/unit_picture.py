@@ -5,6 +5,7 @@ import sys
 import pya
 
 width = int(width) if "width" in globals() else 840
+marking = globals().get("mark_spares", "0") not in ("", "0")
 
 units = [
     ("sram_columns", "SRAM columns", 0x9E9E9E),
@@ -26,12 +27,14 @@ units = [
 shared_colors = {"reset_sync": "scan"}
 outline_color = 0x000000
 pin_color = 0x000000
+spare_color = 0xFF00FF
 
 # Read the cells
 die = None
 pins = []
 cells = {}
 boxes = {}
+spares = {}
 with open(cells_file) as handle:
     for line in handle:
         fields = line.split()
@@ -45,6 +48,8 @@ with open(cells_file) as handle:
             cells.setdefault(fields[1], []).append([float(value) for value in fields[2:6]])
         elif fields[0] == "box":
             boxes[fields[1]] = [float(value) for value in fields[2:6]]
+        elif fields[0] == "spare":
+            spares.setdefault(fields[1], []).append([float(value) for value in fields[2:6]])
 
 # Stop with a message, since the script's own exit status is all that make sees
 def fail(message):
@@ -61,6 +66,11 @@ for key in list(cells):
     elif key not in known:
         fail(f"no colour for {key}")
 print(f"unit picture: {sum(len(group) for group in cells.values())} cells read from {cells_file}")
+spare_count = sum(len(group) for group in spares.values())
+if marking and not spares:
+    fail(f"no spare cells in {cells_file} to mark")
+if spares and not marking:
+    print(f"unit picture: {spare_count} spare cells left out, mark_spares=1 marks their clusters")
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -141,7 +151,34 @@ for index, (key, name, color) in enumerate(units):
     layer = layer_of[key]
     top.shapes(layer).insert(box(x, y - swatch, x + swatch, y))
     label(name, x + swatch * 1.4, y - swatch / 2, pya.HAlign.HAlignLeft, pya.VAlign.VAlignCenter)
-legend_bottom = legend_top - ((len(units) + columns - 1) // columns) * row_pitch
+legend_entries = len(units)
+
+# Mark each spare cluster with an outline around its cells
+# The outline keeps a margin of two rows, so that a cluster of a few cells still
+# shows at the picture's scale. Its legend entry starts a row of its own, clear of
+# the long unit names.
+if marking:
+    spare_layer = layout.layer(103, 0)
+    margin = 2 * 0.27
+    stroke = 0.5
+    for cluster, group in sorted(spares.items()):
+        x0 = min(cell[0] for cell in group) - margin
+        y0 = min(cell[1] for cell in group) - margin
+        x1 = max(cell[2] for cell in group) + margin
+        y1 = max(cell[3] for cell in group) + margin
+        ring = pya.Region(box(x0, y0, x1, y1)) - pya.Region(box(x0 + stroke, y0 + stroke, x1 - stroke, y1 - stroke))
+        top.shapes(spare_layer).insert(ring)
+    legend_entries = (legend_entries + columns - 1) // columns * columns
+    row = legend_entries // columns
+    x = legend_x0
+    y = legend_top - row * row_pitch
+    ring = pya.Region(box(x, y - swatch, x + swatch, y)) - pya.Region(
+        box(x + stroke, y - swatch + stroke, x + swatch - stroke, y - stroke))
+    top.shapes(spare_layer).insert(ring)
+    label("spare cluster", x + swatch * 1.4, y - swatch / 2, pya.HAlign.HAlignLeft, pya.VAlign.VAlignCenter)
+    legend_entries += 1
+    print(f"unit picture: {len(spares)} spare clusters of {spare_count} cells marked")
+legend_bottom = legend_top - ((legend_entries + columns - 1) // columns) * row_pitch
 
 # Set the colours
 view = pya.LayoutView()
@@ -163,7 +200,10 @@ for key in order:
     properties.dither_pattern = 0
     properties.width = 0
     view.insert_layer(view.end_layers(), properties)
-for number, color in ((100, outline_color), (101, pin_color), (102, 0x000000)):
+extra_layers = [(100, outline_color), (101, pin_color), (102, 0x000000)]
+if marking:
+    extra_layers.append((103, spare_color))
+for number, color in extra_layers:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number}/0"
     properties.fill_color = color
