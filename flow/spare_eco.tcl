@@ -16,8 +16,9 @@ set reach [expr {round($spare_reach * $dbu)}]
 remove_fillers
 set cells_before [llength [$block getInsts]]
 
-# Collect the standard cells and the macro keep-outs
-# A keep-out is an SRAM with its halo, where no row stands.
+# Collect the logic cells and the macro keep-outs
+# A keep-out is an SRAM with its halo, where no row stands. Taps and end caps hold no logic that a fix could
+# change, so they need no spare nearby.
 set halo [expr {round($macro_halo * $dbu)}]
 set keepouts {}
 set cell_points {}
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  } elseif {[$inst getPlacementStatus] ne "NONE"} {
+  } elseif {[$inst getPlacementStatus] ne "NONE" && [[$inst getMaster] getName] ne $tap_cell} {
     lappend cell_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
@@ -48,6 +49,9 @@ proc inside {x y box {margin 0}} {
 }
 proc clamp {value low high} {
   expr {max($low, min($high, $value))}
+}
+proc reflect {value low high} {
+  expr {$value < $low ? 2 * $low - $value : $value > $high ? 2 * $high - $value : $value}
 }
 
 # Move a point out of the keep-outs to the nearest edge that is free
@@ -85,16 +89,17 @@ proc clear_of_keepouts {x y} {
 }
 
 # Lay out the staggered grid over the core
-# Points beyond the core are pulled onto its edge, which only shortens their distance to every cell inside.
+# Points beyond the core are mirrored into it across the edge, which shortens their distance to every cell inside
+# and keeps clusters off the edges, where the port buffers stand.
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 set aims {}
 for {set row 0} {$core_y0 + ($row - 1) * $pitch <= $core_y1} {incr row} {
-  set y [clamp [expr {$core_y0 + $row * $pitch}] $core_y0 $core_y1]
+  set y [reflect [expr {$core_y0 + $row * $pitch}] $core_y0 $core_y1]
   for {set x [expr {$core_x0 + ($row % 2) * $pitch - 2 * $pitch}]} {$x <= $core_x1 + 2 * $pitch} {incr x [expr {2 * $pitch}]} {
     if {$x < $core_x0 - $pitch || $x > $core_x1 + $pitch} {
       continue
     }
-    lappend aims [clear_of_keepouts [clamp $x $core_x0 $core_x1] $y]
+    lappend aims [clear_of_keepouts [reflect $x $core_x0 $core_x1] $y]
   }
 }
 

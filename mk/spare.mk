@@ -9,7 +9,8 @@ SPARE_CHECKS = BUILD=$(SPARE) SOURCE_DIR=$(CLIP_SOURCES) SYNTH_NETLIST=$(CLIP)/s
   OUTLINE_DEF=$(BUILD)/floorplan/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(SPARE_NAME)/timing \
   PATHS_SPEF_DIR=$(BUILD)/signoff/$(SPARE_NAME)/parasitics PATHS_ECO=clip
 
-.PHONY: spare-route spare-final spare-views spare-signoff spare-own-checks spare-path-classes ci-spare-design spare-rerouted
+.PHONY: spare-route spare-final spare-views spare-signoff spare-own-checks spare-path-classes ci-spare-design spare-rerouted \
+        spare-picture spare-doc
 
 # Place the spares on the 1.1 final database and route their tie nets
 spare-route: clip-final
@@ -50,3 +51,15 @@ ci-spare-design: clip-sources
 # Nets that the spare ECO routed again, against the 1.1 layout
 spare-rerouted:
 	python3 scripts/rerouted_nets.py $(CLIP)/final/$(DESIGN).def $(SPARE)/final/$(DESIGN).def
+
+# Picture of the clusters over the placed units
+spare-picture: $(SPARE)/final/$(DESIGN)_spares.png
+
+$(SPARE)/final/$(DESIGN)_spares.png: $(SPARE)/final/unit_cells.txt scripts/unit_picture.py
+	klayout -zz -rd cells_file=$< -rd out=$@ -rd mark_spares=1 -r scripts/unit_picture.py
+
+# Cluster table and picture for the integration notes
+spare-doc: spare-picture
+	$(MAKE) --no-print-directory spare-check $(SPARE_CHECKS)
+	cp $(SPARE)/checks/spare/clusters.rst doc/generated/spare_clusters.rst
+	cp $(SPARE)/final/$(DESIGN)_spares.png doc/spares.png

@@ -73,9 +73,11 @@ def units_per_micron(path):
 
 def changed_points(before, after):
     """Points of a net's new wiring that its old wiring does not have."""
+    # A patch gives its rectangle as offsets from the point before it, so it is left out.
     point = re.compile(r"\( (-?\d+) (-?\d+)")
-    old = set(point.findall(before))
-    return [(int(x), int(y)) for x, y in point.findall(after) if (x, y) not in old]
+    patch = re.compile(r"RECT \([^)]*\)")
+    old = set(point.findall(patch.sub("", before)))
+    return [(int(x), int(y)) for x, y in point.findall(patch.sub("", after)) if (x, y) not in old]
 
 
 def main():
@@ -111,9 +113,12 @@ def main():
     places = read_places(options.final, re.compile(options.cells))
     units = units_per_micron(options.final)
     distances = {}
+    patched = 0
     for name in rerouted:
         points = changed_points(start[name][1], final[name][1]) or changed_points(final[name][1], start[name][1])
-        if points and places:
+        if not points:
+            patched += 1
+        elif places:
             distances[name] = min(abs(x - px) + abs(y - py) for x, y in points for px, py in places) / units
 
     # Report
@@ -121,9 +126,11 @@ def main():
     print(f"rerouted: {len(added)} nets added, {len(unexpected)} of them not named as new nets")
     print(f"rerouted: {len(removed)} nets removed, {len(rewired)} with other connections")
     print(f"rerouted: {len(rerouted)} nets with the same connections routed again")
+    if patched:
+        print(f"rerouted: {patched} of them differ only in their patches")
     if distances:
         farthest = max(distances, key=distances.get)
-        print(f"rerouted: the changed wiring of every rerouted net passes within {distances[farthest]:.1f} um of "
+        print(f"rerouted: the changed wiring of each of the other {len(distances)} passes within {distances[farthest]:.1f} um of "
               f"one of the {len(places)} added cells, {farthest} the farthest")
     for label, names in (("added", unexpected), ("removed", removed), ("rewired", rewired), ("rerouted", rerouted)):
         for name in sorted(names)[:options.list]:
