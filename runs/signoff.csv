@@ -37,16 +37,16 @@ itic-spare,bench_latency_cycles,5
 itic-spare,bench_pass_cycles,532
 itic-spare,bench_window_end_ns,6016
 itic-spare,bench_window_start_ns,4597
-itic-spare,cell_area_um2,6544.38
+itic-spare,cell_area_um2,6535.16
 itic-spare,core_area_um2,18014.9
 itic-spare,die_area_um2,18755.8
 itic-spare,excepted_endpoints,2436
 itic-spare,exceptions,9
-itic-spare,hold_slack_ns,0.00754
+itic-spare,hold_slack_ns,0.007587
 itic-spare,max_delays_ns,0.889
 itic-spare,period_ns,0.889
 itic-spare,power_mw,64.3476
 itic-spare,setup_slack_ns,0.010467
 itic-spare,synth_cells,38783
 itic-spare,timed_endpoints,23554
-itic-spare,wire_length_um,284574
+itic-spare,wire_length_um,284536

@@ -75,7 +75,7 @@ reason = "the chains are stitched by location after global placement, and the RT
 [frozen]
 start = "build/clip/final/itic.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-# The spare flops are new registers, which the tree and logic items report as added:
+# The spare flops are new registers, which the tree and logic items report as added (first spare run):
 #   fail clock_tree: 86 changes: spare_c00_sdfh_0 (added), spare_c00_sdfh_1 (added), ... and 81 more
 #   fail logic: 86 changes: spare_c00_sdfh_0 (added), spare_c00_sdfh_1 (added), ... and 81 more
 # Their clock, data, scan input and scan enable are tied low, so they join no clock tree and hold no state.
@@ -84,7 +84,7 @@ reason = "release 1.2 adds spare cells, tied off with open outputs, to the signe
 
 [[goal]]
 figure = "cells_added"
-max = 774
+max = 702
 
 [[goal]]
 figure = "cells_moved"
@@ -101,7 +101,7 @@ max = 0
 # The tie nets, and the neighbors that the router took up again around them in the first spare run
 [[goal]]
 figure = "nets_rerouted"
-max = 148
+max = 141
 
 [power]
 workload = "test=workload,load=full"
