@@ -10,7 +10,7 @@ SPARE_CHECKS = BUILD=$(SPARE) SOURCE_DIR=$(CLIP_SOURCES) SYNTH_NETLIST=$(CLIP)/s
   PATHS_SPEF_DIR=$(BUILD)/signoff/$(SPARE_NAME)/parasitics PATHS_ECO=clip
 
 .PHONY: spare-route spare-final spare-views spare-signoff spare-own-checks spare-path-classes ci-spare-design spare-rerouted \
-        spare-picture spare-doc
+        spare-picture spare-doc spare-port-slacks
 
 # Place the spares on the 1.1 final database and route their tie nets
 spare-route: clip-final
@@ -63,3 +63,7 @@ spare-doc: spare-picture
 	$(MAKE) --no-print-directory spare-check $(SPARE_CHECKS)
 	cp $(SPARE)/checks/spare/clusters.rst doc/generated/spare_clusters.rst
 	cp $(SPARE)/final/$(DESIGN)_spares.png doc/spares.png
+
+# Worst slack of each port group, 1.1 against 1.2
+spare-port-slacks:
+	python3 scripts/port_slacks.py $(BUILD)/signoff/$(CLIP_NAME)/timing $(BUILD)/signoff/$(SPARE_NAME)/timing

@@ -6,35 +6,38 @@ import re
 import sys
 
 
+def section(path, keyword):
+    """Yield the lines of one section of a DEF."""
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(keyword + " "):
+                inside = True
+            elif line.startswith("END " + keyword):
+                return
+            elif inside:
+                yield line
+
+
 def read_nets(path):
     """Return each regular net's connections and wiring, as text."""
     nets = {}
-    inside = False
     name = None
     lines = []
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("NETS "):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                inside = False
-                break
-            if not inside:
-                continue
-            text = line.strip()
-            if text.startswith("- "):
-                name = text.split()[1]
-                lines = [text]
-            elif name is not None:
-                lines.append(text)
-            if name is not None and text.endswith(";"):
-                whole = " ".join(lines)
-                split = whole.find("+ ROUTED")
-                pins = whole if split < 0 else whole[:split]
-                wiring = "" if split < 0 else whole[split:]
-                nets[name] = (pins, wiring)
-                name = None
+    for line in section(path, "NETS"):
+        text = line.strip()
+        if text.startswith("- "):
+            name = text.split()[1]
+            lines = [text]
+        elif name is not None:
+            lines.append(text)
+        if name is not None and text.endswith(";"):
+            whole = " ".join(lines)
+            split = whole.find("+ ROUTED")
+            pins = whole if split < 0 else whole[:split]
+            wiring = "" if split < 0 else whole[split:]
+            nets[name] = (pins, wiring)
+            name = None
     if not nets:
         sys.exit(f"rerouted: FAIL no NETS section in {path}")
     return nets
@@ -43,22 +46,13 @@ def read_nets(path):
 def read_places(path, pattern):
     """Return the placed origin of each component whose name matches, in DEF units."""
     places = []
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS "):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if not inside:
-                continue
-            fields = line.split()
-            if len(fields) > 2 and fields[0] == "-" and pattern.match(fields[1]):
-                found = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
-                if not found:
-                    sys.exit(f"rerouted: FAIL no place for {fields[1]} on one line of {path}")
-                places.append((int(found.group(1)), int(found.group(2))))
+    for line in section(path, "COMPONENTS"):
+        fields = line.split()
+        if len(fields) > 2 and fields[0] == "-" and pattern.match(fields[1]):
+            found = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if not found:
+                sys.exit(f"rerouted: FAIL no place for {fields[1]} on one line of {path}")
+            places.append((int(found.group(1)), int(found.group(2))))
     return places
 
 
