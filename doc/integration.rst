@@ -11,6 +11,12 @@ block. Pins, pin order, outline, supply pins, keep-outs and the clock tree's cel
 the block gains 39 flops on existing clock leaves. You integrate 1.1 from the views in ``build/clip/views``
 (*ITIC release notes*). Its timing differs from that of 1.0 by a few picoseconds.
 
+Release 1.2 adds spare cells to the routed 1.1 block (section Spare cells) and changes nothing else that you
+integrate: the pins, outline, supply pins, keep-outs, clock tree and function are those of 1.1. You integrate 1.2
+from the views in ``build/spare/views``. ``make spare-port-slacks`` compares the sign-off's worst slack of each
+port group in each mode at SS, TT and FF: in run 31 none moved by more than 1.4 ps against 1.1, so the port
+figures of these notes hold for 1.2.
+
 The tables of pins, supply straps, obstructions and clock insertion are generated from the final layout and its
 views by ``make doc-figures``, which you run after ``make final views`` (for 1.1, ``make clip-views`` and ``make
 doc-figures BUILD=build/clip``). Each generated table names the checksum of the DEF that it was made from. The
@@ -336,6 +342,152 @@ writes as full load, because each neighbor word holds the bits of both neighbors
 the SRAM clocks pass no clock gate, and the typical-only views cannot separate clock, leakage and access power. Their
 figure hardly moves between the workloads (18.943 mW at full load and 18.929 mW idle in the same power check), so
 the full-rate figure is kept as a bound. The idle total is therefore pessimistic.
+
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to the routed 1.1 block, so that a later fix can be made by changing metal and vias
+alone. The spares connect only to their own tie cells and the supply, so the function, the pins and the cells of
+the clock tree are those of 1.1. *ITIC specification*, section Spare cells, derives the mix and the grid.
+
+Each cluster holds the cells below, all LVT. Every spare input is tied low through a tie cell of its cluster, and
+every output is left open. Each spare is fixed in place and marked dont_touch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 26 20
+
+   * - Type
+     - Cell
+     - Count
+     - Inputs, tied low
+     - Output, open
+   * - ``inv_x1``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - A
+     - Y
+   * - ``inv_x4``
+     - ``INVx4_ASAP7_75t_L``
+     - 1
+     - A
+     - Y
+   * - ``buf_x2``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - A
+     - Y
+   * - ``buf_x4``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - A
+     - Y
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - A, B
+     - Y
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - A, B
+     - Y
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 2
+     - A1, A2, B1, B2
+     - Y
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - A1, A2, B1, B2
+     - Y
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - A, B
+     - Y
+   * - ``xnor2``
+     - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - A, B
+     - Y
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - CLK, D, SE, SI
+     - QN
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 2
+     -
+     - L, drives a tie net
+
+A spare is named ``spare_cNN_TYPE_K``, where ``NN`` is the number of its cluster and ``K`` counts the cells of one
+type within the cluster from 0, so ``spare_c07_nand2_1`` is the second NAND2x1 of cluster 07. The tie cells are
+``spare_cNN_tielo_K``, and each drives the tie net ``spare_cNN_tie_K``, which holds about half of the cluster's 37
+inputs.
+
+The clusters stand on a staggered grid over the standard-cell area, with rows 18 um apart, clusters 36 um apart
+within a row, and every second row offset by 18 um. They are placed wherever standard cells are, including the
+output queue's fence, whose clusters are members of the fence, and the channel between SRAM columns A and B. No
+cluster stands in an SRAM halo. Every placed standard cell has a spare of each type within 25 um, measured between
+cell centers as the sum of the x and y distances. The tie cells are not counted in this rule. In the 1.2 layout
+the largest such distance is 18.7 um.
+
+The 78 spare flops are in no scan chain, so the chains and their lengths are those of 1.1 (section Scan). The
+spares draw leakage alone, 0.8 uW at TT in every workload of the own power check, which is 0.004% of the
+standard-cell power at full load.
+
+.. figure:: spares.png
+   :width: 100%
+
+   Spare clusters over the layout, with the cells shaded by unit.
+
+``make spare-check`` checks the spares of the final layout, and ``make spare-doc`` copies its table here. It gives
+the center, cells, spread and region of each cluster, and for each type the largest distance from a placed cell to
+its nearest spare.
+
+.. include:: generated/spare_clusters.rst
+
+Layers
+~~~~~~
+
+The table below lists every layer of the block's GDS. It is generated from the GDS by ``make gds-layers``, and its
+first line names the GDS and its checksum.
+
+.. include:: generated/gds_layers.rst
+
+A metal-only change may alter the metal layers from M1 and the vias from V1 up. In this block a new connection
+runs on M2 to M7 with vias V2 to V6, and it reaches a spare's pins, which lie on M1 inside the cell, through V1.
+M1 itself stays as it is, because the cells draw their pins and inner wiring on it and the rows have their rails
+on it, and the router draws no signal on it. V7, M8 and M9 carry the power grid only. The pin and label shapes of
+every layer stay, so the block's pins do not move. Every other layer is a base layer, which a metal-only change
+leaves as it is: wells, implants and threshold layers, fins and active, gate and gate cut, local interconnect, V0
+and the cell boundary.
+
+Two layers are markers that the flow writes and that form no mask: the block outline (DIEAREA) and the box of
+the output queue's fence (REGIONS). The GDS merge picks the fence layer's number itself, so the number would move
+if the layout gained a placement blockage, and ``make gds-layers`` fails on a layer that it cannot name. Remove
+both markers before you merge the block if your layer map gives their numbers another use.
+
+Using a spare
+~~~~~~~~~~~~~
+
+To make a fix with spares:
+
+#. Take the spares from the cluster nearest to the logic that you change. The cluster table gives the centers.
+#. Remove the connection of each input that the fix uses from its tie net. The tie cell and its net stay, because
+   they still tie the cluster's other inputs.
+#. Join the pins by new metal and vias on the layers named above.
+#. Clock a spare flop from the nearest leaf net of the clock tree of the domain that it joins: a free-running
+   ``clk`` leaf, a gated ``clk`` leaf of the unit whose registers it joins, or a ``pclk`` leaf. Stitch it into the
+   nearest scan chain of that clock by taking it between two flops of the chain, so that the first flop's QN drives
+   its SI and its QN drives the SI of the second. Join its SE to the chain's scan enable net. The chain grows by one
+   flop, so what it shifts out turns from the bits shifted in to their complement or back (section Scan).
+#. Update the netlist, extract the parasitics again, and time both modes at SS and FF.
+#. Leave every spare dont_touch until it is used.
 
 
 Typical-only SRAM views

@@ -606,6 +606,59 @@ east pins are on M4, and the north pins (APB, ``irq``, scan, clocks and resets) 
 No signal is routed above M7.
 
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to the routed 1.1 layout, so that a later fix can be made by changing metal and vias
+alone. The spares stand in clusters of the same mix. Every spare input is tied low through one of the cluster's two
+tie cells and every output is left open. The spare flops have CLK, D, SI and SE tied, so they never switch. Each
+spare is fixed in place and marked dont_touch, so that no later repair moves, resizes or removes it.
+
+The mix is derived from the fixes that this block is likely to need.
+
+.. list-table:: Fixes and the spares of a cluster that they take
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Fix
+     - Spares
+   * - A wrong compare (an offset decode in the register file, the pass count in the sequencer)
+     - 1 XOR2x1 and 1 XNOR2x1, one for each bit of a two-bit compare, and 2 NAND2x1 and 2 NOR2x1 to combine the
+       bits. Because both polarities are at hand, the compare needs no inverter.
+   * - A missing term in a next state or a gate enable
+     - 2 AOI22x1 and 1 OAI22x1, each of which adds an AND-OR or OR-AND term, and an INVx1 where the polarity must be
+       restored
+   * - An enable or a reset of the wrong polarity
+     - the second INVx1
+   * - A one- or two-bit state change
+     - 2 SDFHx1, scan flops like every other flop of the block, with their next-state gates taken from the NAND2x1,
+       NOR2x1 and AOI22x1 above
+   * - A hold or slew fix
+     - 1 BUFx2 and 1 BUFx4 as buffers at two drives, and 1 INVx4 with an INVx1 where an inverting pair fits
+
+A cluster thus holds 16 spares and 2 TIELOx1, 18 cells with 37 inputs, so each tie net has 18 or 19 loads. All are
+LVT, the flavor of the flops and of most of the logic that a fix would join, and they add nothing to the SLVT
+share.
+
+Every placed standard cell must have a spare of each type within 25 um, measured between cell centers as the sum
+of the x and y distances. The clusters stand on a staggered grid of pitch ``p``: rows ``p`` apart, clusters ``2p``
+apart within a row, and each row offset by ``p`` from the next. The grid points are then the points ``(i p, j p)``
+with ``i + j`` even, and the diamonds of Manhattan radius ``p`` about them tile the plane, so every point of the
+core lies within ``p`` of a grid point. A cell then has a spare of each type within ``p + s``, where ``s`` is the
+largest distance of a spare from its cluster's point. With ``p`` = 18 um, ``s`` may reach 7 um, which is left for
+the spread of a cluster's 18 cells about its point after legalization, and the ECO stops if a spare lands farther.
+A grid point beyond the core is mirrored into it across the edge, which shortens its distance to every cell inside,
+as projecting it onto the edge would, but keeps the cluster clear of the port buffers along the edges. A grid
+point that falls inside an SRAM or its halo moves to a free edge of the halo, a point with no logic cell within
+``p`` is dropped, and a logic cell that is then left beyond ``p`` of every point gets a cluster of its own. Taps and
+end caps hold no logic and need no spare.
+
+The spares take ``18 n / (N + 18 n)`` of the placed cells, where ``n`` is the number of clusters and ``N`` = 44,041
+is the number of placed cells of the 1.1 layout. Over the 169.8 by 106.1 um core the grid has 7 rows of 5 or 6
+points. With the points moved out of the SRAM columns and the two added for cells beside them, the layout has
+``n`` = 39 clusters, 702 cells or 1.57% of the placed cells, inside the 1% to 2% that the release aims at.
+
+
 Timing budget
 -------------
 
