@@ -300,3 +300,33 @@ that decided something is linked in the last column.
      -
      - 9 of 9 mutants caught
      - *CLIP functional ECO*
+   * - 29
+     - spare cells on the 1.1 final database, grid points projected onto the core edge (working copy of ``d1a9612``)
+     - whole sign-off (``itic-spare``), own checks
+     - +10.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 44,815, 43 clusters; frozen failed on the spare flops, views check on ``apb_prdata[1]``
+     - *Spare cell ECO*
+   * - 30
+     - grid points mirrored into the core, clusters for logic cells only (``9f928d3``)
+     - whole sign-off (``itic-spare``), own checks
+     - +10.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 44,743, 39 clusters
+     - *Spare cell ECO*
+   * - 31
+     - ``make signoff`` from a clean checkout of ``a31a732`` (release 1.2): 1.0 and 1.1 rebuilt, the spares added and all three configurations signed off
+     - whole sign-off (``itic``, ``itic-clip``, ``itic-spare``, ``--release``)
+     - +10.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 44,743, 39 clusters
+     - *Spare cell ECO*
