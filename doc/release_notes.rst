@@ -1,6 +1,82 @@
 ITIC release notes
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the routed 1.1 block, so that a fix found after the base layers are made can be
+made in metal alone. The function, the ports, the pins, the outline, the clock tree and the placement of every
+1.1 cell stay as they are, and so do the latency of 5 cycles and the pass length of 532 cycles.
+
+The layout has 39 clusters of 18 cells on a staggered 18 um grid over the standard-cell area, the output queue's
+fence and the channel between SRAM columns A and B included: 624 spares (INVx1, INVx4, BUFx2, BUFx4, NAND2x1,
+NOR2x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1 and SDFHx1, all LVT) and 78 tie cells, 1.57% of the placed cells. Every
+logic cell has a spare of each type within 18.7 um. Every spare input is tied low through a tie cell of its
+cluster and every output is open, and the spares are fixed in place and dont_touch. *ITIC specification*, section
+Spare cells, derives the mix and the grid, and *ITIC integration notes*, section Spare cells, lists the clusters
+and the layers that a metal-only change may alter, and says how a spare is taken into use.
+
+The 78 spare flops are in no scan chain, and the chains keep their 1.1 lengths. The spares draw 0.8 uW at TT in
+every workload, 0.004% of the standard-cell power at full load.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` from a clean checkout rebuilds 1.0, then 1.1, then 1.2, and signs off all three:
+
+* ``make final views`` builds release 1.0 under ``build/`` as before. Its sign-off is ``signoff/itic.toml``.
+* ``make clip-final clip-views`` builds release 1.1 under ``build/clip`` from the 1.0 final database, as before.
+  Its sign-off is ``signoff/itic_clip.toml`` (``itic-clip``).
+* ``make spare-final spare-views`` places the spares on ``build/clip/final/itic.odb`` with every 1.1 cell locked,
+  routes their tie nets, runs the flow's post-route ECO stage (which found nothing to repair), fill and GDS, and
+  writes the 1.2 views under ``build/spare``. Its sign-off is ``signoff/itic_spare.toml`` (``itic-spare``), which
+  holds the layout to the 1.1 netlist and testbench.
+
+Neither 1.0 nor 1.1 changes. In run 31 their DEFs had the sha256 checksums of run 27 (``58b81f8f98b1116b`` for
+1.0, ``2ddb4dc2374fd6dd`` for 1.1), and the 1.2 DEF had that of run 30 (``2d7ed7abdb8aa5a2``).
+
+Sign-off of 1.2
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - Release commit
+     - ``a31a732``
+   * - Release run
+     - run 31, ``make signoff`` from a clean checkout, 85 minutes for the three configurations
+   * - Verdict
+     - SIGNOFF PASS ``itic`` (29 checks passed, 5 not applicable), ``itic-clip`` (30 passed, 4 not applicable) and
+       ``itic-spare`` (30 passed, 4 not applicable), all with ``--release``; project checks 5 of 5 passed on each
+       layout, and the spare check on the 1.2 layout
+   * - Setup WNS at SS, functional and scan shift
+     - +10.5 ps (``det_ready`` into the output stage) and +78.5 ps (held APB address into the read data
+       register), as in 1.1
+   * - Hold WNS at FF, both modes
+     - +7.6 ps (1.1: +7.5 ps)
+   * - Frozen against the 1.1 final DEF
+     - ports, pins, pin order, outline, placement, clock tree and logic unchanged, the 78 spare flops excepted
+   * - Cells added, resized, moved, removed
+     - 702 (624 spares and 78 tie cells), 0, 0, 0
+   * - Nets routed again
+     - 141: the 78 tie nets and 63 neighbors. Two of these differ only in a patch, and the changed wiring of
+       each of the other 61 passes within 1.1 um of a spare or tie cell.
+   * - Placed cells
+     - 44,743
+   * - Scan chains
+     - as in 1.1, with the 78 spare flops outside the chains
+
+Views of 1.2
+~~~~~~~~~~~~
+
+The views of 1.2 are those of 1.1 in ``build/spare`` in place of ``build/clip``: GDS, netlist with the spares,
+LEF, SS and FF Liberty and SPEF, and the SDC of both modes at both corners. ``make spare-views`` writes them and
+``make spare-own-checks`` reads them back as for 1.0 and 1.1.
+
+
 Release 1.1
 -----------
 

@@ -7,10 +7,12 @@ from the samples, refines the response between passes from the correlation of th
 bits, and streams the cleaned samples to the detector, eight samples a cycle. The block holds six SRAMs and about
 44,000 placed cells, with two-level clock gating and operand isolation of a disabled neighbor.
 
-Release 1.1 is commit `996d1b8`, signed off by run 27 of the table of runs in `runs/`: `make signoff` on a clean
-checkout rebuilt release 1.0, applied the CLIP ECO to its routed database and signed off both configurations under
-the sign-off's release bars. Release 1.1 adds the CLIP count of clipped samples (offset 0x014) as a functional ECO
-on the routed 1.0 block. Release 1.0 is commit `a1ef355`, signed off by run 21. *ITIC release notes* in `doc/` say
+Release 1.2 is commit `a31a732`, signed off by run 31 of the table of runs in `runs/`: `make signoff` on a clean
+checkout rebuilt releases 1.0 and 1.1, added spare cells to the routed 1.1 block and signed off all three
+configurations under the sign-off's release bars. Release 1.2 adds 39 clusters of spare cells, tied off and fixed
+in place, so that a later fix can be made in metal alone; the function is that of 1.1. Release 1.1 (commit
+`996d1b8`, run 27) added the CLIP count of clipped samples (offset 0x014) as a functional ECO on the routed 1.0
+block. Release 1.0 is commit `a1ef355`, signed off by run 21. *ITIC release notes* in `doc/` say
 what each release contains and how its views are built.
 
 ![Placed units](doc/layout.png)
@@ -20,43 +22,56 @@ correlator in the middle, the output queue fenced at the `det_*` pins on the eas
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit `996d1b8` (run 27), with `--release`. It rebuilt the
-1.0 block to GDS through the post-route ECO stage and signed it off (SIGNOFF PASS `itic`, 29 checks passed, setup
-and hold as in run 21), then made the CLIP ECO on the 1.0 final database, wrote and read back the 1.1 views, ran
-the whole sign-off `itic-clip` and then the project's own checks and the worst-path report on the ECO'd layout. The
-table gives the 1.1 figures; *ITIC release notes* give those of 1.0. Standard-cell power is at TT with the
-testbench's activity. SRAM timing and power rest on typical-only views, so those figures are estimates. Later
-commits add the check of hand-made CLIP mutants (`28a7b61`, run 28) and change documents; the layouts and views are
-those of run 27.
+Figures are from `make signoff` on a clean checkout of commit `a31a732` (run 31), with `--release`. It rebuilt
+the 1.0 block and signed it off (`itic`), made the CLIP ECO and signed off 1.1 (`itic-clip`), then added the spare
+cells to the 1.1 final database, wrote and read back the 1.2 views, ran the whole sign-off `itic-spare` and the
+project's own checks, the spare check and the worst-path report on the 1.2 layout. The table gives the 1.2
+figures; *ITIC release notes* give those of 1.0 and 1.1. Standard-cell power is at TT with the testbench's
+activity. SRAM timing and power rest on typical-only views, so those figures are estimates. Later commits change
+documents, add `make spare-port-slacks` and tidy the DEF reader of `make spare-rerouted`; the layouts and views are
+those of run 31.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS `itic-clip` with `--release`, 30 checks passed, 4 not applicable | release sign-off |
-| ECO: frozen 1.0 ports, pins, pin order, outline, placement, clock tree | 0 changes but the 39 new flops | 0 changes | release sign-off (frozen) |
-| ECO: cells added, moved, removed | at most 414, 0, 0 | 243 (207 of the change, 36 hold buffers), 0, 0; 10 resized | release sign-off (goals, frozen) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS `itic-spare` with `--release`, 30 checks passed, 4 not applicable | release sign-off |
+| Spares: frozen 1.1 ports, pins, pin order, outline, placement, clock tree, logic | 0 changes but the spare flops | 0 changes, the 78 spare flops excepted | release sign-off (frozen) |
+| Spares: cells added, moved, removed, resized | at most the 702 planned, 0, 0, 0 | 702 (624 spares, 78 tie cells), 0, 0, 0 | release sign-off (goals, frozen) |
+| Spares: nets routed again | at most 141, from run 30 | 141 (78 tie nets, 63 neighbors) | release sign-off (goals) |
+| Spares: share of the placed cells | 1 to 2% | 1.57% (702 of 44,743) | own spare check |
+| Spares: distance from any logic cell to a spare of each type | 25 um | 18.7 um | own spare check |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | 0 ps at 889 ps | +10.5 ps (`det_ready` into the output stage) | release sign-off |
 | Setup at SS, scan shift at 5 ns | 0 ps | +78.5 ps (held APB address into the read data register) | release sign-off |
-| Hold at FF, both modes | 0 ps | +7.5 ps | release sign-off |
+| Hold at FF, both modes | 0 ps | +7.6 ps | release sign-off |
 | Detector, sample, neighbor, APB and interrupt port budgets | 578, 400, 400, 2,500 and 445 ps | met, counted from the mean clock arrival | release sign-off (sdc, slack) |
 | Port registers from the mean clock arrival | 44.5 ps (5% of the period) | 18.8 ps | release sign-off (clocks) |
 | Clock-pin slew at TT | 60 ps | 36.4 ps | release sign-off |
 | Pass length | 560 cycles | 532 cycles | testbench workload run |
 | Latency, final pass's first read to the first word at the port | 8 cycles | 5 cycles | testbench workload run, own metrics check |
 | Static IR drop, SRAMs at 4 and 2 mW | 3% | 1.34% (VDD), 1.30% (VSS) | release sign-off |
-| Outline | rectangle, 1.6:1, 53%, die at most 18,756 um2 | die 173.232 x 108.270 um (18,755.8 um2), core 169.776 x 106.110 um, 1.600, 53.1% at the floorplan (55.6% routed) | own metrics check, release sign-off (goals) |
+| Outline | rectangle, 1.6:1, 53%, die at most 18,756 um2 | die 173.232 x 108.270 um (18,755.8 um2), core 169.776 x 106.110 um, 1.600, 53.1% at the floorplan | own metrics check, release sign-off (goals) |
 | Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | release sign-off (routing) |
-| Placed cells | about 50,000 | 44,041 at TAPS 20, the largest accepted | release sign-off |
-| SLVT share | 28% | 11.4% (5,031 of 44,041 cells) | own metrics check |
-| Idle power | 15% of full load | 4.7% (1.052 of 22.317 mW) | own power check |
-| One-neighbor pass power | 60% of full load | 56.5% (12.608 of 22.317 mW) | own power check |
-| Flops behind clock gates | 90% | 94.0% (5,266 of 5,603) | own power check |
-| Scan chains | 16, full scan | 16 chains shift, 368 or 369 clk flops each, 69 on pclk | own scan check |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, by the design's own bench alone as the release bars count (20 of 20 with the bound checkers in run 26) | release sign-off |
+| Placed cells | about 50,000 | 44,743 at TAPS 20, the largest accepted, 702 of them spares and ties | own spare check |
+| SLVT share | 28% | 11.2% (5,031 of 44,743 cells) | own metrics check |
+| Idle power | 15% of full load | 4.7% (1.053 of 22.318 mW) | own power check |
+| One-neighbor pass power | 60% of full load | 56.5% (12.609 of 22.318 mW) | own power check |
+| Flops behind clock gates | 90% | 94.0% (5,266 of 5,603, the 78 spare flops apart) | own power check |
+| Scan chains | 16, full scan | 16 chains shift, 368 or 369 clk flops each, 69 on pclk; the 78 spare flops outside the chains | own scan check |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, by the design's own bench alone as the release bars count (20 of 20 with the bound checkers) | release sign-off |
 
-*CLIP functional ECO* in `runs/` gives the worst setup and hold path of each timing class on the ECO'd layout
-against 1.0, and *Closure and release sign-off* those of run 21.
+*Spare cell ECO* in `runs/` gives the worst setup and hold path of each timing class on the 1.2 layout against
+1.1, *CLIP functional ECO* those of 1.1 against 1.0, and *Closure and release sign-off* those of run 21.
 
 ## Status
+
+Release 1.2 is signed off: in run 31, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`, `itic-clip`
+and `itic-spare` under the release bars, and the own checks passed on all three layouts, with the spare check on
+the 1.2 layout. `flow/spare_eco.tcl` places 39 clusters of 16 spares and two tie cells on a staggered 18 um grid
+over the standard-cell area of the 1.1 final database, with every 1.1 cell locked, ties every spare input, fixes
+the spares in place as dont_touch and routes only the tie nets (`make spare-final spare-views`). The frozen check
+holds the 1.2 layout to the 1.1 ports, pins, outline, placement, clock tree and logic, the spare flops excepted,
+and equivalence holds it to the 1.1 netlist. The post-route ECO stage found nothing to repair, so no 1.1 cell was
+resized. The router took up 63 neighbors of the tie nets. Two differ only in a patch, and the changed wiring of
+each of the other 61 passes within 1.1 um of a spare (*Spare cell ECO*).
 
 Release 1.1 is signed off: in run 27, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic` and for
 `itic-clip` under the release bars, and the own scan, four-state, power, metrics (with latency) and views checks
@@ -77,7 +92,12 @@ die area as a goal. A later RTL change needs a reason from a report, a review or
 
 Closed:
 
-- every target in the table above, with the sign-off verdict SIGNOFF PASS under the release bars for 1.0 and 1.1;
+- every target in the table above, with the sign-off verdict SIGNOFF PASS under the release bars for 1.0, 1.1 and
+  1.2;
+- release 1.2: spare cells on the routed 1.1 block, with the mix and grid derived in *ITIC specification*, a check
+  of the clusters, ties, open outputs, placement status and the 25 um reach (`make spare-check`, seen to fail on
+  a small faulty layout in `tests/cases/spare_bad`), the spare flops named apart by the scan and power checks, the
+  cluster table and picture and the table of base and metal layers in *ITIC integration notes*;
 - release 1.1: CLIP as a functional ECO on the routed 1.0 database, with the 1.0 ports, pins, outline, placement
   and clock tree frozen, full scan kept, and the patched bench checking CLIP after every segment of every run
   (*CLIP functional ECO*); nine hand-made mutants of the CLIP logic, each caught by the patched bench;
@@ -115,8 +135,19 @@ Open:
 - 1.1: the ECO configuration's bench list gives `test=clip` the place of the idle workload run (the sign-off takes
   at most 12 runs); the idle workload runs in the own power check only.
 - 1.1: the ECO's hold repair resized 10 cells of 1.0 in place and added 36 buffers, for one miss of 0.9 ps.
-- `tools/clip_synth.tcl` repeats 17 lines of `tools/synth.tcl`, and `flow/clip_eco.tcl` the cell locking of
-  `flow/eco.tcl`, because the 1.0 scripts stay byte for byte as they built release 1.0.
+- `tools/clip_synth.tcl` repeats 17 lines of `tools/synth.tcl`, and `flow/clip_eco.tcl` and `flow/spare_eco.tcl`
+  the cell locking of `flow/eco.tcl`, because the 1.0 and 1.1 scripts stay byte for byte as they built their
+  releases. `mk/spare.mk` repeats the shape of the sign-off recipe of `mk/clip.mk`, and the chain trace in
+  `scripts/scan_shift.tcl` repeats eight lines of the clock trace in `scripts/clock_trace.tcl`, left so because
+  the release run checked the layouts with these scripts.
+- 1.2: the router took up 63 nets beside the 78 tie nets, two clock leaf nets among them. The goal bounds their
+  number at that of run 30; a later change of the flow or the router may move it.
+- 1.2: the final GDS carries the output queue's fence box as a marker layer that the GDS merge numbers itself
+  (31/0 today), as in 1.0 and 1.1. The layer table names it, and the integration notes say to remove it if the
+  chip's layer map uses the number.
+- 1.2: the spare check reads the database in the layout tool, since the installed OpenROAD cannot read its schema
+  and a DEF does not record dont_touch. The spare flops' timing once used, and the routing of a fix, are not
+  checked here.
 
 ## Building and testing
 
@@ -127,8 +158,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan and
 placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed
 DEF, and the floorplan and scan check. It also patches the sources for release 1.1, runs the ECO
-configuration's lock, design and bench, and runs the hand-made CLIP mutants and their bad case. On a clean clone
-of `e01fa98` with an empty HOME it took 14 minutes on this machine. Other targets:
+configuration's lock, design and bench, and runs the hand-made CLIP mutants and their bad case. For release 1.2
+it runs the spare configuration's lock and design checks and shows the spare check and the scan check's spare
+rules failing on their bad cases. On a clean clone of `a31a732` with an empty HOME it took 16.5 minutes on this machine, with a sign-off
+running beside it. Other targets:
 
 | Target | Result |
 | --- | --- |
@@ -141,6 +174,12 @@ of `e01fa98` with an empty HOME it took 14 minutes on this machine. Other target
 | `make doc-figures` | the tables of pins, supply straps, obstructions and clock insertion in `doc/generated/`, from the final layout and views |
 | `make clip-final clip-views` | release 1.1: the patched sources, the patched synthesis, the ECO on `build/final/itic.odb`, its repair and fill, and the views, all under `build/clip/` |
 | `make clip-signoff` | `signoff run signoff/itic_clip.toml`, the own checks and the worst-path report on the ECO'd layout, and the CLIP mutants (`make signoff` runs it after 1.0) |
+| `make spare-final spare-views` | release 1.2: the spare cells on `build/clip/final/itic.odb`, their tie nets routed, the ECO stage, fill and the views, all under `build/spare/` |
+| `make spare-signoff` | `signoff run signoff/itic_spare.toml`, the own checks with the spare check, and the worst-path report on the 1.2 layout (`make signoff` runs it after 1.1) |
+| `make spare-check` | the spare clusters of the final layout against the mix, ties, open outputs, fixed placement, dont_touch and the 25 um reach, with the cluster table; `make spare-doc` copies the table and the picture into `doc/` |
+| `make spare-port-slacks` | the worst slack of each port group in the 1.1 and 1.2 sign-offs, in each mode at SS, TT and FF |
+| `make spare-rerouted` | the nets that the spare ECO added, rewired or routed again, against the 1.1 DEF |
+| `make gds-layers` | the table of the final GDS's layers, each marked base or metal from the kit's layer map |
 | `make clip-mutants` | nine hand-made mutants of the CLIP logic, each run with `test=clip` and then `test=same_cycle` on the patched sources, each of which must fail the bench |
 | `make own-checks` | scan shift through the 16 chains, the four-state reset run, the power of the three workloads, the SLVT, outline and latency figures, and the views read back |
 | `make path-classes` | after `make signoff`, the worst setup path at SS and hold path at FF of each timing class, on the final layout with the sign-off's parasitics, as a table in `build/paths/` |
@@ -162,7 +201,7 @@ four main tools stands in `tools/`.
 | `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
 | `eco/` | release 1.1: the patch to the RTL, model and testbench, the ECO logic and its constraints, the ECO configuration's design file, and the hand-made mutants of the CLIP logic |
 | `constraints/` | the SDC of the functional and scan shift modes |
-| `flow/` | the layout scripts, one file a stage, with their settings |
+| `flow/` | the layout scripts, one file a stage, with their settings, the CLIP and spare ECOs included |
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `scripts/`, `mk/`, `tests/cases/` | the project's own checks, their make targets and the bad inputs they must reject |
