@@ -262,7 +262,7 @@ The register file is reached over APB3 with 32-bit accesses at byte addresses. `
    * - 0x008
      - IRQ
      - RW
-     - [0] PENDING (write 1 clears), [1] IRQ_EN
+     - [0] PENDING (write 1 clears), [1] IRQ_EN, [2] OVERRUN (write 1 clears; added in release 1.3)
      - 0
    * - 0x00C
      - SECTOR
@@ -308,6 +308,11 @@ Fields
   saturation before the last word of the previous one is accepted. ``rst_n`` clears CLIP and the count of the
   segment in progress, and ``presetn`` alone does not. Firmware's retry sequencer reads it after PENDING to choose
   the pass count of the next retry.
+* OVERRUN is set one cycle after the cycle in which a segment's last cleaned word is accepted while PENDING is
+  already 1, the cycle in which SEG_COUNT counts that segment. It tells firmware that the interrupt of an earlier
+  segment was lost: SEG_COUNT counts both segments, and CLIP holds only the later count. A write to IRQ with bit 2
+  at 1 clears it, and bits 0 and 2 clear independently. A set in the cycle of the clearing write wins. ``rst_n``
+  clears it, and ``presetn`` alone does not. It does not raise ``irq``. Added in release 1.3.
 
 Errors
 ~~~~~~
@@ -382,7 +387,7 @@ access with PSLVERR. An access that completes within one pclk cycle of either bo
      - Minimum length
    * - ``rst_n``
      - The whole clk domain is reset: registers and coefficients to their reset values, both slots empty, both input
-       pointers at slot 0, queue empty, PENDING and ``irq`` at 0. Words accepted before the reset are discarded, and
+       pointers at slot 0, queue empty, PENDING, OVERRUN and ``irq`` at 0. Words accepted before the reset are discarded, and
        the senders start again with word 0 of a new segment. SRAM contents are kept but not read before they are
        written again.
      - 20 ns
@@ -436,7 +441,17 @@ order is free.
    * - PENDING set and a write of 1 to PENDING in the same cycle
      - Set wins. PENDING stays 1.
    * - A second segment completes while PENDING is 1
-     - PENDING stays 1, and SEG_COUNT counts both segments.
+     - PENDING stays 1, SEG_COUNT counts both segments, and OVERRUN is set.
+   * - OVERRUN set and a write of 1 to OVERRUN in the same cycle
+     - Set wins. OVERRUN stays 1.
+   * - A write of 0x5 to IRQ in the cycle of a segment end with PENDING at 1
+     - Both sets win: PENDING and OVERRUN stay 1. IRQ_EN takes 0 from the written value.
+   * - A write of 1 to PENDING alone in the cycle of a segment end with PENDING at 1
+     - PENDING stays 1, and OVERRUN is set, because PENDING was 1 when the segment ended. The interrupt of the
+       earlier segment was served in this case, so OVERRUN with PENDING still 1 after your clear means that at
+       most one interrupt was lost. SEG_COUNT tells how many segments ended.
+   * - IRQ read in the cycle in which OVERRUN is set
+     - Returns the old OVERRUN, 0, as for PENDING. A read taken one cycle later returns 1.
    * - STATUS read while its fields change
      - Returns the value of the clk cycle in which the request is taken.
    * - CLIP read in the cycle in which CLIP loads
@@ -444,7 +459,7 @@ order is free.
        SEG_COUNT. A read taken one cycle later returns the new count.
    * - ``rst_n`` during a segment
      - CLIP reads 0 after the reset. The interrupted segment gives no count, and the next segment is counted from
-       0.
+       0. OVERRUN reads 0 after the reset, and the interrupted segment's end never comes, so it cannot set it.
    * - APB access while the clk domain is in reset
      - Completes with PSLVERR, no effect, read data 0.
    * - ``rst_n`` alone in any cycle of an APB access
