@@ -820,6 +820,91 @@ mutants may put none into the new logic, so ``make clip-mutants`` runs nine hand
 patched bench, each of which must fail it.
 
 
+OVERRUN flag (release 1.3)
+--------------------------
+
+Release 1.3 adds OVERRUN, bit 2 of IRQ. When a segment completes while PENDING is still 1, its interrupt is lost:
+SEG_COUNT counts both segments and CLIP holds only the later count, and firmware's retry sequencer could not tell.
+OVERRUN is set in the cycle in which SEG_COUNT counts such a segment, that is when ``seg_done`` finds PENDING at
+1, and a write to IRQ with bit 2 at 1 clears it. A set in the cycle of the clear wins, as for PENDING. ``rst_n``
+clears it, ``presetn`` alone does not, and it does not raise ``irq``. In the register file:
+
+.. code-block:: text
+
+   next(overrun) = ~rst & (seg_done & pending | overrun & ~(write & select_irq & wdata[2]))
+   read_value[2] = overrun, for a read of IRQ
+   write = command valid & held write bit
+
+Release 1.3 reaches the block as a metal-only ECO on the routed 1.2 database: the function is built from the
+release 1.2 spares alone, and no cell is added, removed, moved or resized. The RTL, model and testbench change is
+``eco/overrun.patch``, which ``make`` applies after ``eco/clip.patch`` to a copy under ``build/overrun/src``; the
+1.0 sources and the 1.1 patch stay as they are.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+The spares hold inverters, NAND2, NOR2, AOI22 and OAI22 gates and scan flops with a QN output only. Each cluster
+has two of the first four kinds and one OAI22, so the change takes at most one spare of a kind from a cluster, and
+no OAI22, so that every cluster keeps each kind and the 25 um reach of each kind still holds. The 1.2 netlist gives
+the inputs in these polarities: ``seg_done`` and PENDING true (the inverters after their QN pins), the IRQ write
+decode only inverted (``~(write & select_irq)``, where ``write`` is the command valid and the held write bit), write
+data bit 2 only inverted (its held register's QN), the logic reset true and inverted, the command valid true and
+inverted, ``select_irq`` only inverted, and the held write bit true and inverted. The flop stores OVERRUN true, as
+synthesis stores it, so its QN gives ``~overrun``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 40 38
+
+   * - Spare
+     - Kind
+     - Pins
+     - Function
+   * - F
+     - SDFHx1
+     - D = ``n_next``, CLK = PENDING's leaf net, SE = scan enable, SI = a chain neighbor's QN
+     - QN = ``~overrun``; QN also drives the next flop's SI in the chain
+   * - I0
+     - INVx1
+     - A = F/QN
+     - ``overrun``
+   * - A1
+     - AOI22x1
+     - A1 = ``overrun``, A2 = ``~(write & select_irq)``, B1 = ``overrun``, B2 = ``~wdata[2]``
+     - ``~(overrun & ~clear)``
+   * - N1
+     - NAND2x1
+     - A = ``seg_done``, B = PENDING
+     - ``~set``
+   * - A2
+     - AOI22x1
+     - A1 = A2 = ``rst``, B1 = N1, B2 = A1
+     - ``n_next = ~rst & (set | overrun & ~clear)``, to F/D
+   * - N2
+     - NAND2x1
+     - A = command valid, B = ``~write``
+     - ``~(read valid)``
+   * - R1
+     - NOR2x1
+     - A = ``~select_irq``, B = N2
+     - IRQ read taken
+   * - A3
+     - AOI22x1
+     - A1 = R1, A2 = ``overrun``, B1 and B2 = the two inputs of the AND term of ``resp_rdata[2]``'s next state
+     - ``~(CLIP read & count bit 2 | IRQ read & overrun)``
+   * - I1
+     - INVx1
+     - A = A3
+     - both inputs of that AND term
+
+The next state of ``resp_rdata[2]`` is an AND-OR gate (AO21) from release 1.1. Its AND term is the CLIP read of
+count bit 2, and its OR input is the old read data, which also holds the register between commands. Bit 2 of an
+IRQ read is 0 in both terms, so ORing in ``IRQ read & overrun`` gives bit 2 of the read data. The IRQ term joins
+the AND term, whose inputs arrive early, and the OR input keeps its wire. An OR at the register's D pin missed
+setup at SS by 15.7 ps, because the old read data arrives there last (the ECO record has the path). F is stitched into the scan chain between two neighboring
+flops on its clock leaf, so one chain grows by one flop, and SE joins the scan enable net of its neighbors.
+
+
 Verification
 ------------
 

@@ -122,6 +122,13 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   finish 0
 }
 
+# Stop where a metal-only change would need a repair
+# Sizing and buffering change cells, so the change itself must be remade from the spares.
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)} {
+  puts "eco: FAIL the metal-only change leaves violations, and a repair would change cells"
+  finish 1
+}
+
 # Note the cells and nets as routed
 set cells_before [cell_places $block]
 set pins_before [net_pins $block]
