@@ -1,9 +1,9 @@
 # Spare cell checks
 
 # Layout under check
-# The spare ECO's own checks run with its folder as the build folder, and then
-# its final database stands directly below.
-SPARE_DB ?= $(if $(filter spare,$(notdir $(BUILD))),$(BUILD),$(BUILD)/spare)/final/$(DESIGN).odb
+# The spare and OVERRUN ECOs' own checks run with their folder as the build folder, and then
+# their final database stands directly below.
+SPARE_DB ?= $(if $(filter spare overrun,$(notdir $(BUILD))),$(BUILD),$(BUILD)/spare)/final/$(DESIGN).odb
 SPARE_CHECK_DIR = $(CHECKS_DIR)/spare
 SPARE_SECONDS ?= 600
 SPARE_CASE = $(BAD_CASES)/spare_bad
@@ -20,7 +20,7 @@ spare-check:
 	@$(call require,$(SPARE_DB),spare)
 	@mkdir -p $(SPARE_CHECK_DIR)
 	@rm -f $(SPARE_CHECK_DIR)/spare.log
-	@export SPARE_DB=$(SPARE_DB) SPARE_TABLE=$(SPARE_CHECK_DIR)/clusters.rst; \
+	@export SPARE_DB=$(SPARE_DB) SPARE_TABLE=$(SPARE_CHECK_DIR)/clusters.rst SPARE_USE_TABLE=$(SPARE_CHECK_DIR)/in_use.rst; \
 	timeout $(SPARE_SECONDS) $(call layout_run,scripts/spare_check.tcl,$(SPARE_CHECK_DIR)/spare.log) > /dev/null 2>&1; \
 	status=$$?; \
 	grep "^spare:" $(SPARE_CHECK_DIR)/spare.log; \
