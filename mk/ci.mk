@@ -3,7 +3,9 @@
 SIGNOFF_JOBS ?= 2
 CHECK_RUN = openroad -no_init -no_splash -threads $(SIGNOFF_JOBS) -exit
 BAD_LAYOUT := tests/cases/floorplan_bad
-CI_STEPS := ci-bench ci-clip-bench ci-spare-design spare-check-bad scan-spare-check-bad clip-mutants-bad clip-mutants floorplan-check-bad ci-flow equivalence ci-early floorplan-check
+CI_STEPS := ci-bench ci-overrun-bench ci-clip-design ci-spare-design spare-check-bad scan-spare-check-bad clip-mutants-bad \
+  clip-mutants overrun-mutants-bad overrun-mutants mask-list-bad floorplan-check-bad ci-flow equivalence ci-early \
+  floorplan-check
 
 .PHONY: ci ci-bench ci-early floorplan-check floorplan-check-bad
 

@@ -15,7 +15,7 @@ CLIP_CHECKS = BUILD=$(CLIP) SOURCE_DIR=$(CLIP_SOURCES) OUTLINE_DEF=$(BUILD)/floo
   PATHS_ECO=clip
 
 .PHONY: clip-sources clip-synth clip-logic clip-route clip-final clip-views clip-signoff clip-own-checks \
-        clip-path-classes ci-clip-bench
+        clip-path-classes ci-clip-bench ci-clip-design
 
 # Patch a copy of the sources
 clip-sources: $(CLIP_SOURCES)/patched
@@ -77,8 +77,12 @@ clip-path-classes:
 	$(MAKE) --no-print-directory path-classes $(CLIP_CHECKS)
 
 # CI: the ECO configuration's lock, design and bench on the patched sources
+# CI runs the lock and design alone, since the 1.3 bench holds the CLIP runs as well.
 ci-clip-bench: clip-sources
 	signoff run $(CLIP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-clip-bench
+
+ci-clip-design: clip-sources
+	signoff run $(CLIP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci-clip-design
 
 # Hand-made mutants of the CLIP logic, each of which the patched bench must catch
 # The sign-off's draw of mutants may put none into the new logic, so these stand beside it.
