@@ -49,7 +49,11 @@ $(CELL_MODELS): scripts/cell_models.tcl
 	tclsh scripts/cell_models.tcl $@
 
 # Scan shift through every chain
+# SCAN_REFERENCE may name the judge log of an earlier layout, or a table of lines
+# such as "chain 0 length 368", to give the chains whose length changed since. It
+# is copied before the run because it may be the judge log that the run rewrites.
 SCAN_MAX_LENGTH ?= 1024
+SCAN_REFERENCE ?=
 
 scan-check: $(CELL_MODELS)
 	@$(call require,$(CHECK_NETLIST),scan)
@@ -58,7 +62,10 @@ scan-check: $(CELL_MODELS)
 	@$(call check_sim,$(CHECKS_DIR)/scan/shift.log,scan_shift_tb,scripts/scan_shift.sv $(CHECK_NETLIST) $(NETLIST_MODELS) +max_length=$(SCAN_MAX_LENGTH)) \
 	  || { tail -20 $(CHECKS_DIR)/scan/shift.log; echo "scan: FAIL the shift simulation stopped"; exit 1; }
 	@grep "^scan:" $(CHECKS_DIR)/scan/shift.log
-	@CHECK_NETLIST=$(CHECK_NETLIST) CHECK_LOG=$(CHECKS_DIR)/scan/shift.log $(OPENROAD_CHECK) scripts/scan_shift.tcl \
+	@$(if $(SCAN_REFERENCE),cp $(SCAN_REFERENCE) $(CHECKS_DIR)/scan/reference.txt \
+	  || { echo "scan: FAIL cannot read $(SCAN_REFERENCE)"; exit 1; })
+	@CHECK_NETLIST=$(CHECK_NETLIST) CHECK_LOG=$(CHECKS_DIR)/scan/shift.log \
+	  CHECK_REFERENCE=$(if $(SCAN_REFERENCE),$(CHECKS_DIR)/scan/reference.txt) $(OPENROAD_CHECK) scripts/scan_shift.tcl \
 	  > $(CHECKS_DIR)/scan/judge.log 2>&1; status=$$?; grep "^scan:" $(CHECKS_DIR)/scan/judge.log; exit $$status
 
 # Four-state run after reset, on the synthesized netlist and on the one under check
@@ -141,12 +148,13 @@ endef
 scan-check-bad:
 	$(call expect_failure,scan-check,$(BAD_CASES)/scan_bad,CHECK_NETLIST=$(BAD_CASES)/scan_bad/itic.v)
 
-# Spare flops in a chain, of the wrong cell or tied from another cluster, and a
-# functional flop left out
+# Spare flops in a chain, of the wrong cell, tied from another cluster, or in use
+# outside the chains or on a tie clock, a functional flop left out, and chains that
+# changed length against the case's table
 .PHONY: scan-spare-check-bad
 scan-spare-check-bad: override CHECKS_DIR := $(CHECKS_DIR)/spare_case
 scan-spare-check-bad:
-	$(call expect_failure,scan-check,$(BAD_CASES)/scan_spare_bad,CHECK_NETLIST=$(BAD_CASES)/scan_spare_bad/itic.v)
+	$(call expect_failure,scan-check,$(BAD_CASES)/scan_spare_bad,CHECK_NETLIST=$(BAD_CASES)/scan_spare_bad/itic.v SCAN_REFERENCE=$(BAD_CASES)/scan_spare_bad/chains.txt)
 
 four-state-check-bad:
 	$(call expect_failure,four-state-check,$(BAD_CASES)/four_state_bad,SYNTH_NETLIST=$(BAD_CASES)/four_state_bad/itic.sv CHECK_NETLIST=$(BAD_CASES)/four_state_bad/itic.sv)

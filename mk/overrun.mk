@@ -54,9 +54,11 @@ overrun-views: overrun-final
 	$(OVERRUN_MAKE) views
 
 # Sign-off of the ECO'd layout and its own checks
+# The scan check compares the chains with those of 1.2, whose own checks run first in make signoff.
 OVERRUN_CHECKS = BUILD=$(OVERRUN) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(OVERRUN)/synth/$(DESIGN).v \
   OUTLINE_DEF=$(BUILD)/floorplan/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(OVERRUN_NAME)/timing \
-  PATHS_SPEF_DIR=$(BUILD)/signoff/$(OVERRUN_NAME)/parasitics PATHS_ECO=clip
+  PATHS_SPEF_DIR=$(BUILD)/signoff/$(OVERRUN_NAME)/parasitics PATHS_ECO=clip \
+  SCAN_REFERENCE=$(BUILD)/spare/checks/scan/judge.log
 
 .PHONY: overrun-signoff overrun-own-checks overrun-path-classes ci-overrun-bench overrun-rerouted overrun-leaves \
         overrun-doc

@@ -7,7 +7,8 @@ SPARE_NAME := itic-spare
 SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) -o $(SPARE)/route/$(DESIGN).odb
 SPARE_CHECKS = BUILD=$(SPARE) SOURCE_DIR=$(CLIP_SOURCES) SYNTH_NETLIST=$(CLIP)/synth/$(DESIGN).v \
   OUTLINE_DEF=$(BUILD)/floorplan/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(SPARE_NAME)/timing \
-  PATHS_SPEF_DIR=$(BUILD)/signoff/$(SPARE_NAME)/parasitics PATHS_ECO=clip
+  PATHS_SPEF_DIR=$(BUILD)/signoff/$(SPARE_NAME)/parasitics PATHS_ECO=clip \
+  SCAN_REFERENCE=$(BUILD)/clip/checks/scan/judge.log
 
 .PHONY: spare-route spare-final spare-views spare-signoff spare-own-checks spare-path-classes ci-spare-design spare-rerouted \
         spare-picture spare-doc spare-port-slacks

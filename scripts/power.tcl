@@ -60,21 +60,68 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Whether a net reaches logic or a port
+# Scan inputs do not count, also behind buffers and inverters.
+proc reaches_logic {net {depth 0}} {
+  if {[llength [$net getBTerms]] > 0 || $depth > 8} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[is_flop $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {![is_clock_buffer $master_name] || $output eq "NULL"} {
+      return 1
+    }
+    if {[$output getNet] ne "NULL" && [reaches_logic [$output getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Spares in use
+# A spare is in use once one of its outputs drives logic or a port, and is then
+# counted with the block. Tie cells stay with the spares.
+set used_spares [dict create]
+foreach inst [$block getInsts] {
+  set spare [spare_name [$inst getName]]
+  if {![llength $spare] || [lindex $spare 1] eq $spare_tie_type} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [reaches_logic [$iterm getNet]]} {
+      dict set used_spares [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
+puts "power: [dict size $used_spares] spares in use[expr {[dict size $used_spares] ? ": [join [dict keys $used_spares] {, }]" : ""}]"
+
 # Share of flops behind clock gates
-# Spare flops have their clock tied off and are counted apart. The scan check
-# holds them to the cell and ties of the mix.
+# Unused spare flops have their clock tied off and are counted apart. The scan
+# check holds them to the cell and ties of the mix.
 set flops 0
 set gated 0
 set untraced 0
 set spare_flops 0
+set used_spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![is_flop $master_name]} {
     continue
   }
   if {[llength [spare_name [$inst getName]]]} {
-    incr spare_flops
-    continue
+    if {![dict exists $used_spares [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
+    incr used_spare_flops
   }
   incr flops
   lassign [clock_source [$inst findITerm CLK]] port detail
@@ -207,17 +254,18 @@ proc report_unread {workload report_file} {
   }
 }
 
-# Spare cells, ties included
+# Unused spare cells, ties included
 set spare_cells {}
 set other_cells {}
 foreach cell [get_cells *] {
-  if {[llength [spare_name [get_full_name $cell]]]} {
+  set name [get_full_name $cell]
+  if {[llength [spare_name $name]] && ![dict exists $used_spares $name]} {
     lappend spare_cells $cell
   } else {
     lappend other_cells $cell
   }
 }
-puts "power: [llength $spare_cells] spare cells of [expr {[llength $spare_cells] + [llength $other_cells]}]"
+puts "power: [llength $spare_cells] unused spare cells of [expr {[llength $spare_cells] + [llength $other_cells]}]"
 
 # Total power of a group of cells, in W
 proc group_power {cells} {
@@ -278,10 +326,10 @@ foreach workload $workloads {
   set other_mw [expr {1000.0 * [group_power $other_cells]}]
   set total_mw [expr {1000.0 * $total}]
   if {abs($spare_mw + $other_mw - $total_mw) > 1e-4 * $total_mw} {
-    fail [format "%s spare cells %.4f mW and other cells %.4f mW do not add up to the total %.4f mW" \
+    fail [format "%s unused spare cells %.4f mW and other cells %.4f mW do not add up to the total %.4f mW" \
         $workload $spare_mw $other_mw $total_mw]
   }
-  puts [format "power: %s spare cells %.5f mW, %.3f%% of the standard cells and %.3f%% of the total %.3f mW" \
+  puts [format "power: %s unused spare cells %.5f mW, %.3f%% of the standard cells and %.3f%% of the total %.3f mW" \
       $workload $spare_mw [expr {$cell_mw > 0.0 ? 100.0 * $spare_mw / $cell_mw : 0.0}] \
       [expr {$total_mw > 0.0 ? 100.0 * $spare_mw / $total_mw : 0.0}] $total_mw]
 }
@@ -306,7 +354,10 @@ if {$verdict eq "FAIL"} {
   incr failures
 }
 puts [format "power: %s %d of %d flops behind clock gates, %.1f%% (at least %.0f%%)" $verdict $gated $flops $gated_share $gated_limit]
-puts "power: $spare_flops spare flops, with their clock tied off, are not counted"
+puts "power: $spare_flops unused spare flops, with their clock tied off, are not counted"
+if {$used_spare_flops > 0} {
+  puts "power: $used_spare_flops spare flops in use are counted with the block"
+}
 
 if {$failures > 0} {
   puts "power: FAIL $failures problems"

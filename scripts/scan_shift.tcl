@@ -5,9 +5,11 @@ source flow/settings.tcl
 
 set netlist_file $::env(CHECK_NETLIST)
 set log_file $::env(CHECK_LOG)
+set reference_file [expr {[info exists ::env(CHECK_REFERENCE)] ? $::env(CHECK_REFERENCE) : ""}]
 set clk_chains 15
 set chain_count 16
 set failures {}
+set spare_clock [dict create]
 
 proc fail {message} {
   global failures
@@ -24,7 +26,7 @@ proc finish {summary} {
   exit 1
 }
 
-foreach path [list $netlist_file $log_file flow/spare_settings.tcl] {
+foreach path [concat $netlist_file $log_file flow/spare_settings.tcl $reference_file] {
   if {![file readable $path]} {
     puts "scan: FAIL cannot read $path"
     exit 1
@@ -43,19 +45,88 @@ read_verilog $netlist_file
 link_design itic
 set block [ord::get_db_block]
 
+# Driver of a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Tie cell that drives a net, or empty
+proc tie_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+
+# Whether a net reaches logic or a port
+# Scan inputs do not count, also behind buffers and inverters, so a spare flop that
+# was only stitched into a chain is still a spare.
+proc reaches_logic {net {depth 0}} {
+  if {[llength [$net getBTerms]] > 0 || $depth > 8} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[is_flop $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {![is_clock_buffer $master_name] || $output eq "NULL"} {
+      return 1
+    }
+    if {[$output getNet] ne "NULL" && [reaches_logic [$output getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a spare is in use
+# A spare is in use once one of its outputs drives logic or a port.
+proc spare_in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [reaches_logic [$iterm getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Count the flops of each clock
-# Spare flops are set apart by name and checked on their own below.
+# Spare flops are set apart by name. One in use is a functional flop as well, and
+# both kinds are checked on their own below.
 set counts [dict create clk 0 pclk 0]
 set plain_flops 0
 set spare_flop_cells [spare_flop_cells]
 set spare_flops {}
+set used_spare_flops {}
 set functional_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   set spare [spare_name [$inst getName]]
   if {[llength $spare] && ([is_flop $master_name] || [dict exists $spare_flop_cells [lindex $spare 1]])} {
-    lappend spare_flops $inst
-    continue
+    if {![spare_in_use $inst]} {
+      lappend spare_flops $inst
+      continue
+    }
+    lappend used_spare_flops $inst
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [tie_driver [$clock_pin getNet]] ne ""} {
+      continue
+    }
   }
   if {![is_flop $master_name]} {
     continue
@@ -75,6 +146,9 @@ foreach inst [$block getInsts] {
     fail "flop [$inst getName] is clocked from port $port"
   } else {
     dict incr counts $port
+    if {$inst in $used_spare_flops} {
+      dict set spare_clock [$inst getName] $port
+    }
   }
 }
 if {$plain_flops > 0} {
@@ -83,11 +157,14 @@ if {$plain_flops > 0} {
 set clk_flops [dict get $counts clk]
 set pclk_flops [dict get $counts pclk]
 puts "scan: netlist has $clk_flops clk and $pclk_flops pclk scan flops"
+set used_names [lmap inst $used_spare_flops { $inst getName }]
+puts "scan: [llength $used_names] spare flops in use[expr {[llength $used_names] ? ": [join $used_names {, }]" : ""}]"
 
 # Check the spare flops
-# A spare flop must be the flop cell of the mix, with D, SI, SE and CLK on a tie
-# cell of its own cluster and QN open.
-foreach inst $spare_flops {
+# Every spare flop must be the flop cell of the mix. One in use must take its clock
+# and scan enable from the block, and the chain trace below must find it. An unused
+# one must have D, SI, SE and CLK on a tie cell of its own cluster and drive no logic.
+foreach inst [concat $spare_flops $used_spare_flops] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
   lassign [spare_name $name] cluster type
@@ -100,19 +177,27 @@ foreach inst $spare_flops {
     fail "spare flop $name is $master_name, not $cell"
     continue
   }
+  if {$inst in $used_spare_flops} {
+    foreach pin {CLK SE} {
+      set net [[$inst findITerm $pin] getNet]
+      set tie [tie_driver $net]
+      if {$tie ne ""} {
+        fail "spare flop $name is in use but has $pin on tie net [$net getName] of $tie"
+      }
+    }
+    continue
+  }
   foreach pin {D SI SE CLK} {
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
       fail "spare flop $name has $pin unconnected"
       continue
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      set driver [$driver getInst]
     }
-    if {[llength [$net getBTerms]] > 0 || $driver eq ""} {
+    if {[llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
       fail "spare flop $name has $pin on net [$net getName], which no tie cell drives"
       continue
     }
@@ -128,9 +213,6 @@ foreach inst $spare_flops {
       if {[$iterm getInst] ne $inst} {
         fail "spare flop $name drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from QN"
       }
-    }
-    foreach bterm [$net getBTerms] {
-      fail "spare flop $name drives port [$bterm getName] from QN"
     }
   }
 }
@@ -175,7 +257,7 @@ proc scan_source {net} {
 # Each chain is followed from its scan_out port back through the SI pins. The
 # shift run measures the lengths, and this trace names the flops on each chain.
 set chain_of [dict create]
-set flop_limit [expr {[llength $functional_flops] + [llength $spare_flops] + 1}]
+set flop_limit [expr {[llength $functional_flops] + [llength $spare_flops] + [llength $used_spare_flops] + 1}]
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
     continue
@@ -203,7 +285,7 @@ foreach bterm [$block getBTerms] {
 # Judge the flops against the trace
 set outside 0
 foreach inst $functional_flops {
-  if {![dict exists $chain_of [$inst getName]]} {
+  if {![dict exists $chain_of [$inst getName]] && $inst ni $used_spare_flops} {
     incr outside
     if {$outside <= 5} {
       fail "functional flop [$inst getName] is outside the chains"
@@ -223,11 +305,29 @@ foreach inst $spare_flops {
 }
 puts "scan: $spares_outside spare flops outside the chains"
 
+# Count the spare flops in use on each chain
+set used_on_chain [dict create]
+set used_clk 0
+foreach inst $used_spare_flops {
+  set name [$inst getName]
+  if {[dict exists $spare_clock $name] && [dict get $spare_clock $name] eq "clk"} {
+    incr used_clk
+  }
+  if {![dict exists $chain_of $name]} {
+    fail "spare flop $name is in use but outside the chains"
+    continue
+  }
+  set chain [dict get $chain_of $name]
+  dict incr used_on_chain $chain
+  puts "scan: spare flop $name is in use in chain $chain"
+}
+
 # Expected chain lengths
-# The functional clk flops are split evenly over chains 0 to 14, and chain 15
-# holds the pclk flops.
-set shortest [expr {$clk_flops / $clk_chains}]
-set longest [expr {($clk_flops + $clk_chains - 1) / $clk_chains}]
+# The stitched clk flops are split evenly over chains 0 to 14, and chain 15 holds
+# the pclk flops. A spare flop taken into use later adds one to its own chain.
+set stitched [expr {$clk_flops - $used_clk}]
+set shortest [expr {$stitched / $clk_chains}]
+set longest [expr {($stitched + $clk_chains - 1) / $clk_chains}]
 for {set i 0} {$i < $chain_count} {incr i} {
   if {$i < $clk_chains} {
     dict set expected $i [list clk $shortest $longest]
@@ -258,7 +358,7 @@ if {!$finished} {
 }
 
 # Judge each chain
-set lengths {}
+set lengths [dict create]
 set total 0
 for {set i 0} {$i < $chain_count} {incr i} {
   lassign [dict get $expected $i] clock low high
@@ -285,15 +385,60 @@ for {set i 0} {$i < $chain_count} {incr i} {
   if {$polarity != $length % 2} {
     fail "chain $i of $length flops returns polarity $polarity, expected [expr {$length % 2}]"
   }
-  if {$length < $low || $length > $high} {
-    fail "chain $i has $length flops, expected $low to $high"
+  set used [expr {[dict exists $used_on_chain $i] && $clock eq "clk" ? [dict get $used_on_chain $i] : 0}]
+  if {$length < $low + $used || $length > $high + $used} {
+    fail "chain $i has $length flops, expected [expr {$low + $used}] to [expr {$high + $used}]"
   }
   puts "scan: chain $i $clock length $length polarity $polarity"
-  lappend lengths $length
+  dict set lengths $i $length
   incr total $length
 }
 if {$total != $clk_flops + $pclk_flops} {
   fail "chains hold $total flops, netlist has [expr {$clk_flops + $pclk_flops}]"
 }
 
-finish "$chain_count chains, $total flops, clk chains $shortest to $longest, pclk chain $pclk_flops"
+# Compare the lengths with those of an earlier layout
+# A metal-only change can only lengthen a chain, by the spare flops that it takes
+# into use there.
+if {$reference_file ne ""} {
+  puts "scan: reading chain lengths of $reference_file"
+  set reference [dict create]
+  set handle [open $reference_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(?:scan: )?chain (\d+) (?:\w+ )?length (\d+)} $line -> chain length]} {
+      dict set reference $chain $length
+    }
+  }
+  close $handle
+  set changed 0
+  for {set i 0} {$i < $chain_count} {incr i} {
+    if {![dict exists $reference $i]} {
+      fail "chain $i has no length in $reference_file"
+      continue
+    }
+    if {![dict exists $lengths $i]} {
+      continue
+    }
+    set delta [expr {[dict get $lengths $i] - [dict get $reference $i]}]
+    set used [expr {[dict exists $used_on_chain $i] ? [dict get $used_on_chain $i] : 0}]
+    if {$delta == 0} {
+      continue
+    }
+    incr changed
+    puts [format "scan: chain %d changed by %+d flops, from %d to %d, with %d spare flops in use" $i $delta \
+        [dict get $reference $i] [dict get $lengths $i] $used]
+    if {$delta < 0 || $delta > $used} {
+      fail [format "chain %d changed by %+d flops against the reference, which its %d spare flops in use do not explain" \
+          $i $delta $used]
+    }
+  }
+  if {$changed == 0} {
+    puts "scan: no chain changed length against the reference"
+  }
+}
+
+set summary "$chain_count chains, $total flops, clk chains $shortest to $longest, pclk chain $pclk_flops"
+if {[llength $used_spare_flops] > 0} {
+  append summary ", and [llength $used_spare_flops] spare flops in use beyond the balanced lengths"
+}
+finish $summary

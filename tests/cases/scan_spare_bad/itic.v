@@ -49,10 +49,15 @@ module itic (clk, pclk, rst_n, presetn, smp_valid, smp_ready, smp_data, nbr_vali
  wire link_13;
  wire link_14;
  wire link_15;
+ wire tie_2;
+ wire used_link_3;
+ wire used_link_5;
+ wire used_out_2;
 
  TIELOx1_ASAP7_75t_L tie (.L(zero));
  TIELOx1_ASAP7_75t_L spare_c00_tielo_0 (.L(tie_0));
  TIELOx1_ASAP7_75t_L spare_c01_tielo_0 (.L(tie_1));
+ TIELOx1_ASAP7_75t_L spare_c02_tielo_0 (.L(tie_2));
 
  SDFHx1_ASAP7_75t_L first_0 (.CLK(clk), .D(zero), .SE(scan_en), .SI(scan_in[0]), .QN(link_0));
  SDFHx1_ASAP7_75t_L second_0 (.CLK(clk), .D(zero), .SE(scan_en), .SI(link_0), .QN(scan_out[0]));
@@ -62,19 +67,23 @@ module itic (clk, pclk, rst_n, presetn, smp_valid, smp_ready, smp_data, nbr_vali
  SDFHx1_ASAP7_75t_L first_2 (.CLK(clk), .D(zero), .SE(scan_en), .SI(scan_in[2]), .QN(link_2));
  SDFHx1_ASAP7_75t_L spare_c00_sdfh_1 (.CLK(clk), .D(tie_0), .SE(scan_en), .SI(link_2), .QN(spare_link));
  SDFHx1_ASAP7_75t_L second_2 (.CLK(clk), .D(zero), .SE(scan_en), .SI(spare_link), .QN(scan_out[2]));
+ // chain 3 passes a spare flop in use whose clock is still tied
  SDFHx1_ASAP7_75t_L first_3 (.CLK(clk), .D(zero), .SE(scan_en), .SI(scan_in[3]), .QN(link_3));
- SDFHx1_ASAP7_75t_L second_3 (.CLK(clk), .D(zero), .SE(scan_en), .SI(link_3), .QN(scan_out[3]));
+ SDFHx1_ASAP7_75t_L spare_c02_sdfh_1 (.CLK(tie_2), .D(zero), .SE(scan_en), .SI(link_3), .QN(used_link_3));
+ SDFHx1_ASAP7_75t_L second_3 (.CLK(clk), .D(zero), .SE(scan_en), .SI(used_link_3), .QN(scan_out[3]));
  // chain 4 leaves its second flop out
  SDFHx1_ASAP7_75t_L first_4 (.CLK(clk), .D(zero), .SE(scan_en), .SI(scan_in[4]), .QN(link_4));
  assign scan_out[4] = link_4;
  SDFHx1_ASAP7_75t_L second_4 (.CLK(clk), .D(zero), .SE(scan_en), .SI(zero), .QN());
+ // chain 5 grows by a spare flop in use, as a metal-only change may do
  SDFHx1_ASAP7_75t_L first_5 (.CLK(clk), .D(zero), .SE(scan_en), .SI(scan_in[5]), .QN(link_5));
- SDFHx1_ASAP7_75t_L second_5 (.CLK(clk), .D(zero), .SE(scan_en), .SI(link_5), .QN(scan_out[5]));
- SDFHx1_ASAP7_75t_L first_6 (.CLK(clk), .D(zero), .SE(scan_en), .SI(scan_in[6]), .QN(link_6));
+ SDFHx1_ASAP7_75t_L spare_c03_sdfh_0 (.CLK(clk), .D(zero), .SE(scan_en), .SI(link_5), .QN(used_link_5));
+ SDFHx1_ASAP7_75t_L second_5 (.CLK(clk), .D(zero), .SE(scan_en), .SI(used_link_5), .QN(scan_out[5]));
+ SDFHx1_ASAP7_75t_L first_6 (.CLK(clk), .D(used_link_5), .SE(scan_en), .SI(scan_in[6]), .QN(link_6));
  SDFHx1_ASAP7_75t_L second_6 (.CLK(clk), .D(zero), .SE(scan_en), .SI(link_6), .QN(scan_out[6]));
- SDFHx1_ASAP7_75t_L first_7 (.CLK(clk), .D(zero), .SE(scan_en), .SI(scan_in[7]), .QN(link_7));
+ SDFHx1_ASAP7_75t_L first_7 (.CLK(clk), .D(used_link_3), .SE(scan_en), .SI(scan_in[7]), .QN(link_7));
  SDFHx1_ASAP7_75t_L second_7 (.CLK(clk), .D(zero), .SE(scan_en), .SI(link_7), .QN(scan_out[7]));
- SDFHx1_ASAP7_75t_L first_8 (.CLK(clk), .D(zero), .SE(scan_en), .SI(scan_in[8]), .QN(link_8));
+ SDFHx1_ASAP7_75t_L first_8 (.CLK(clk), .D(used_out_2), .SE(scan_en), .SI(scan_in[8]), .QN(link_8));
  SDFHx1_ASAP7_75t_L second_8 (.CLK(clk), .D(zero), .SE(scan_en), .SI(link_8), .QN(scan_out[8]));
  SDFHx1_ASAP7_75t_L first_9 (.CLK(clk), .D(zero), .SE(scan_en), .SI(scan_in[9]), .QN(link_9));
  SDFHx1_ASAP7_75t_L second_9 (.CLK(clk), .D(zero), .SE(scan_en), .SI(link_9), .QN(scan_out[9]));
@@ -97,4 +106,6 @@ module itic (clk, pclk, rst_n, presetn, smp_valid, smp_ready, smp_data, nbr_vali
  SDFLx1_ASAP7_75t_L spare_c01_sdfh_0 (.CLK(tie_1), .D(tie_1), .SE(tie_1), .SI(tie_1), .QN());
  // a spare flop tied from another cluster
  SDFHx1_ASAP7_75t_L spare_c01_sdfh_1 (.CLK(tie_1), .D(tie_0), .SE(tie_1), .SI(tie_1), .QN());
+ // a spare flop in use outside the chains
+ SDFHx1_ASAP7_75t_L spare_c02_sdfh_0 (.CLK(clk), .D(zero), .SE(scan_en), .SI(tie_2), .QN(used_out_2));
 endmodule
