@@ -101,3 +101,12 @@ overrun-leaves:
 	    || status=1; \
 	  sed "s/^leaves: /leaves: $$layout /" $(OVERRUN_LEAF_DIR)/$${layout}_$$corner.log | grep "^leaves: $$layout [cF]"; \
 	done; done; exit $$status
+
+# Tables and picture for the integration notes
+# The spare check writes the table of the spares in use, and the mask list is taken against the 1.2 GDS.
+overrun-doc: overrun-leaves
+	$(MAKE) --no-print-directory spare-check $(OVERRUN_CHECKS)
+	cp $(OVERRUN)/checks/spare/in_use.rst doc/generated/overrun_spares.rst
+	python3 scripts/leaf_table.py doc/generated/overrun_leaves.rst 1.1=$(OVERRUN_LEAF_DIR)/clip \
+	  1.2=$(OVERRUN_LEAF_DIR)/spare 1.3=$(OVERRUN_LEAF_DIR)/overrun
+	$(MAKE) --no-print-directory mask-doc

@@ -33,6 +33,23 @@ itic-clip,setup_slack_ns,0.010491
 itic-clip,synth_cells,38783
 itic-clip,timed_endpoints,23554
 itic-clip,wire_length_um,284058
+itic-overrun,bench_latency_cycles,5
+itic-overrun,bench_pass_cycles,532
+itic-overrun,bench_window_end_ns,6016
+itic-overrun,bench_window_start_ns,4597
+itic-overrun,cell_area_um2,6535.16
+itic-overrun,core_area_um2,18014.9
+itic-overrun,die_area_um2,18755.8
+itic-overrun,excepted_endpoints,2440
+itic-overrun,exceptions,9
+itic-overrun,hold_slack_ns,0.007587
+itic-overrun,max_delays_ns,0.889
+itic-overrun,period_ns,0.889
+itic-overrun,power_mw,64.3505
+itic-overrun,setup_slack_ns,0.01035
+itic-overrun,synth_cells,39389
+itic-overrun,timed_endpoints,23558
+itic-overrun,wire_length_um,284799
 itic-spare,bench_latency_cycles,5
 itic-spare,bench_pass_cycles,532
 itic-spare,bench_window_end_ns,6016
