@@ -151,3 +151,70 @@ Second review
      - ``test=apb``, a coefficient write and read after a segment's last read with ``det_ready`` held low, both
        refused, and BUSY read as 1. ``test=same_cycle``, coefficient reads and writes in the cycle of a take and
        one cycle to each side, at four ``pclk`` phases. It fails when BUSY lacks the take cycle.
+
+
+Release 1.3 review
+------------------
+
+The OVERRUN flag of release 1.3 and its planned mapping onto the 1.2 spares were reviewed from *ITIC interface* and
+the section OVERRUN flag of *ITIC specification* alone, before the ECO script was written. Equivalence in the table
+means the sign-off's equivalence of the ECO'd layout with the synthesized 1.3 RTL, which compares every register's
+next state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The mapping named the IRQ write decode ``~(write & select_irq)`` without the command valid. If that net were
+       the held write bit and the select alone, a write of 0x6 with no later access would clear OVERRUN at every
+       clk edge after a segment end sets it, and pclk flops would reach the new flop with no qualifier.
+     - high
+     - The ECO script takes the decode from the next states of PENDING and IRQ_EN, and splits it into the select
+       and an inverted NOR of the command valid and the held write bit, so ``write`` is the taken write. The
+       specification now says so.
+     - Equivalence, and ``test=overrun``, whose write of 0x6 in the cycle after a segment end leaves OVERRUN
+       cleared once (mutant ``clear_by_any_write`` fails it)
+   * - V2
+     - A write of 0x1 taken in the counting cycle of a segment end with PENDING at 1 sets OVERRUN, although the
+       interrupt of the earlier segment was served.
+     - low
+     - Kept as the specification defines OVERRUN. A Conflicts row gives the case and what firmware may conclude.
+     - ``test=overrun``, timed trials of a write of 0x3 one cycle before, in and after the counting cycle (0x3, 0x7
+       and 0x6 read back)
+   * - V3
+     - The flop's clock leaf is behind a clock gate whose enable misses a write of 0x4 or the reset, so OVERRUN
+       neither clears nor resets.
+     - medium
+     - The flop takes PENDING's leaf, ``clknet_leaf_18_clk``, a leaf of the free-running clock (PENDING and IRQ_EN
+       load through their D logic).
+     - Equivalence (clock source and edge of each register), ``test=overrun`` clears by 0x6 and 0x5 with PENDING
+       at 0, and ``rst_n`` alone mid-segment
+   * - V4
+     - ``select_irq`` and the command valid are partial terms, so a COEF read returns bit 2 set or a refused access
+       clears OVERRUN.
+     - medium
+     - The select and valid are the nets that already qualify PENDING's clear and the read data's load.
+     - Equivalence of the read data registers and OVERRUN; mutant ``read_wrong_bit``
+   * - V5
+     - An OR at the D pin of ``resp_rdata[2]`` lengthens the old read path, which arrives last.
+     - medium
+     - The first ECO run missed setup at SS by 15.7 ps there. The IRQ term now joins the AND term of the AO21
+       that drives the pin, and the old read data keeps its wire.
+     - Sign-off slack at SS and FF in both modes, run 33 of the table of runs
+   * - V6
+     - The new flop bypasses a hold buffer when it enters the chain, and QN to the next SI misses hold at FF.
+     - medium
+     - The script stitches only where a flop's QN drives the next flop's SI directly, on the flop's own leaf
+       (between ``ctrl_nbr_en[0]`` and ``ctrl_nbr_en[1]``).
+     - Sign-off hold at FF in the shift mode, and the scan check's shift through the grown chain
+   * - V7
+     - OVERRUN is unknown after power-up until the reset reaches it.
+     - low
+     - The AOI22 that drives D gives 0 whenever the reset is 1, whatever its other inputs.
+     - The four-state check on the 1.3 layout

@@ -17,6 +17,9 @@ from the views in ``build/spare/views``. ``make spare-port-slacks`` compares the
 port group in each mode at SS, TT and FF: in run 31 none moved by more than 1.4 ps against 1.1, so the port
 figures of these notes hold for 1.2.
 
+Release 1.3 adds OVERRUN, bit 2 of IRQ, to the routed 1.2 block by a metal-only change that takes nine of the
+spares into use (section OVERRUN ECO). You integrate 1.3 from the views in ``build/overrun/views``.
+
 The tables of pins, supply straps, obstructions and clock insertion are generated from the final layout and its
 views by ``make doc-figures``, which you run after ``make final views`` (for 1.1, ``make clip-views`` and ``make
 doc-figures BUILD=build/clip``). Each generated table names the checksum of the DEF that it was made from. The
@@ -459,13 +462,13 @@ first line names the GDS and its checksum.
 
 .. include:: generated/gds_layers.rst
 
-A metal-only change may alter the metal layers from M1 and the vias from V1 up. In this block a new connection
-runs on M2 to M7 with vias V2 to V6, and it reaches a spare's pins, which lie on M1 inside the cell, through V1.
-M1 itself stays as it is, because the cells draw their pins and inner wiring on it and the rows have their rails
-on it, and the router draws no signal on it. V7, M8 and M9 carry the power grid only. The pin and label shapes of
-every layer stay, so the block's pins do not move. Every other layer is a base layer, which a metal-only change
-leaves as it is: wells, implants and threshold layers, fins and active, gate and gate cut, local interconnect, V0
-and the cell boundary.
+In this block a metal-only change alters M2 to M7 and the vias V1 to V6, and no other layer. A new connection runs
+on M2 to M7 with vias V2 to V6, and it reaches a spare's pins, which lie on M1 inside the cell, through V1. M1 is a
+metal mask but stays as it is, because the cells draw their pins and inner wiring on it and the rows have their
+rails on it, and the router draws no signal on it. V7, M8 and M9 carry the power grid only and stay too. The pin
+and label shapes of every layer stay, so the block's pins do not move. The base layers of the table are left as
+they are: wells, implants and threshold layers, fins and active, gate and gate cut, local interconnect, V0 and the
+cell boundary.
 
 Two layers are markers that the flow writes and that form no mask: the block outline (DIEAREA) and the box of
 the output queue's fence (REGIONS). The GDS merge picks the fence layer's number itself, so the number would move
@@ -488,6 +491,41 @@ To make a fix with spares:
    flop, so what it shifts out turns from the bits shifted in to their complement or back (section Scan).
 #. Update the netlist, extract the parasitics again, and time both modes at SS and FF.
 #. Leave every spare dont_touch until it is used.
+
+
+OVERRUN ECO (release 1.3)
+-------------------------
+
+Release 1.3 adds OVERRUN, bit 2 of IRQ (*ITIC interface*), to the routed 1.2 block by a metal-only change. Nine
+spares of release 1.2 take the logic, and no cell is added, removed, moved or resized. The pins, outline, supply
+pins, keep-outs and the cells of the clock tree are those of 1.2, and the OVERRUN flop joins the clock leaf
+``clknet_leaf_18_clk`` and scan chain 3. You integrate 1.3 from the views in ``build/overrun/views``.
+
+The spares in use are listed below with every pin's net. The table is generated from the 1.3 final database by
+the spare check (``make overrun-doc``). The flop stores OVERRUN true, so its QN carries ``~overrun``, and an
+inverter gives the true value. *ITIC specification*, section OVERRUN flag, gives the function of each gate.
+
+.. include:: generated/overrun_spares.rst
+
+Each cluster gave at most one spare of a type and keeps one of every type, so every logic cell still has a spare
+of each type within 25 um among the 693 spare and tie cells left, the nearest at 18.7 um at most. Cluster 35 has
+given one of its two flops, one inverter, one AOI22 and one NAND2, cluster 30 one NAND2, one NOR2, one AOI22 and
+one inverter, and cluster 28 one AOI22.
+
+The OVERRUN flop stands between ``ctrl_nbr_en[0]`` and ``ctrl_nbr_en[1]`` in chain 3, which grows from 369 to 370
+flops. What that chain shifts out is therefore the complement of what it gave in 1.2 (section Scan). The flop
+takes its scan enable from ``net255``, the scan enable net of its neighbors.
+
+The masks that change from 1.2 are listed below. ``make mask-list`` compares every layer of the 1.3 GDS with the
+1.2 GDS and fails where a base or marker layer, a pin or label shape, or M1 inside a cell differs.
+
+.. include:: generated/mask_list.rst
+
+The router rerouted only the nets whose pins changed. The clock leaf that the flop joins, and the two leaves that
+the spare ECO of release 1.2 rerouted, have these flop counts, spreads of clock arrival and worst clock slews at
+the sign-off corners, from the sign-off parasitics of each release (``make overrun-leaves``):
+
+.. include:: generated/overrun_leaves.rst
 
 
 Typical-only SRAM views

@@ -308,11 +308,13 @@ Fields
   saturation before the last word of the previous one is accepted. ``rst_n`` clears CLIP and the count of the
   segment in progress, and ``presetn`` alone does not. Firmware's retry sequencer reads it after PENDING to choose
   the pass count of the next retry.
-* OVERRUN is set one cycle after the cycle in which a segment's last cleaned word is accepted while PENDING is
-  already 1, the cycle in which SEG_COUNT counts that segment. It tells firmware that the interrupt of an earlier
+* OVERRUN is set one cycle after the cycle in which a segment's last cleaned word is accepted, the cycle in which
+  SEG_COUNT counts that segment, if PENDING is 1 in that counting cycle. It tells firmware that the interrupt of an earlier
   segment was lost: SEG_COUNT counts both segments, and CLIP holds only the later count. A write to IRQ with bit 2
   at 1 clears it, and bits 0 and 2 clear independently. A set in the cycle of the clearing write wins. ``rst_n``
-  clears it, and ``presetn`` alone does not. It does not raise ``irq``. Added in release 1.3.
+  clears it, and ``presetn`` alone does not. It does not raise ``irq``. A read-modify-write of IRQ that finds
+  OVERRUN at 1 clears it, as it clears PENDING, so write 0 to bits 0 and 2 to change IRQ_EN alone. Added in
+  release 1.3.
 
 Errors
 ~~~~~~
@@ -445,13 +447,14 @@ order is free.
    * - OVERRUN set and a write of 1 to OVERRUN in the same cycle
      - Set wins. OVERRUN stays 1.
    * - A write of 0x5 to IRQ in the cycle of a segment end with PENDING at 1
-     - Both sets win: PENDING and OVERRUN stay 1. IRQ_EN takes 0 from the written value.
+     - Both sets win: PENDING stays 1 and OVERRUN is set. IRQ_EN takes 0 from the written value.
    * - A write of 1 to PENDING alone in the cycle of a segment end with PENDING at 1
      - PENDING stays 1, and OVERRUN is set, because PENDING was 1 when the segment ended. The interrupt of the
        earlier segment was served in this case, so OVERRUN with PENDING still 1 after your clear means that at
        most one interrupt was lost. SEG_COUNT tells how many segments ended.
    * - IRQ read in the cycle in which OVERRUN is set
-     - Returns the old OVERRUN, 0, as for PENDING. A read taken one cycle later returns 1.
+     - Returns the old OVERRUN (0 unless it was already set), as for PENDING. A read taken one cycle later returns
+       1.
    * - STATUS read while its fields change
      - Returns the value of the clk cycle in which the request is taken.
    * - CLIP read in the cycle in which CLIP loads

@@ -330,3 +330,43 @@ that decided something is linked in the last column.
      - 0
      - 44,743, 39 clusters
      - *Spare cell ECO*
+   * - 32
+     - OVERRUN from nine 1.2 spares in metal, the IRQ term ORed at the read data's D pin (working copy of ``66bc2a5``)
+     - post-route ECO stage (SS, FF)
+     - -15.7
+     - -15.7
+     - +7.8
+     - 0
+     - 0
+     - 44,743, 9 spares in use
+     - *OVERRUN ECO*
+   * - 33
+     - the IRQ term joined to the AND term of the read data's AO21 (``812dd13``)
+     - sign-off of logic, timing, layout and decks (``itic-overrun``)
+     - +10.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 44,743, 9 spares in use
+     - *OVERRUN ECO*
+   * - 34
+     - the spare flop that joins the tree excepted, nets rerouted bounded at 27 (``06131d2``)
+     - whole sign-off (``itic-overrun``)
+     - +10.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 44,743, 9 spares in use
+     - *OVERRUN ECO*
+   * - 35
+     - the same with ``--record``, which wrote the configuration's rows of ``runs/signoff.csv`` (``832aed3``)
+     - whole sign-off (``itic-overrun``)
+     - +10.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 44,743, 9 spares in use
+     - *OVERRUN ECO*
