@@ -100,19 +100,23 @@ clip-mutants: clip-sources
 	@rm -rf $(CLIP_MUTANTS_DIR)
 	$(clip_mutants) --mutants eco/clip_mutants.json --out $(CLIP_MUTANTS_DIR)
 
+# Run the mutants of a bad file, which must fail and name each fault: target, runner, folder, file, faults
+define mutants_bad
+	@rm -rf $(3) && mkdir -p $(3)
+	@if $(2) --mutants $(4) --out $(3) > $(3)/check.log 2>&1; then \
+	  cat $(3)/check.log; echo "$(1): FAIL the bad mutants passed"; exit 1; \
+	fi
+	@missing=0; for fault in $(5); do \
+	  if grep -qF -- "$$fault" $(3)/check.log; then echo "rejected as expected: $$fault"; \
+	  else echo "not rejected: $$fault"; missing=1; fi; \
+	done; \
+	test $$missing -eq 0
+endef
+
 # Reject an equivalent mutant and one whose text is not in the file
 CLIP_MUTANTS_BAD_FAULTS = \
   "clip-mutants: FAIL same_count survived" \
   "clip-mutants: FAIL absent_text: the text to replace stands 0 times"
 
 clip-mutants-bad: clip-sources
-	@rm -rf $(CLIP_MUTANTS_DIR)-bad && mkdir -p $(CLIP_MUTANTS_DIR)-bad
-	@if $(clip_mutants) --mutants tests/cases/clip_mutants_bad/mutants.json --out $(CLIP_MUTANTS_DIR)-bad \
-	  > $(CLIP_MUTANTS_DIR)-bad/check.log 2>&1; then \
-	  cat $(CLIP_MUTANTS_DIR)-bad/check.log; echo "clip-mutants-bad: FAIL the bad mutants passed"; exit 1; \
-	fi
-	@missing=0; for fault in $(CLIP_MUTANTS_BAD_FAULTS); do \
-	  if grep -qF -- "$$fault" $(CLIP_MUTANTS_DIR)-bad/check.log; then echo "rejected as expected: $$fault"; \
-	  else echo "not rejected: $$fault"; missing=1; fi; \
-	done; \
-	test $$missing -eq 0
+	$(call mutants_bad,clip-mutants-bad,$(clip_mutants),$(CLIP_MUTANTS_DIR)-bad,tests/cases/clip_mutants_bad/mutants.json,$(CLIP_MUTANTS_BAD_FAULTS))

@@ -30,13 +30,4 @@ OVERRUN_MUTANTS_BAD_FAULTS = \
   "overrun-mutants: FAIL absent_text: the text to replace stands 0 times"
 
 overrun-mutants-bad: overrun-sources
-	@rm -rf $(OVERRUN_MUTANTS_DIR)-bad && mkdir -p $(OVERRUN_MUTANTS_DIR)-bad
-	@if $(overrun_mutants) --mutants tests/cases/overrun_mutants_bad/mutants.json --out $(OVERRUN_MUTANTS_DIR)-bad \
-	  > $(OVERRUN_MUTANTS_DIR)-bad/check.log 2>&1; then \
-	  cat $(OVERRUN_MUTANTS_DIR)-bad/check.log; echo "overrun-mutants-bad: FAIL the bad mutants passed"; exit 1; \
-	fi
-	@missing=0; for fault in $(OVERRUN_MUTANTS_BAD_FAULTS); do \
-	  if grep -qF -- "$$fault" $(OVERRUN_MUTANTS_DIR)-bad/check.log; then echo "rejected as expected: $$fault"; \
-	  else echo "not rejected: $$fault"; missing=1; fi; \
-	done; \
-	test $$missing -eq 0
+	$(call mutants_bad,overrun-mutants-bad,$(overrun_mutants),$(OVERRUN_MUTANTS_DIR)-bad,tests/cases/overrun_mutants_bad/mutants.json,$(OVERRUN_MUTANTS_BAD_FAULTS))

@@ -81,3 +81,30 @@ proc spare_flop_cells {} {
   }
   return $cells
 }
+
+# Whether a net reaches logic or a port
+# Scan inputs do not count, also behind buffers and inverters, so a spare flop that
+# was only stitched into a chain is still a spare.
+proc reaches_logic {net {depth 0}} {
+  if {[llength [$net getBTerms]] > 0 || $depth > 8} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[is_flop $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {![is_clock_buffer $master_name] || $output eq "NULL"} {
+      return 1
+    }
+    if {[$output getNet] ne "NULL" && [reaches_logic [$output getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}

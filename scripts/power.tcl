@@ -60,32 +60,6 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# Whether a net reaches logic or a port
-# Scan inputs do not count, also behind buffers and inverters.
-proc reaches_logic {net {depth 0}} {
-  if {[llength [$net getBTerms]] > 0 || $depth > 8} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[is_flop $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    if {![is_clock_buffer $master_name] || $output eq "NULL"} {
-      return 1
-    }
-    if {[$output getNet] ne "NULL" && [reaches_logic [$output getNet] [expr {$depth + 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Spares in use
 # A spare is in use once one of its outputs drives logic or a port, and is then
 # counted with the block. Tie cells stay with the spares.
