@@ -110,3 +110,8 @@ overrun-doc: overrun-leaves
 	python3 scripts/leaf_table.py doc/generated/overrun_leaves.rst 1.1=$(OVERRUN_LEAF_DIR)/clip \
 	  1.2=$(OVERRUN_LEAF_DIR)/spare 1.3=$(OVERRUN_LEAF_DIR)/overrun
 	$(MAKE) --no-print-directory mask-doc
+
+# Worst slack of each port group, 1.2 against 1.3
+.PHONY: overrun-port-slacks
+overrun-port-slacks:
+	python3 scripts/port_slacks.py $(BUILD)/signoff/itic-spare/timing $(BUILD)/signoff/$(OVERRUN_NAME)/timing
