@@ -239,9 +239,10 @@ Scan
 ----
 
 In shift mode hold ``scan_en`` at 1 and run both clocks at 5 ns. ``scan_en`` also opens all clock gates through
-its test enable. Hold it at 0 in functional mode. The chain lengths below are those of the scan check of the 1.1
-layout in run 27. The ECO stitched each of its 39 flops into a clk chain; in 1.0, chains 0, 1, 3, 4, 6, 7, 9, 10,
-12 and 13 held 366 flops and chains 2, 5, 8, 11 and 14 held 367.
+its test enable. Hold it at 0 in functional mode. The chain lengths below are those of the scan check of the 1.3
+layout in run 36. The 1.1 ECO stitched each of its 39 flops into a clk chain (in 1.0, chains 0, 1, 3, 4, 6, 7, 9,
+10, 12 and 13 held 366 flops and chains 2, 5, 8, 11 and 14 held 367), 1.2 kept the chains of 1.1, and the 1.3 ECO
+took the OVERRUN flop into chain 3.
 
 .. list-table::
    :header-rows: 1
@@ -255,17 +256,21 @@ layout in run 27. The ECO stitched each of its 39 flops into a clk chain; in 1.0
      - ``clk``
      - 368
      - the bits shifted in
-   * - 1 to 14
+   * - 1, 2 and 4 to 14
      - ``clk``
      - 369
      - their complement
+   * - 3
+     - ``clk``
+     - 370
+     - the bits shifted in
    * - 15
      - ``pclk``
      - 69
      - their complement
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an inverting output, so a chain of odd
-length returns the complement of what was shifted in. One load of the longest chain takes 1.845 us at 5 ns. No
+length returns the complement of what was shifted in. One load of the longest chain takes 1.850 us at 5 ns. No
 chain mixes clocks. If you join chains of different clocks at the top, place a lockup latch between them.
 
 

@@ -1,6 +1,86 @@
 ITIC release notes
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 adds OVERRUN, bit 2 of IRQ at offset 0x008 (*ITIC interface*). It is set when a segment ends while
+PENDING is still 1, so that firmware's retry sequencer can tell that an interrupt was lost, and a write of 1 to
+bit 2 clears it. It does not raise ``irq``. Nothing else of the function changes, and the latency of 5 cycles and
+the pass length of 532 cycles stay as they are.
+
+The change is metal-only on the routed 1.2 block. Nine of its spares take the logic: a scan flop, two inverters,
+two NAND2, a NOR2 and three AOI22 from clusters 35, 30 and 28, each cluster keeping one spare of every type. No
+cell is added, removed, moved or resized, the fill stays, and the router rerouted only the 27 nets whose pins
+changed. The masks that change from 1.2 are M2 to M7 and V1 to V6. Every base layer, M1, V7 to M9, and every pin
+and label shape are as in 1.2. *ITIC integration notes*, section OVERRUN ECO, gives the spares in use with every
+pin's net, the mask list and the clock leaves.
+
+The OVERRUN flop joins the clock leaf ``clknet_leaf_18_clk`` and scan chain 3, which grows from 369 to 370 flops,
+so what that chain shifts out is the complement of what it gave in 1.2. The pins, outline, supply pins, keep-outs
+and the cells of the clock tree are those of 1.2, and the worst slack of every port group moved by 1.5 ps at most
+against 1.2 (``make overrun-port-slacks``).
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` from a clean checkout rebuilds 1.0, 1.1 and 1.2 as before, then makes 1.3, and signs off all four:
+
+* ``make final views``, ``make clip-final clip-views`` and ``make spare-final spare-views`` build releases 1.0,
+  1.1 and 1.2 under ``build/``, ``build/clip`` and ``build/spare``, signed off by ``signoff/itic.toml``,
+  ``signoff/itic_clip.toml`` and ``signoff/itic_spare.toml``.
+* ``make overrun-final overrun-views`` applies ``eco/clip.patch`` and then ``eco/overrun.patch`` to a copy of the
+  sources under ``build/overrun/src``, synthesizes it for equivalence, runs ``flow/overrun_eco.tcl`` on
+  ``build/spare/final/itic.odb``, then the flow's post-route ECO stage with ``ECO_METAL_ONLY`` set, which stops
+  where a repair would change a cell and found nothing to repair, and fill and GDS, and writes the 1.3 views under
+  ``build/overrun``. Its sign-off is ``signoff/itic_overrun.toml`` (``itic-overrun``).
+
+None of 1.0, 1.1 and 1.2 changes. In run 36 their DEFs had the sha256 checksums of run 31 (``58b81f8f98b1116b``,
+``2ddb4dc2374fd6dd`` and ``2d7ed7abdb8aa5a2``), and the 1.3 DEF had that of run 35 (``ab6ba4210d955746``).
+
+Sign-off of 1.3
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - Release commit
+     - ``1ebf685``
+   * - Release run
+     - run 36, ``make signoff`` from a clean checkout, 109 minutes for the four configurations
+   * - Verdict
+     - SIGNOFF PASS ``itic``, ``itic-clip``, ``itic-spare`` and ``itic-overrun``, all with ``--release``; project
+       checks 5 of 5 passed on each layout, the spare check on 1.2 and 1.3, 9 of 9 CLIP and 13 of 13 OVERRUN
+       mutants caught, the mask list passed
+   * - Setup WNS at SS, functional and scan shift
+     - +10.35 ps (``det_ready`` into the output stage) and +78.8 ps (held APB address into the read data register)
+   * - Hold WNS at FF, both modes
+     - +7.6 ps, as in 1.2
+   * - Frozen against the 1.2 final DEF
+     - ports, pins, pin order, outline, placement, base layers and clock tree unchanged, the OVERRUN flop
+       ``spare_c35_sdfh_1`` excepted from the clock tree
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0
+   * - Nets routed again
+     - 27: the 9 new nets and 18 whose pins changed, no neighbor and no clock net but the flop's leaf
+   * - Masks that differ from 1.2
+     - M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7
+   * - Equivalence
+     - with the synthesized 1.3 RTL, every register's next state
+   * - Scan chains
+     - chain 3 from 369 to 370 flops with the OVERRUN flop, 77 unused spare flops outside the chains
+
+Views of 1.3
+~~~~~~~~~~~~
+
+The views of 1.3 are those of 1.2 in ``build/overrun`` in place of ``build/spare``: GDS, netlist, LEF, SS and FF
+Liberty and SPEF, and the SDC of both modes at both corners. Each Liberty view is written in a run of its own at
+its corner. ``make overrun-views`` writes them and ``make overrun-own-checks`` reads them back as for 1.0 to 1.2.
+
+
 Release 1.2
 -----------
 

@@ -984,6 +984,14 @@ themselves. The same bench drives the APB inputs at the falling ``pclk`` edge, s
 settled at the rising edge that samples them. The sign-off takes at most 12 runs, so the ECO configuration's list
 gives ``test=clip`` the place of ``test=workload +load=idle``, which the power check still runs on each layout.
 
+The release 1.3 bench models OVERRUN beside PENDING in every IRQ read, and adds ``test=overrun``. It sets
+OVERRUN by a segment end with PENDING at 1 and not at 0, clears it by each of bits 0 and 2 alone and together,
+times IRQ reads and writes of 0x3, 0x6 and 0x5 one cycle before, in and after a segment end at four ``pclk``
+phases, resets with ``rst_n`` alone mid-segment and with ``presetn`` alone, checks that OVERRUN never raises
+``irq``, and runs 16 back-to-back segments with firmware late to clear PENDING, reading IRQ after each. In the
+1.3 configuration's list it takes the place of ``test=workload +load=one``, which the bound bench and the power
+check still run. ``make overrun-mutants`` runs 13 hand-made mutants of the OVERRUN logic against it.
+
 *ITIC design review* maps each finding of the review to the run that covers it. The project's scripts cover
 what sign-off does not measure: a scan shift simulation through all chains, a short four-state run in which no
 control output is unknown after reset, the three power workloads with the gated-flop share, the SLVT share, the

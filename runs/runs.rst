@@ -343,7 +343,7 @@ that decided something is linked in the last column.
    * - 33
      - the IRQ term joined to the AND term of the read data's AO21 (``812dd13``)
      - sign-off of logic, timing, layout and decks (``itic-overrun``)
-     - +10.4
+     - +10.35
      - 0
      - +7.6
      - 0
@@ -353,7 +353,7 @@ that decided something is linked in the last column.
    * - 34
      - the spare flop that joins the tree excepted, nets rerouted bounded at 27 (``06131d2``)
      - whole sign-off (``itic-overrun``)
-     - +10.4
+     - +10.35
      - 0
      - +7.6
      - 0
@@ -363,7 +363,17 @@ that decided something is linked in the last column.
    * - 35
      - the same with ``--record``, which wrote the configuration's rows of ``runs/signoff.csv`` (``832aed3``)
      - whole sign-off (``itic-overrun``)
-     - +10.4
+     - +10.35
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 44,743, 9 spares in use
+     - *OVERRUN ECO*
+   * - 36
+     - ``make signoff`` from a clean checkout of ``1ebf685`` (release 1.3): 1.0, 1.1 and 1.2 rebuilt, the OVERRUN ECO made and all four configurations signed off
+     - whole sign-off (``itic``, ``itic-clip``, ``itic-spare``, ``itic-overrun``, ``--release``)
+     - +10.35
      - 0
      - +7.6
      - 0

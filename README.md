@@ -7,13 +7,14 @@ from the samples, refines the response between passes from the correlation of th
 bits, and streams the cleaned samples to the detector, eight samples a cycle. The block holds six SRAMs and about
 44,000 placed cells, with two-level clock gating and operand isolation of a disabled neighbor.
 
-Release 1.2 is commit `a31a732`, signed off by run 31 of the table of runs in `runs/`: `make signoff` on a clean
-checkout rebuilt releases 1.0 and 1.1, added spare cells to the routed 1.1 block and signed off all three
-configurations under the sign-off's release bars. Release 1.2 adds 39 clusters of spare cells, tied off and fixed
-in place, so that a later fix can be made in metal alone; the function is that of 1.1. Release 1.1 (commit
-`996d1b8`, run 27) added the CLIP count of clipped samples (offset 0x014) as a functional ECO on the routed 1.0
-block. Release 1.0 is commit `a1ef355`, signed off by run 21. *ITIC release notes* in `doc/` say
-what each release contains and how its views are built.
+Release 1.3 is commit `1ebf685`, signed off by run 36 of the table of runs in `runs/`: `make signoff` on a clean
+checkout rebuilt releases 1.0, 1.1 and 1.2, made the OVERRUN ECO and signed off all four configurations under the
+sign-off's release bars. Release 1.3 adds OVERRUN, bit 2 of IRQ, which tells firmware that a segment ended while
+PENDING was still 1, as a metal-only change on the routed 1.2 block: nine of its spare cells take the logic, and
+only metal and via masks change. Release 1.2 (commit `a31a732`, run 31) added 39 clusters of spare cells to the
+routed 1.1 block. Release 1.1 (commit `996d1b8`, run 27) added the CLIP count of clipped samples (offset 0x014) as
+a functional ECO on the routed 1.0 block. Release 1.0 is commit `a1ef355`, signed off by run 21. *ITIC release
+notes* in `doc/` say what each release contains and how its views are built.
 
 ![Placed units](doc/layout.png)
 
@@ -22,27 +23,28 @@ correlator in the middle, the output queue fenced at the `det_*` pins on the eas
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit `a31a732` (run 31), with `--release`. It rebuilt
-the 1.0 block and signed it off (`itic`), made the CLIP ECO and signed off 1.1 (`itic-clip`), then added the spare
-cells to the 1.1 final database, wrote and read back the 1.2 views, ran the whole sign-off `itic-spare` and the
-project's own checks, the spare check and the worst-path report on the 1.2 layout. The table gives the 1.2
-figures; *ITIC release notes* give those of 1.0 and 1.1. Standard-cell power is at TT with the testbench's
-activity. SRAM timing and power rest on typical-only views, so those figures are estimates. Later commits change
-documents, add `make spare-port-slacks` and tidy the DEF reader of `make spare-rerouted`; the layouts and views are
-those of run 31.
+Figures are from `make signoff` on a clean checkout of commit `1ebf685` (run 36), with `--release`. It rebuilt
+the 1.0 block and signed it off (`itic`), made the CLIP ECO and signed off 1.1 (`itic-clip`), added the spare
+cells and signed off 1.2 (`itic-spare`), then made the OVERRUN ECO on the 1.2 final database, wrote and read back
+the 1.3 views, ran the whole sign-off `itic-overrun`, the project's own checks, the spare check, the worst-path
+report, the OVERRUN mutants and the mask list on the 1.3 layout. The table gives the 1.3 figures; *ITIC release
+notes* give those of earlier releases. Standard-cell power is at TT with the testbench's activity. SRAM timing and
+power rest on typical-only views, so those figures are estimates. Later commits change documents and add `make
+overrun-port-slacks`; the layouts and views are those of run 36.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS `itic-spare` with `--release`, 30 checks passed, 4 not applicable | release sign-off |
-| Spares: frozen 1.1 ports, pins, pin order, outline, placement, clock tree, logic | 0 changes but the spare flops | 0 changes, the 78 spare flops excepted | release sign-off (frozen) |
-| Spares: cells added, moved, removed, resized | at most the 702 planned, 0, 0, 0 | 702 (624 spares, 78 tie cells), 0, 0, 0 | release sign-off (goals, frozen) |
-| Spares: nets routed again | at most 141, from run 30 | 141 (78 tie nets, 63 neighbors) | release sign-off (goals) |
-| Spares: share of the placed cells | 1 to 2% | 1.57% (702 of 44,743) | own spare check |
-| Spares: distance from any logic cell to a spare of each type | 25 um | 18.7 um | own spare check |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | 0 ps at 889 ps | +10.5 ps (`det_ready` into the output stage) | release sign-off |
-| Setup at SS, scan shift at 5 ns | 0 ps | +78.5 ps (held APB address into the read data register) | release sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS `itic-overrun` with `--release`, 30 checks passed, 4 not applicable | release sign-off |
+| OVERRUN: frozen 1.2 ports, pins, pin order, outline, placement, base layers, clock tree | 0 changes but the flop that joins the tree | 0 changes, `spare_c35_sdfh_1` excepted | release sign-off (frozen) |
+| OVERRUN: cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | release sign-off (goals, frozen) |
+| OVERRUN: nets routed again | at most 27, from run 33 | 27 (9 new, 18 with changed pins, no neighbor) | release sign-off (goals) |
+| OVERRUN: masks that differ from 1.2 | metal and via layers only | M2 to M7 and V1 to V6 | own mask list |
+| OVERRUN: function | equivalent to the synthesized 1.3 RTL | equivalent, every register's next state | release sign-off (equiv) |
+| Spares left: distance from any logic cell to a spare of each type | 25 um | 18.7 um (693 spare and tie cells left, 9 in use) | own spare check |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | 0 ps at 889 ps | +10.35 ps (`det_ready` into the output stage) | release sign-off |
+| Setup at SS, scan shift at 5 ns | 0 ps | +78.8 ps (held APB address into the read data register) | release sign-off |
 | Hold at FF, both modes | 0 ps | +7.6 ps | release sign-off |
-| Detector, sample, neighbor, APB and interrupt port budgets | 578, 400, 400, 2,500 and 445 ps | met, counted from the mean clock arrival | release sign-off (sdc, slack) |
+| Detector, sample, neighbor, APB and interrupt port budgets | 578, 400, 400, 2,500 and 445 ps | met, counted from the mean clock arrival, within 1.5 ps of 1.2 | release sign-off (sdc, slack) |
 | Port registers from the mean clock arrival | 44.5 ps (5% of the period) | 18.8 ps | release sign-off (clocks) |
 | Clock-pin slew at TT | 60 ps | 36.4 ps | release sign-off |
 | Pass length | 560 cycles | 532 cycles | testbench workload run |
@@ -52,16 +54,30 @@ those of run 31.
 | Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | release sign-off (routing) |
 | Placed cells | about 50,000 | 44,743 at TAPS 20, the largest accepted, 702 of them spares and ties | own spare check |
 | SLVT share | 28% | 11.2% (5,031 of 44,743 cells) | own metrics check |
-| Idle power | 15% of full load | 4.7% (1.053 of 22.318 mW) | own power check |
-| One-neighbor pass power | 60% of full load | 56.5% (12.609 of 22.318 mW) | own power check |
-| Flops behind clock gates | 90% | 94.0% (5,266 of 5,603, the 78 spare flops apart) | own power check |
-| Scan chains | 16, full scan | 16 chains shift, 368 or 369 clk flops each, 69 on pclk; the 78 spare flops outside the chains | own scan check |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, by the design's own bench alone as the release bars count (20 of 20 with the bound checkers) | release sign-off |
+| Idle power | 15% of full load | 4.7% (1.055 of 22.320 mW) | own power check |
+| One-neighbor pass power | 60% of full load | 56.5% (12.610 of 22.320 mW) | own power check |
+| Flops behind clock gates | 90% | 94.0% (5,266 of 5,604, the 77 unused spare flops apart) | own power check |
+| Scan chains | 16, full scan | 16 chains shift, 368 to 370 clk flops each (chain 3 grew by the OVERRUN flop), 69 on pclk | own scan check |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, by the design's own bench alone as the release bars count; 13 of 13 hand-made OVERRUN mutants | release sign-off, `make overrun-mutants` |
 
-*Spare cell ECO* in `runs/` gives the worst setup and hold path of each timing class on the 1.2 layout against
-1.1, *CLIP functional ECO* those of 1.1 against 1.0, and *Closure and release sign-off* those of run 21.
+*OVERRUN ECO* in `runs/` gives the worst setup and hold path of each timing class on the 1.3 layout against 1.2,
+*Spare cell ECO* those of 1.2 against 1.1, *CLIP functional ECO* those of 1.1 against 1.0, and *Closure and
+release sign-off* those of run 21.
 
 ## Status
+
+Release 1.3 is signed off: in run 36, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`,
+`itic-clip`, `itic-spare` and `itic-overrun` under the release bars, and the own checks passed on all four
+layouts, with the spare check on 1.2 and 1.3, the CLIP and OVERRUN mutants caught and the mask list of 1.3
+against 1.2 passing. `eco/overrun.patch` adds OVERRUN to the copy of the sources after the CLIP patch.
+`flow/overrun_eco.tcl` finds the nets of the change by query on the 1.2 final database, takes nine spares (a flop,
+two inverters, two NAND2, a NOR2 and three AOI22, each from a cluster that keeps one of its type), frees only the
+inputs that it uses from their tie nets, stitches the flop into chain 3 on PENDING's clock leaf and routes only
+the touched nets, with the fill in place (`make overrun-final overrun-views`). The flow's ECO stage found nothing
+to repair, and it stops instead of repairing on a metal-only change. The first mapping missed setup at SS by
+15.7 ps and was remade from the same spares (*OVERRUN ECO*). The frozen check holds 1.3 to the 1.2 ports, pins,
+outline, placement, base layers and clock tree, the OVERRUN flop excepted, and equivalence holds it to the
+synthesized 1.3 RTL.
 
 Release 1.2 is signed off: in run 31, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`, `itic-clip`
 and `itic-spare` under the release bars, and the own checks passed on all three layouts, with the spare check on
@@ -92,8 +108,14 @@ die area as a goal. A later RTL change needs a reason from a report, a review or
 
 Closed:
 
-- every target in the table above, with the sign-off verdict SIGNOFF PASS under the release bars for 1.0, 1.1 and
-  1.2;
+- every target in the table above, with the sign-off verdict SIGNOFF PASS under the release bars for 1.0, 1.1, 1.2
+  and 1.3;
+- release 1.3: OVERRUN as a metal-only ECO on the 1.2 spares, with the gate mapping reviewed before the script was
+  written (findings V1 to V7 in *ITIC design review*), the mapping table of the spares in use, the mask list of
+  the change (`make mask-list`, seen to fail on a moved cell, a base shape, a pin shape, M1 inside a cell, an
+  unknown layer and a broken table in `tests/cases/mask_list_bad`), the spare check on the spares left, the scan
+  check naming the chain that grew, the power check counting the OVERRUN flop as functional, the clock leaves
+  before and after, and 13 hand-made OVERRUN mutants, each caught by the patched bench;
 - release 1.2: spare cells on the routed 1.1 block, with the mix and grid derived in *ITIC specification*, a check
   of the clusters, ties, open outputs, placement status and the 25 um reach (`make spare-check`, seen to fail on
   a small faulty layout in `tests/cases/spare_bad`), the spare flops named apart by the scan and power checks, the
@@ -118,6 +140,19 @@ Closed:
 
 Open:
 
+- 1.3: in the configuration's list of 12 bench runs, `test=overrun` takes the place of the one-neighbor workload
+  run, which still runs in the bound bench and the own power check.
+- 1.3: a PENDING clear taken in the cycle in which a segment ends with PENDING at 1 sets OVERRUN, as the
+  specification defines it, although that interrupt was served (*ITIC interface*, Conflicts).
+- 1.3: the OVERRUN flop is on a free-running leaf, so the block has one more flop outside the clock gates.
+  Chain 3 is one flop longer, and what it shifts out is the complement of 1.2's; no ATPG patterns are generated
+  here.
+- 1.3: `scripts/leaf_clocks.tcl` repeats the input checks and library reading of `scripts/clock_insertion.tcl`,
+  `flow/overrun_eco.tcl` the rerouting of touched nets of `flow/clip_eco.tcl` and a driver walk of the same shape
+  as `scripts/scan_shift.tcl`, and `mk/overrun.mk` the shape of the sources and sign-off recipes of `mk/clip.mk`
+  and `mk/spare.mk`.
+- 1.3: the scan and power checks count a spare as in use when its output reaches logic or a port, and the spare
+  check when any cell or port reads its output; both give the same nine spares on 1.3.
 - The sign-off design check allows no bench that reaches inside the block, so the bound checkers run in an extra
   bench. A release counts the design's own bench alone, in which mutant 96 survives (19 of 20 control mutants,
   above the bar of 14).
@@ -158,10 +193,12 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan and
 placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed
 DEF, and the floorplan and scan check. It also patches the sources for release 1.1, runs the ECO
-configuration's lock, design and bench, and runs the hand-made CLIP mutants and their bad case. For release 1.2
-it runs the spare configuration's lock and design checks and shows the spare check and the scan check's spare
-rules failing on their bad cases. On a clean clone of `a31a732` with an empty HOME it took 16.5 minutes on this machine, with a sign-off
-running beside it. Other targets:
+configuration's lock and design, and runs the hand-made CLIP mutants and their bad case. For release 1.2 it runs
+the spare configuration's lock and design checks and shows the spare check and the scan check's spare rules
+failing on their bad cases. For release 1.3 it runs the lock, design and bench of `itic-overrun`, whose bench
+holds the CLIP runs and takes the place of the 1.1 bench in CI (`make signoff` still runs every bench), the
+OVERRUN mutants and their bad case, and the mask list's bad case. On a clean clone of `4f1c2ea` with an empty HOME
+it took 16.5 minutes on this machine, 16 of 16 steps, with a sign-off running beside it. Other targets:
 
 | Target | Result |
 | --- | --- |
@@ -179,6 +216,11 @@ running beside it. Other targets:
 | `make spare-check` | the spare clusters of the final layout against the mix, ties, open outputs, fixed placement, dont_touch and the 25 um reach, with the cluster table; `make spare-doc` copies the table and the picture into `doc/` |
 | `make spare-port-slacks` | the worst slack of each port group in the 1.1 and 1.2 sign-offs, in each mode at SS, TT and FF |
 | `make spare-rerouted` | the nets that the spare ECO added, rewired or routed again, against the 1.1 DEF |
+| `make overrun-final overrun-views` | release 1.3: the patched sources and synthesis, the OVERRUN ECO on `build/spare/final/itic.odb`, the ECO stage (which may repair nothing), fill and the views, all under `build/overrun/` |
+| `make overrun-signoff` | `signoff run signoff/itic_overrun.toml`, the own checks with the spare check, the worst-path report, the OVERRUN mutants and the mask list on the 1.3 layout (`make signoff` runs it after 1.2) |
+| `make overrun-sim`, `make overrun-mutants` | every run of the 1.3 bench on the patched RTL; 13 hand-made mutants of the OVERRUN logic, each of which must fail the bench |
+| `make mask-list` | every layer of the 1.3 GDS against the 1.2 GDS, failing where a base layer, a pin shape or M1 inside a cell differs; `make mask-doc` writes the table into `doc/generated/` |
+| `make overrun-doc`, `make overrun-leaves`, `make overrun-rerouted`, `make overrun-port-slacks` | the tables of the spares in use, the masks and the clock leaves for the integration notes; the clock leaves alone; the nets that the ECO routed again; the worst slack of each port group, 1.2 against 1.3 |
 | `make gds-layers` | the table of the final GDS's layers, each marked base or metal from the kit's layer map |
 | `make clip-mutants` | nine hand-made mutants of the CLIP logic, each run with `test=clip` and then `test=same_cycle` on the patched sources, each of which must fail the bench |
 | `make own-checks` | scan shift through the 16 chains, the four-state reset run, the power of the three workloads, the SLVT, outline and latency figures, and the views read back |
@@ -199,9 +241,9 @@ four main tools stands in `tools/`.
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the two SRAMs, a read probe and the clock gate |
 | `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
-| `eco/` | release 1.1: the patch to the RTL, model and testbench, the ECO logic and its constraints, the ECO configuration's design file, and the hand-made mutants of the CLIP logic |
+| `eco/` | releases 1.1 and 1.3: the patches to the RTL, model and testbench, the CLIP ECO logic and its constraints, the ECO configurations' design files, and the hand-made mutants of the CLIP and OVERRUN logic |
 | `constraints/` | the SDC of the functional and scan shift modes |
-| `flow/` | the layout scripts, one file a stage, with their settings, the CLIP and spare ECOs included |
+| `flow/` | the layout scripts, one file a stage, with their settings, the CLIP, spare and OVERRUN ECOs included |
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `scripts/`, `mk/`, `tests/cases/` | the project's own checks, their make targets and the bad inputs they must reject |
