@@ -157,9 +157,9 @@ Release 1.3 review
 ------------------
 
 The OVERRUN flag of release 1.3 and its planned mapping onto the 1.2 spares were reviewed from *ITIC interface* and
-the section OVERRUN flag of *ITIC specification* alone, before the ECO script was written. Equivalence in the table
-means the sign-off's equivalence of the ECO'd layout with the synthesized 1.3 RTL, which compares every register's
-next state.
+the section OVERRUN flag of *ITIC specification* alone, while the ECO script was being written and before its
+first run. Equivalence in the table means the sign-off's equivalence of the ECO'd layout with the synthesized 1.3
+RTL, which compares every register's next state.
 
 .. list-table::
    :header-rows: 1

@@ -110,8 +110,8 @@ Closed:
 
 - every target in the table above, with the sign-off verdict SIGNOFF PASS under the release bars for 1.0, 1.1, 1.2
   and 1.3;
-- release 1.3: OVERRUN as a metal-only ECO on the 1.2 spares, with the gate mapping reviewed before the script was
-  written (findings V1 to V7 in *ITIC design review*), the mapping table of the spares in use, the mask list of
+- release 1.3: OVERRUN as a metal-only ECO on the 1.2 spares, with the gate mapping reviewed before the ECO's first
+  run (findings V1 to V7 in *ITIC design review*), the mapping table of the spares in use, the mask list of
   the change (`make mask-list`, seen to fail on a moved cell, a base shape, a pin shape, M1 inside a cell, an
   unknown layer and a broken table in `tests/cases/mask_list_bad`), the spare check on the spares left, the scan
   check naming the chain that grew, the power check counting the OVERRUN flop as functional, the clock leaves
