@@ -150,8 +150,9 @@ Open:
 - The testbench's `random_coefs` task has no `begin` and `end` around its loop body, so each call draws the
   index repeatedly but writes one coefficient. It stands in the frozen 1.0 bench and the patched copies; fixing it
   would change the stimulus of every run, so it is left as is.
-- The GDS merge writes a date into each file, so two builds of the same DEF give GDS files with different
-  checksums. The layer table and the mask list name the checksums of the files they read.
+- Two builds of the same DEF give GDS files with different checksums, because the library header holds the time
+  of writing (byte 18 differs); `strmcmp` found the 1.3 GDS of runs 35 and 36 equal. The layer table and the mask
+  list name the checksums of the files they read.
 - 1.3: `scripts/leaf_clocks.tcl` repeats the input checks and library reading of `scripts/clock_insertion.tcl`,
   `flow/overrun_eco.tcl` the rerouting of touched nets of `flow/clip_eco.tcl` and a driver walk of the same shape
   as `scripts/scan_shift.tcl`, and `mk/overrun.mk` the shape of the sources and sign-off recipes of `mk/clip.mk`
