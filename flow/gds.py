@@ -27,6 +27,10 @@ top = pya.Layout()
 top.read(def_file, options)
 print(f"gds: {top.cells()} cells after reading {def_file}")
 
-# Write
-top.write(out)
+# Write without the build time
+# The library header then holds no date, so two merges of one DEF give the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(out)
+save_options.gds2_write_timestamps = False
+top.write(out, save_options)
 print(f"gds: wrote {out}")
