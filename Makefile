@@ -11,14 +11,16 @@ SDC_INCLUDE_DIR ?= /opt/signoff
 SIGNOFF_CONFIG := signoff/itic.toml
 READY_CLOCK_BRANCHES ?= 1
 REPAIR_AFTER_TREE ?= 1
+FLOW_SETTINGS ?=
 
-export DESIGN TAPS FLOW_THREADS SIM_THREADS RTL_FILES SDC_FILE SDC_INCLUDE_DIR READY_CLOCK_BRANCHES REPAIR_AFTER_TREE
+export DESIGN TAPS FLOW_THREADS SIM_THREADS RTL_FILES SDC_FILE SDC_INCLUDE_DIR READY_CLOCK_BRANCHES REPAIR_AFTER_TREE \
+  FLOW_SETTINGS
 export BUILD_DIR := $(abspath $(BUILD))
 export QT_QPA_PLATFORM := offscreen
 
 include tools/tools.mk
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS)
 SDC_ALL := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
 EQUIV_LIBS = $(shell tclsh flow/list_files.tcl libs SS)
 
@@ -40,7 +42,7 @@ endef
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/synth/inputs.stamp: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk flow/settings.tcl FORCE
+$(BUILD)/synth/inputs.stamp: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk flow/settings.tcl $(FLOW_SETTINGS) FORCE
 	$(call stamp,TAPS=$(TAPS) RTL=$(RTL_FILES) SDC=$(SDC_FILE))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.stamp
@@ -63,7 +65,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.stamp
 place: $(BUILD)/place/$(DESIGN).odb
 
 $(BUILD)/place/inputs.stamp: $(BUILD)/floorplan/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) \
-    flow/place.tcl flow/scan_stitch.tcl FORCE
+    flow/place.tcl flow/scan_stitch.tcl flow/spare_clusters.tcl flow/spare_settings.tcl FORCE
 	$(call stamp,place)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.stamp

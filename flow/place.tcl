@@ -32,6 +32,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Place the spare clusters
+# They stand in the gaps of the legal placement, fixed and kept out of every later repair.
+if {$place_spares} {
+  source [file join [file dirname [info script]] spare_settings.tcl]
+  source [file join [file dirname [info script]] spare_clusters.tcl]
+}
+
 # Report timing at the slow corner
 estimate_parasitics -placement
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $out_dir/setup.rpt

@@ -23,6 +23,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 if {$::env(REPAIR_AFTER_TREE)} {
   repair_timing -setup -setup_margin $setup_margin
+  recover_power_by_slack
   repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement

@@ -94,12 +94,14 @@ set pin_layer_north M5
 set place_density 0.62
 set place_padding 1
 set port_buffer BUFx2_ASAP7_75t_L
+set place_spares 0
 
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+set clock_tree_options {}
 
 # det_ready capture registers
 # Their aim after the mean arrival leaves 12 ps of the 30 ps port window for
@@ -114,6 +116,8 @@ set ready_clock_branches {
 set setup_margin 0.0
 set hold_margin 5.0
 set hold_buffer BUFx2_ASAP7_75t_L
+set recover_power 0
+set recover_setup_margin 0.0
 
 # Scan
 set scan_chains 16
@@ -124,3 +128,9 @@ set scan_chain_slow 15
 set eco_modes {func itic_func.sdc shift itic_shift.sdc}
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
+
+# Settings of another build
+# FLOW_SETTINGS names a file that overrides the settings above stage by stage, for a build beside this one.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
