@@ -7,6 +7,9 @@ file mkdir $out_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Read the layout tool settings of the build
+apply_layout_hooks
+
 # Take the SRAM clock pins off the tree
 # The SRAMs are hung on the register tree afterwards, because the tree builder
 # would give them a macro tree of their own, clocked well ahead of the flops.

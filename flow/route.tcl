@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Read the layout tool settings of the build
+apply_layout_hooks
+
 # Free scan_en for repair
 # The functional constraints hold it at 0, which would leave the short flop to
 # flop hops of the scan chains without hold repair.

@@ -129,6 +129,11 @@ set eco_modes {func itic_func.sdc shift itic_shift.sdc}
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
 
+# Layout tool settings of another build
+# FLOW_HOOKS lists files of commands that steer placement and repair, read by the stages that place, build the
+# tree and route.
+set layout_hooks [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : {}}]
+
 # Settings of another build
 # FLOW_SETTINGS names a file that overrides the settings above stage by stage, for a build beside this one.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -55,3 +55,12 @@ proc recover_power_by_slack {} {
     repair_timing -recover_power $recover_power -setup_margin $recover_setup_margin
   }
 }
+
+# Read the layout tool settings of the build
+proc apply_layout_hooks {} {
+  global layout_hooks
+  foreach hook $layout_hooks {
+    puts "setup: layout settings $hook"
+    uplevel #0 [list source $hook]
+  }
+}
