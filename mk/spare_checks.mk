@@ -3,7 +3,7 @@
 # Layout under check
 # The spare and OVERRUN ECOs' own checks run with their folder as the build folder, and then
 # their final database stands directly below.
-SPARE_DB ?= $(if $(filter spare overrun,$(notdir $(BUILD))),$(BUILD),$(BUILD)/spare)/final/$(DESIGN).odb
+SPARE_DB ?= $(if $(filter spare overrun power,$(notdir $(BUILD))),$(BUILD),$(BUILD)/spare)/final/$(DESIGN).odb
 SPARE_CHECK_DIR = $(CHECKS_DIR)/spare
 SPARE_SECONDS ?= 600
 SPARE_CASE = $(BAD_CASES)/spare_bad
