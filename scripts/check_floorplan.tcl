@@ -39,6 +39,7 @@ if {![file exists $settings_file] || ![file exists $def_file] || ![file exists $
 }
 set settings [interp create]
 $settings eval [list source $settings_file]
+$settings eval [list source flow/spare_settings.tcl]
 proc setting {name} {
     global settings
     if {![$settings eval [list info exists $name]]} {
@@ -428,9 +429,70 @@ proc first_stage {inst} {
     return 0
 }
 
+# Set the unused spare flops apart
+# A spare flop whose outputs drive nothing stays off the chains and off scan_en, with D, SI, SE and CLK on a tie
+# cell of its own cluster. One in use is checked as a functional flop.
+proc spare_of {name} {
+    set pattern "^[regsub -all {\W} [setting spare_prefix] {\\&}](\\d+)_(\\w+)_\\d+\$"
+    if {[regexp $pattern [string map {\\ ""} $name] -> cluster type]} {
+        return [list $cluster $type]
+    }
+    return {}
+}
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+set spare_flop_cells {}
+foreach {type cell count} [setting spare_mix] {
+    if {[regexp {^(SDF|DFF)\w*_ASAP7} $cell]} {
+        dict set spare_flop_cells $type $cell
+    }
+}
+set spare_tie [list [setting spare_tie_type] [setting spare_tie_cell]]
+set unused_spares {}
+set spare_faults {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [spare_of $name] cluster type
+    if {$type eq "" || ![dict exists $spare_flop_cells $type] || ![drives_nothing $inst]} {
+        continue
+    }
+    dict set unused_spares $name 1
+    if {[[$inst getMaster] getName] ne [dict get $spare_flop_cells $type]} {
+        lappend spare_faults "$name is [[$inst getMaster] getName], not [dict get $spare_flop_cells $type]"
+        continue
+    }
+    foreach pin {D SI SE CLK} {
+        set net [[$inst findITerm $pin] getNet]
+        set tie {}
+        if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                    set tie [list [spare_of [$driver getName]] [[$driver getMaster] getName]]
+                }
+            }
+        }
+        if {$tie ne [list [list $cluster [lindex $spare_tie 0]] [lindex $spare_tie 1]]} {
+            lappend spare_faults "$name/$pin not on its cluster's tie"
+        }
+    }
+}
+result [expr {[llength $spare_faults] == 0}] scan/spares "[dict size $unused_spares] unused spare flops, [expr {[llength $spare_faults] ?
+    "[llength $spare_faults] wrong: [join [lrange $spare_faults 0 4] {, }]" : "each tied in its cluster"}]"
+
 set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
+    if {[dict exists $unused_spares [$inst getName]]} {
+        continue
+    }
     if {[is_scan_flop $inst]} {
         incr scan_flops
     } elseif {[is_flop $inst]} {
@@ -492,6 +554,9 @@ result [expr {$chained == $scan_flops && $scan_flops > 0}] scan/coverage "$chain
 set loose {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[dict exists $unused_spares [$inst getName]]} {
+        continue
+    }
     if {[is_scan_flop $inst] || [string match ICG* $master]} {
         set source [source_port [[$inst findITerm SE] getNet]]
         if {$source ne "scan_en"} {

@@ -12,7 +12,7 @@ ROW ROW_4 asap7sc7p5t 1080 19170 N DO 1800 BY 1 STEP 54 0 ;
 REGIONS 1 ;
 - output_queue ( 10000 20000 ) ( 30000 80000 ) + TYPE FENCE ;
 END REGIONS
-COMPONENTS 8 ;
+COMPONENTS 11 ;
 - u_sample_buffer.g_sram\[0\].u_sram.u_macro fakeram_256x64 + FIXED ( 5000 20000 ) N ;
 - u_sample_buffer.g_sram\[1\].u_sram.u_macro fakeram_256x64 + FIXED ( 70000 20000 ) FN ;
 - chain_a SDFHx1_ASAP7_75t_L + PLACED ( 2160 1080 ) N ;
@@ -21,6 +21,9 @@ COMPONENTS 8 ;
 - sync_first SDFHx1_ASAP7_75t_L + PLACED ( 10800 1620 ) N ;
 - near_macro BUFx2_ASAP7_75t_L + PLACED ( 22000 30000 ) N ;
 - u_output_queue.det_last SDFHx1_ASAP7_75t_L + PLACED ( 50004 1620 ) N ;
+- spare_c00_tielo_0 TIELOx1_ASAP7_75t_L + PLACED ( 16200 1350 ) FS ;
+- spare_c00_sdfh_0 SDFHx1_ASAP7_75t_L + PLACED ( 16200 1080 ) N ;
+- spare_c00_sdfh_1 SDFHx1_ASAP7_75t_L + PLACED ( 16200 1620 ) N ;
 END COMPONENTS
 PINS 10 ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -44,8 +47,8 @@ PINS 10 ;
 - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
   + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 62000 99988 ) N ;
 END PINS
-NETS 11 ;
-- clk ( PIN clk ) ( chain_a CLK ) ( sync_first CLK ) ;
+NETS 12 ;
+- clk ( PIN clk ) ( chain_a CLK ) ( sync_first CLK ) ( spare_c00_sdfh_1 CLK ) ;
 - pclk ( PIN pclk ) ( chain_b CLK ) ( plain_flop CLK ) ;
 - scan_en ( PIN scan_en ) ( chain_a SE ) ( sync_first SE ) ;
 - scan_in[0] ( PIN scan_in[0] ) ( chain_a SI ) ;
@@ -56,6 +59,8 @@ NETS 11 ;
 - scan_in[1] ( PIN scan_in[1] ) ( sync_first SI ) ;
 - scan_out[1] ( PIN scan_out[1] ) ( sync_first QN ) ;
 - det_ready ( PIN det_ready ) ( sync_first D ) ;
+- spare_c00_tie_0 ( spare_c00_tielo_0 L ) ( spare_c00_sdfh_0 D ) ( spare_c00_sdfh_0 SI ) ( spare_c00_sdfh_0 SE )
+  ( spare_c00_sdfh_0 CLK ) ( spare_c00_sdfh_1 D ) ( spare_c00_sdfh_1 SI ) ( spare_c00_sdfh_1 SE ) ;
 END NETS
 GROUPS 1 ;
 - output_queue u_output_queue.det_last + REGION output_queue ;
