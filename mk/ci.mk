@@ -3,11 +3,16 @@
 SIGNOFF_JOBS ?= 2
 CHECK_RUN = openroad -no_init -no_splash -threads $(SIGNOFF_JOBS) -exit
 BAD_LAYOUT := tests/cases/floorplan_bad
-CI_STEPS := ci-bench ci-overrun-bench ci-clip-design ci-spare-design spare-check-bad scan-spare-check-bad clip-mutants-bad \
-  clip-mutants overrun-mutants-bad overrun-mutants mask-list-bad floorplan-check-bad ci-flow equivalence ci-early \
-  floorplan-check
 
-.PHONY: ci ci-bench ci-early floorplan-check floorplan-check-bad
+# Steps
+# The flow through placement runs on 1.4 alone, because CI took over 20 minutes with the 1.0 steps (ci-flow,
+# equivalence, ci-early and floorplan-check) beside it. make signoff still rebuilds and judges every release.
+CI_STEPS := ci-bench ci-overrun-bench ci-clip-design ci-spare-design ci-power-design spare-check-bad scan-spare-check-bad \
+  clip-mutants-bad clip-mutants overrun-mutants-bad overrun-mutants mask-list-bad floorplan-check-bad spare-clocks-check-bad \
+  ci-power-flow ci-power-equivalence ci-power-early ci-power-floorplan-check
+
+.PHONY: ci ci-bench ci-early floorplan-check floorplan-check-bad ci-power-design ci-power-flow ci-power-equivalence \
+        ci-power-early ci-power-floorplan-check spare-clocks-check-bad
 
 # Run the steps in order and stop at the first failure
 ci:
@@ -45,4 +50,51 @@ floorplan-check-bad:
 	  if grep -q "^FAIL $$name" $(BUILD)/ci/floorplan_bad.log; then echo "rejected as expected: $$name"; \
 	  else echo "not rejected: $$name"; missing=1; fi; \
 	done < $(BAD_LAYOUT)/expected.txt; \
+	test $$missing -eq 0
+
+# Release 1.4: lock and design
+ci-power-design: overrun-sources
+	signoff run $(POWER_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci-power-design
+
+# Release 1.4 through placement, with the checks of ci-flow
+# Unused spare flops take their clock from a tie cell, so the placed checks fail on their clock pins as unclocked
+# register pins. The spare clock check then passes the run only if that is its one failure and every pin listed is
+# the tied clock pin of an unused spare flop.
+POWER_PLACED = $(POWER)/place
+POWER_FLOW_ENV = BUILD_DIR=$(abspath $(POWER)) FLOW_SETTINGS=$(POWER_SETTINGS)
+
+ci-power-flow: power-place
+	@rm -f $(POWER_PLACED)/checks.log $(POWER_PLACED)/check_setup.rpt
+	@echo "placed checks: running on $(POWER_PLACED)/$(DESIGN).odb"
+	@$(POWER_FLOW_ENV) $(call layout_run,flow/checks.tcl,$(POWER_PLACED)/checks.log) > /dev/null 2>&1 || true
+	@grep "^check:" $(POWER_PLACED)/checks.log || true
+	@CHECK_LOG=$(POWER_PLACED)/checks.log CHECK_SETUP_REPORT=$(POWER_PLACED)/check_setup.rpt CHECK_DEF=$(POWER_PLACED)/$(DESIGN).def \
+	  $(CHECK_RUN) scripts/check_spare_clocks.tcl > $(POWER_PLACED)/spare_clocks.log 2>&1; \
+	  status=$$?; grep "^spare clocks:" $(POWER_PLACED)/spare_clocks.log; exit $$status
+	@$(call log_check,$(POWER_PLACED)/checks.log $(POWER)/floorplan/floorplan.log $(POWER_PLACED)/place.log)
+
+# Equivalence of the 1.4 placed netlist with the 1.3 RTL
+ci-power-equivalence: overrun-sources
+	$(POWER_MAKE) equivalence
+
+ci-power-early: power-place
+	signoff run $(POWER_CONFIG) -j $(SIGNOFF_JOBS) --early $(POWER_PLACED)/$(DESIGN).def --out $(BUILD)/signoff/ci-power-early
+
+ci-power-floorplan-check: overrun-sources
+	$(POWER_MAKE) floorplan-check
+
+# The spare clock check must reject a clock pin of a functional flop and one of a spare on a live clock
+SPARE_CLOCKS_CASE := tests/cases/spare_clocks_bad
+
+spare-clocks-check-bad:
+	@mkdir -p $(BUILD)/ci
+	@echo "spare clock check: running on $(SPARE_CLOCKS_CASE)"
+	@if CHECK_LOG=$(SPARE_CLOCKS_CASE)/checks.log CHECK_SETUP_REPORT=$(SPARE_CLOCKS_CASE)/check_setup.rpt \
+	    CHECK_DEF=$(BAD_LAYOUT)/itic.def $(CHECK_RUN) scripts/check_spare_clocks.tcl > $(BUILD)/ci/spare_clocks_bad.log 2>&1; then \
+	  echo "spare clock check: FAIL a bad case passed"; exit 1; \
+	fi
+	@missing=0; while read -r line; do \
+	  if grep -qxF "spare clocks: $$line" $(BUILD)/ci/spare_clocks_bad.log; then echo "rejected as expected: $$line"; \
+	  else echo "not rejected: $$line"; missing=1; fi; \
+	done < $(SPARE_CLOCKS_CASE)/expected.txt; \
 	test $$missing -eq 0
