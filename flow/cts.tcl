@@ -7,9 +7,6 @@ file mkdir $out_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read the layout tool settings of the build
-apply_layout_hooks
-
 # Take the SRAM clock pins off the tree
 # The SRAMs are hung on the register tree afterwards, because the tree builder
 # would give them a macro tree of their own, clocked well ahead of the flops.
@@ -33,8 +30,7 @@ foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
 # Clock wires are estimated as M5, which has 38% of the resistance that the
 # platform assumes for them.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable {*}$::env(CTS_ARGS) \
-  {*}$clock_tree_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable {*}$::env(CTS_ARGS)
 repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -173,7 +169,6 @@ report_clock_skew > $out_dir/skew.rpt
 # REPAIR_AFTER_TREE=0 leaves it out here and in routing, for trials of the post-route ECO.
 if {$::env(REPAIR_AFTER_TREE)} {
   repair_timing -setup -setup_margin $setup_margin
-  recover_power_by_slack
   repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement

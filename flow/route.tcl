@@ -8,9 +8,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Read the layout tool settings of the build
-apply_layout_hooks
-
 # Free scan_en for repair
 # The functional constraints hold it at 0, which would leave the short flop to
 # flop hops of the scan chains without hold repair.
@@ -26,7 +23,6 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 if {$::env(REPAIR_AFTER_TREE)} {
   repair_timing -setup -setup_margin $setup_margin
-  recover_power_by_slack
   repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement

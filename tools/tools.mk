@@ -19,6 +19,11 @@ layout_run = $(LAYOUT) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $
 CTS_ARGS := -max_skew 55
 export CTS_ARGS
 
+# Clock tree options of release 1.4
+# The leaves aim at 0.9 / 0.6 of the libraries' slew, 56 ps at the slow corner against 37.5, so that fewer and
+# smaller leaf buffers drive the registers. The specification's limit is 60 ps at TT.
+POWER_CTS_ARGS := $(CTS_ARGS) -load_ratio 0.9
+
 # Constraints that match nothing, in layout logs
 # The timer warns of a name that it cannot find and of an exception left empty,
 # and goes on.
