@@ -12,16 +12,15 @@ SIGNOFF_CONFIG := signoff/itic.toml
 READY_CLOCK_BRANCHES ?= 1
 REPAIR_AFTER_TREE ?= 1
 FLOW_SETTINGS ?=
-FLOW_HOOKS ?=
 
 export DESIGN TAPS FLOW_THREADS SIM_THREADS RTL_FILES SDC_FILE SDC_INCLUDE_DIR READY_CLOCK_BRANCHES REPAIR_AFTER_TREE \
-  FLOW_SETTINGS FLOW_HOOKS
+  FLOW_SETTINGS
 export BUILD_DIR := $(abspath $(BUILD))
 export QT_QPA_PLATFORM := offscreen
 
 include tools/tools.mk
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_HOOKS)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS)
 SDC_ALL := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
 EQUIV_LIBS = $(shell tclsh flow/list_files.tcl libs SS)
 

@@ -153,7 +153,8 @@ if {[sta::endpoint_violation_count max]} {
 }
 
 # Repair hold
-if {[sta::endpoint_violation_count min]} {
+# A margin pads every hold path that the repair finds under it, so that resized cells do not leave hold short.
+if {[sta::endpoint_violation_count min] || $eco_hold_margin > 0} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 

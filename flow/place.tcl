@@ -6,9 +6,6 @@ set out_dir $build_dir/place
 file mkdir $out_dir
 set block [ord::get_db_block]
 
-# Read the layout tool settings of the build
-apply_layout_hooks
-
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding

@@ -1,8 +1,20 @@
 # Release 1.4 settings
 
+# Cells kept out
+# The smallest drives (xp33, xp5, xp67 and x1p5) and the hold delay cells come in. Release 1.0 kept them out, as
+# the platform does, and its logic then took x1 and x2 cells with about twice their input capacitance.
+set dont_use_cells {SDF* ICG* DFFHQx4_ASAP7*}
+
 # Placement
+# A denser placement shortens the wires of the datapath, which carry most of the switching.
+set place_density 0.72
 set place_spares 1
 
-# Repair
-set recover_power 100
-set recover_setup_margin 15.0
+# Clock tree
+# BUFx2 joins the leaf buffers, for the small gated branches.
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+# Post-route ECO
+# A cell that the ECO sizes up for slew can take hold time from a path to an SRAM pin, so the repair pads hold
+# to the margin of the earlier stages.
+set eco_hold_margin 5.0

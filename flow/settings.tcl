@@ -101,7 +101,6 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set clock_tree_options {}
 
 # det_ready capture registers
 # Their aim after the mean arrival leaves 12 ps of the 30 ps port window for
@@ -116,8 +115,6 @@ set ready_clock_branches {
 set setup_margin 0.0
 set hold_margin 5.0
 set hold_buffer BUFx2_ASAP7_75t_L
-set recover_power 0
-set recover_setup_margin 0.0
 
 # Scan
 set scan_chains 16
@@ -128,11 +125,6 @@ set scan_chain_slow 15
 set eco_modes {func itic_func.sdc shift itic_shift.sdc}
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
-
-# Layout tool settings of another build
-# FLOW_HOOKS lists files of commands that steer placement and repair, read by the stages that place, build the
-# tree and route.
-set layout_hooks [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : {}}]
 
 # Settings of another build
 # FLOW_SETTINGS names a file that overrides the settings above stage by stage, for a build beside this one.

@@ -46,21 +46,3 @@ set_dont_use $dont_use_cells
 if {[file extension $design_input] eq ".odb"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
-
-# Give setup slack beyond the margin back for power
-# Cells off the late paths are made smaller or slower while every path keeps the margin. Hold is repaired after.
-proc recover_power_by_slack {} {
-  global recover_power recover_setup_margin
-  if {$recover_power > 0} {
-    repair_timing -recover_power $recover_power -setup_margin $recover_setup_margin
-  }
-}
-
-# Read the layout tool settings of the build
-proc apply_layout_hooks {} {
-  global layout_hooks
-  foreach hook $layout_hooks {
-    puts "setup: layout settings $hook"
-    uplevel #0 [list source $hook]
-  }
-}

@@ -4,11 +4,11 @@
 # settings of flow/power_settings.tcl on top of its own, so the 1.0 build and its checksums stay as they are.
 POWER := $(BUILD)/power
 POWER_SETTINGS := flow/power_settings.tcl
-POWER_HOOKS := $(POWER_LAYOUT_HOOKS)
 POWER_CONFIG := signoff/itic_power.toml
 POWER_NAME := itic-power
 POWER_RTL := $(OVERRUN_RTL)
-POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_FILES="$(POWER_RTL)" FLOW_SETTINGS=$(POWER_SETTINGS) FLOW_HOOKS="$(POWER_HOOKS)"
+POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_FILES="$(POWER_RTL)" FLOW_SETTINGS=$(POWER_SETTINGS) \
+  CTS_ARGS="$(POWER_CTS_ARGS)"
 
 .PHONY: power-synth power-place power-final power-views power-signoff power-own-checks power-path-classes
 
@@ -41,3 +41,26 @@ power-own-checks:
 
 power-path-classes:
 	$(MAKE) --no-print-directory path-classes $(POWER_CHECKS)
+
+# Where the standard-cell power goes at full load, at TT
+# The cells are sorted by the unit boxes of the layout and priced with the activity of the own power check.
+BREAKDOWN_BUILD ?= $(POWER)
+BREAKDOWN_DIR = $(BREAKDOWN_BUILD)/checks/breakdown
+
+.PHONY: power-breakdown power-doc
+
+power-breakdown:
+	@$(call require,$(BREAKDOWN_BUILD)/final/$(DESIGN).def $(BREAKDOWN_BUILD)/checks/power/full.pins.saif,breakdown)
+	@mkdir -p $(BREAKDOWN_DIR)
+	@UNIT_DEF=$(BREAKDOWN_BUILD)/final/$(DESIGN).def UNIT_MEMBERS=$(BREAKDOWN_DIR)/units.txt \
+	  $(OPENROAD_CHECK) scripts/unit_boxes.tcl > $(BREAKDOWN_DIR)/units.log 2>&1 \
+	  || { tail -5 $(BREAKDOWN_DIR)/units.log; echo "breakdown: FAIL the unit boxes stopped"; exit 1; }
+	@BREAKDOWN_DEF=$(BREAKDOWN_BUILD)/final/$(DESIGN).def BREAKDOWN_SAIF=$(BREAKDOWN_BUILD)/checks/power/full.pins.saif \
+	  BREAKDOWN_UNITS=$(BREAKDOWN_DIR)/units.txt BREAKDOWN_OUT=$(BREAKDOWN_DIR)/full.tsv \
+	  $(OPENROAD_CHECK) scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/breakdown.log 2>&1; \
+	  status=$$?; grep "^breakdown: \(standard\|flops\|wrote\|PASS\|FAIL\)" $(BREAKDOWN_DIR)/breakdown.log; exit $$status
+
+# Tables of the specification: 1.3 against 1.4
+power-doc:
+	python3 scripts/power_table.py doc/generated/power_breakdown.rst 1.3=$(OVERRUN)/checks/breakdown/full.tsv \
+	  1.4=$(POWER)/checks/breakdown/full.tsv
