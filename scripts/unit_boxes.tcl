@@ -5,6 +5,7 @@ source flow/settings.tcl
 
 set def_file [expr {[info exists ::env(UNIT_DEF)] ? $::env(UNIT_DEF) : "build/final/itic.def"}]
 set cells_file [expr {[info exists ::env(UNIT_CELLS)] ? $::env(UNIT_CELLS) : ""}]
+set members_file [expr {[info exists ::env(UNIT_MEMBERS)] ? $::env(UNIT_MEMBERS) : ""}]
 
 # Units by register name
 # Each pattern matches the instance name with its escapes removed, and the first
@@ -484,6 +485,28 @@ if {$cells_file ne "" && !$failures} {
   }
   close $out
   puts "units: wrote $cells_file"
+}
+
+# Write the unit of each cell by name
+# Lanes and correlator halves keep their own labels here.
+if {$members_file ne "" && !$failures} {
+  set out [open $members_file w]
+  foreach name [lsort [array names box]] {
+    if {[info exists spare($name)]} {
+      set unit spare
+    } elseif {[info exists sram($name)]} {
+      set unit sram_columns
+    } elseif {[info exists label($name)]} {
+      set unit $label($name)
+    } elseif {[info exists role($name)]} {
+      set unit $role($name)
+    } else {
+      set unit other
+    }
+    puts $out [list $name $unit]
+  }
+  close $out
+  puts "units: wrote $members_file"
 }
 
 if {$failures} {
