@@ -64,3 +64,21 @@ power-breakdown:
 power-doc:
 	python3 scripts/power_table.py doc/generated/power_breakdown.rst 1.3=$(OVERRUN)/checks/breakdown/full.tsv \
 	  1.4=$(POWER)/checks/breakdown/full.tsv
+
+# The table must refuse a breakdown with a wrong header, a missing row or groups that miss the total
+# The cases are rows of the 1.3 breakdown with one fault each.
+POWER_TABLE_CASE := tests/cases/power_table_bad
+
+.PHONY: power-table-bad
+power-table-bad:
+	@mkdir -p $(BUILD)/ci
+	@$(call require,$(POWER_TABLE_CASE)/expected.txt,power table)
+	@missing=0; cases=0; while IFS="$$(printf '\t')" read -r name message; do \
+	  cases=$$((cases + 1)); \
+	  if python3 scripts/power_table.py $(BUILD)/ci/power_table_bad.rst bad=$(POWER_TABLE_CASE)/$$name \
+	      > $(BUILD)/ci/power_table_bad.log 2>&1; then \
+	    echo "power table: FAIL $$name passed"; missing=1; \
+	  elif grep -q "FAIL.*$$message" $(BUILD)/ci/power_table_bad.log; then echo "rejected as expected: $$name"; \
+	  else echo "power table: FAIL $$name stopped without '$$message'"; cat $(BUILD)/ci/power_table_bad.log; missing=1; fi; \
+	done < $(POWER_TABLE_CASE)/expected.txt; \
+	test $$cases -gt 0 && test $$missing -eq 0
