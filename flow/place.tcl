@@ -36,7 +36,12 @@ check_placement -verbose
 # They stand in the gaps of the legal placement, fixed and kept out of every later repair.
 if {$place_spares} {
   source [file join [file dirname [info script]] spare_settings.tcl]
+  set spare_lock_others 0
   source [file join [file dirname [info script]] spare_clusters.tcl]
+  if {$farthest > round($spare_spread * $dbu)} {
+    error [format "place: a spare stands %.1f um from its cluster's point, more than %.1f um" \
+      [expr {double($farthest) / $dbu}] $spare_spread]
+  }
 }
 
 # Report timing at the slow corner

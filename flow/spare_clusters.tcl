@@ -205,14 +205,16 @@ foreach aim $aims {
 }
 global_connect
 
-# Legalize the spares with every other cell locked
+# Legalize the spares
+# On a routed layout every other cell is locked, so that its wires hold. On a placement the legalizer may move
+# logic aside, which keeps each cluster near its point where the rows are full.
 set spare_lookup {}
 foreach inst [concat $ties $spares] {
   dict set spare_lookup $inst 1
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $spare_lookup $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$spare_lock_others && ![dict exists $spare_lookup $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -16,6 +16,7 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
 # Place the clusters and tie their inputs
+set spare_lock_others 1
 source [file join [file dirname [info script]] spare_clusters.tcl]
 
 # Route the tie nets
