@@ -227,6 +227,7 @@ it took 16.5 minutes on this machine, 16 of 16 steps, with a sign-off running be
 | `make overrun-sim`, `make overrun-mutants` | every run of the 1.3 bench on the patched RTL; 13 hand-made mutants of the OVERRUN logic, each of which must fail the bench |
 | `make mask-list` | every layer of the 1.3 GDS against the 1.2 GDS, failing where a base layer, a pin shape or M1 inside a cell differs; `make mask-doc` writes the table into `doc/generated/` |
 | `make overrun-doc`, `make overrun-leaves`, `make overrun-rerouted`, `make overrun-port-slacks` | the tables of the spares in use, the masks and the clock leaves for the integration notes; the clock leaves alone; the nets that the ECO routed again; the worst slack of each port group, 1.2 against 1.3 |
+| `make lib-ports`, `make lib-ports-bad` | the worst setup, hold, clock to output and input capacitance figures of each port group, and the clock insertion, in the SS and FF Liberty views of 1.3 (`build/overrun/views`) against 1.4 (`build/power/views`), as a table in `doc/generated/lib_ports.rst`; the comparison refusing a missing pin, a broken table, a missing group, a cut-off file and a missing file in `tests/cases/lib_ports_bad` |
 | `make gds-layers` | the table of the final GDS's layers, each marked base or metal from the kit's layer map |
 | `make clip-mutants` | nine hand-made mutants of the CLIP logic, each run with `test=clip` and then `test=same_cycle` on the patched sources, each of which must fail the bench |
 | `make own-checks` | scan shift through the 16 chains, the four-state reset run, the power of the three workloads, the SLVT, outline and latency figures, and the views read back |
