@@ -34,6 +34,10 @@ power-signoff: power-views
 	signoff run $(POWER_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
 	$(MAKE) --no-print-directory power-own-checks || status=1; \
 	$(MAKE) --no-print-directory power-path-classes || status=1; \
+	$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(OVERRUN) || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
+	$(MAKE) --no-print-directory clock-picture BUILD=$(POWER) || status=1; \
+	$(MAKE) --no-print-directory lib-ports || status=1; \
 	exit $$status
 
 power-own-checks:
