@@ -50,6 +50,24 @@ itic-overrun,setup_slack_ns,0.01035
 itic-overrun,synth_cells,39389
 itic-overrun,timed_endpoints,23558
 itic-overrun,wire_length_um,284799
+itic-power,bench_latency_cycles,5
+itic-power,bench_pass_cycles,532
+itic-power,bench_window_end_ns,6016
+itic-power,bench_window_start_ns,4597
+itic-power,cell_area_um2,5972.54
+itic-power,core_area_um2,18014.9
+itic-power,die_area_um2,18755.8
+itic-power,excepted_endpoints,2440
+itic-power,exceptions,9
+itic-power,hold_slack_ns,0.006344
+itic-power,max_delays_ns,0.889
+itic-power,period_ns,0.889
+itic-power,power_mw,60.9876
+itic-power,setup_slack_ns,0.020551
+itic-power,standard_cell_power_mw,21.9841
+itic-power,synth_cells,38553
+itic-power,timed_endpoints,23558
+itic-power,wire_length_um,233189
 itic-spare,bench_latency_cycles,5
 itic-spare,bench_pass_cycles,532
 itic-spare,bench_window_end_ns,6016
