@@ -10,7 +10,8 @@ POWER_RTL := $(OVERRUN_RTL)
 POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER) RTL_FILES="$(POWER_RTL)" FLOW_SETTINGS=$(POWER_SETTINGS) \
   CTS_ARGS="$(POWER_CTS_ARGS)"
 
-.PHONY: power-synth power-place power-final power-views power-signoff power-own-checks power-path-classes
+.PHONY: power-synth power-place power-final power-views power-signoff power-own-checks power-path-classes \
+        power-pictures
 
 power-synth: overrun-sources
 	$(POWER_MAKE) synth
@@ -24,6 +25,11 @@ power-final: overrun-sources
 power-views: power-final
 	$(POWER_MAKE) views
 
+# Pictures of the placed units and of the clock tree
+# Targets that read a stage of build/power go through the 1.4 settings, or make would rebuild it with those of 1.0.
+power-pictures: power-final
+	$(POWER_MAKE) unit-picture clock-picture
+
 # Sign-off of 1.4 and its own checks
 POWER_CHECKS = BUILD=$(POWER) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(POWER)/synth/$(DESIGN).v \
   OUTLINE_DEF=$(POWER)/floorplan/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(POWER_NAME)/timing \
@@ -36,8 +42,9 @@ power-signoff: power-views
 	$(MAKE) --no-print-directory power-path-classes || status=1; \
 	$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(OVERRUN) || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
-	$(MAKE) --no-print-directory clock-picture BUILD=$(POWER) || status=1; \
+	$(MAKE) --no-print-directory power-pictures || status=1; \
 	$(MAKE) --no-print-directory lib-ports || status=1; \
+	$(MAKE) --no-print-directory power-port-slacks || status=1; \
 	exit $$status
 
 power-own-checks:
@@ -86,3 +93,10 @@ power-table-bad:
 	  else echo "power table: FAIL $$name stopped without '$$message'"; cat $(BUILD)/ci/power_table_bad.log; missing=1; fi; \
 	done < $(POWER_TABLE_CASE)/expected.txt; \
 	test $$cases -gt 0 && test $$missing -eq 0
+
+# Worst slack of each port group, 1.3 against 1.4
+# The two layouts share no netlist, so the ports of each interface are joined.
+.PHONY: power-port-slacks
+power-port-slacks:
+	python3 scripts/port_slacks.py $(BUILD)/signoff/$(OVERRUN_NAME)/timing $(BUILD)/signoff/$(POWER_NAME)/timing --groups \
+	  --table doc/generated/power_port_slacks.rst
