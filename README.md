@@ -136,10 +136,15 @@ Closed:
   both corners), read back as a macro in a wrapper within 7.4 ps of the block's sign-off (*Hand-off views and
   their read-back*);
 - CI: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the
-  placed netlist, the early sign-off and the floorplan and scan check.
+  placed netlist, the early sign-off and the floorplan and scan check, for 1.0 and for 1.4.
 
 Open:
 
+- 1.4: the floorplan check in CI fails on the 1.4 placement, whose synthesized cells, taps and SRAMs fill 50.1% of
+  the 1.3 core, under the 53% (within 1 point) that the outline was sized for. The cells shrank when the 1.4
+  settings let the smallest drives in (52.9% for 1.0 in the same run).
+- 1.4: the placed checks of the flow do not know spare cells, so CI passes their count of unclocked register pins
+  to the spare clock check. That rule belongs in the placed checks themselves.
 - 1.3: in the configuration's list of 12 bench runs, `test=overrun` takes the place of the one-neighbor workload
   run, which still runs in the bound bench and the own power check.
 - 1.3: a PENDING clear taken in the cycle in which a segment ends with PENDING at 1 sets OVERRUN, as the
@@ -203,8 +208,13 @@ configuration's lock and design, and runs the hand-made CLIP mutants and their b
 the spare configuration's lock and design checks and shows the spare check and the scan check's spare rules
 failing on their bad cases. For release 1.3 it runs the lock, design and bench of `itic-overrun`, whose bench
 holds the CLIP runs and takes the place of the 1.1 bench in CI (`make signoff` still runs every bench), the
-OVERRUN mutants and their bad case, and the mask list's bad case. On a clean clone of `4f1c2ea` with an empty HOME
-it took 16.5 minutes on this machine, 16 of 16 steps, with a sign-off running beside it. Other targets:
+OVERRUN mutants and their bad case, and the mask list's bad case. For release 1.4 it runs the lock and design of
+`itic-power`, the 1.4 flow through placement with the same checks as that of 1.0, equivalence of the 1.4 placed
+netlist with the 1.3 RTL, the early sign-off on the 1.4 placed DEF, and the floorplan and scan check on it. The
+unused spares that 1.4 places with the design have their clock pins on tie cells, which the placed checks count
+as unclocked register pins. `scripts/check_spare_clocks.tcl` accepts that failure alone, and only when every pin
+listed is the tied clock pin of an unused spare flop. On a clean clone of `00c702b` with an empty HOME it took
+19.0 minutes on this machine, and 21 of 22 steps passed (see Open). Other targets:
 
 | Target | Result |
 | --- | --- |
