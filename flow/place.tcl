@@ -17,6 +17,16 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # This also builds the scan_en tree, which drives every scan flop.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Keep the port buffers as they are
+# Hold repair can otherwise turn them into delay cells, whose delay the block's timing model follows poorly.
+if {$keep_port_buffers} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 repair_design
 repair_tie_fanout -separation 1 $tie_low/L
 repair_tie_fanout -separation 1 $tie_high/H

@@ -1,14 +1,20 @@
 # Release 1.4 settings
 
+# Outline
+# Release 1.4 keeps the frozen outline, which its smaller netlist fills to less than the 53% that sized it.
+set outline_inherited 1
+
 # Cells kept out
 # The smallest drives (xp33, xp5, xp67 and x1p5) and the hold delay cells come in. Release 1.0 kept them out, as
 # the platform does, and its logic then took x1 and x2 cells with about twice their input capacitance.
 set dont_use_cells {SDF* ICG* DFFHQx4_ASAP7*}
 
 # Placement
-# A denser placement shortens the wires of the datapath, which carry most of the switching.
+# A denser placement shortens the wires of the datapath, which carry most of the switching. The port buffers stay
+# BUFx2, because the timing model of the block missed the hold of inputs behind a delay cell by up to 18.5 ps.
 set place_density 0.72
 set place_spares 1
+set keep_port_buffers 1
 
 # Clock tree
 # BUFx2 joins the leaf buffers, for the small gated branches.

@@ -73,6 +73,7 @@ set core_margin_y 1.08
 # their scan twins' size), taps and SRAMs: core 169.776 x 106.110 um.
 set outline_rows 393
 set outline_sites 3144
+set outline_inherited 0
 set macro_halo 2.0
 set channel_width 15.12
 set stack_gap 1.08
@@ -94,6 +95,7 @@ set pin_layer_north M5
 set place_density 0.62
 set place_padding 1
 set port_buffer BUFx2_ASAP7_75t_L
+set keep_port_buffers 0
 set place_spares 0
 
 # Clock tree

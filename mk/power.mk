@@ -32,7 +32,7 @@ power-pictures: power-final
 
 # Sign-off of 1.4 and its own checks
 POWER_CHECKS = BUILD=$(POWER) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(POWER)/synth/$(DESIGN).v \
-  OUTLINE_DEF=$(POWER)/floorplan/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(POWER_NAME)/timing \
+  OUTLINE_DEF=$(BUILD)/floorplan/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(POWER_NAME)/timing \
   PATHS_SPEF_DIR=$(BUILD)/signoff/$(POWER_NAME)/parasitics PATHS_ECO=clip
 
 power-signoff: power-views
