@@ -109,8 +109,19 @@ foreach inst [$block getInsts] {
 }
 set core_um2 [expr {$core_width * $core_height}]
 set utilization [expr {100.0 * $sized_area / $core_um2}]
-result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] outline/utilization \
-    [format "%.1f%% of the core for synthesized cells, taps and macros (target %.0f%% within %.0f point)" $utilization $target_utilization $utilization_tolerance]
+if {[$settings eval {info exists outline_inherited}] && [$settings eval {set outline_inherited}]} {
+    # Judge an inherited outline by its size
+    # A build that keeps the frozen outline for another netlist fills it to another share, which is reported.
+    set site [[lindex [$block getRows] 0] getSite]
+    set frozen_width [expr {[setting outline_sites] * [um [$site getWidth]]}]
+    set frozen_height [expr {[setting outline_rows] * [um [$site getHeight]]}]
+    result [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] outline/utilization \
+        [format "the frozen core of %.3f x %.3f um, which the synthesized cells, taps and macros fill to %.1f%%" \
+        $frozen_width $frozen_height $utilization]
+} else {
+    result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] outline/utilization \
+        [format "%.1f%% of the core for synthesized cells, taps and macros (target %.0f%% within %.0f point)" $utilization $target_utilization $utilization_tolerance]
+}
 puts [format "info placed utilization %.1f%%, of which %d cells added after synthesis take %.1f points" \
     [expr {100.0 * ($sized_area + $added_area) / $core_um2}] $added [expr {100.0 * $added_area / $core_um2}]]
 set utilization_setting [setting core_utilization]
