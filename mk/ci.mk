@@ -3,9 +3,13 @@
 SIGNOFF_JOBS ?= 2
 CHECK_RUN = openroad -no_init -no_splash -threads $(SIGNOFF_JOBS) -exit
 BAD_LAYOUT := tests/cases/floorplan_bad
+
+# Steps
+# The flow through placement runs on 1.4 alone, in place of that of 1.0 (ci-flow, equivalence, ci-early and
+# floorplan-check): with both, CI took 19 of its 20 minutes. make signoff still rebuilds and judges every release.
 CI_STEPS := ci-bench ci-overrun-bench ci-clip-design ci-spare-design ci-power-design spare-check-bad scan-spare-check-bad \
   clip-mutants-bad clip-mutants overrun-mutants-bad overrun-mutants mask-list-bad floorplan-check-bad spare-clocks-check-bad \
-  ci-flow equivalence ci-early floorplan-check ci-power-flow ci-power-equivalence ci-power-early ci-power-floorplan-check
+  power-table-bad clock-picture-bad lib-ports-bad ci-power-flow ci-power-equivalence ci-power-early ci-power-floorplan-check
 
 .PHONY: ci ci-bench ci-early floorplan-check floorplan-check-bad ci-power-design ci-power-flow ci-power-equivalence \
         ci-power-early ci-power-floorplan-check spare-clocks-check-bad
