@@ -11,7 +11,8 @@ set dont_use_cells {SDF* ICG* DFFHQx4_ASAP7*}
 
 # Placement
 # A denser placement shortens the wires of the datapath, which carry most of the switching. The port buffers stay
-# BUFx2, because the timing model of the block missed the hold of inputs behind a delay cell by up to 18.5 ps.
+# BUFx2, as in 1.3, so that the top sees the same pin loads and drives: hold repair had turned 248 of them into
+# delay cells.
 set place_density 0.72
 set place_spares 1
 set keep_port_buffers 1

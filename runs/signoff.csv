@@ -54,20 +54,20 @@ itic-power,bench_latency_cycles,5
 itic-power,bench_pass_cycles,532
 itic-power,bench_window_end_ns,6016
 itic-power,bench_window_start_ns,4597
-itic-power,cell_area_um2,5972.54
+itic-power,cell_area_um2,5975.15
 itic-power,core_area_um2,18014.9
 itic-power,die_area_um2,18755.8
 itic-power,excepted_endpoints,2440
 itic-power,exceptions,9
-itic-power,hold_slack_ns,0.006344
+itic-power,hold_slack_ns,0.007046
 itic-power,max_delays_ns,0.889
 itic-power,period_ns,0.889
-itic-power,power_mw,60.9876
-itic-power,setup_slack_ns,0.020551
-itic-power,standard_cell_power_mw,21.9841
+itic-power,power_mw,61.0905
+itic-power,setup_slack_ns,0.01335
+itic-power,standard_cell_power_mw,22.0888
 itic-power,synth_cells,38553
 itic-power,timed_endpoints,23558
-itic-power,wire_length_um,233189
+itic-power,wire_length_um,232335
 itic-spare,bench_latency_cycles,5
 itic-spare,bench_pass_cycles,532
 itic-spare,bench_window_end_ns,6016
