@@ -1,7 +1,7 @@
 # Standard-cell power breakdown
 
 source [file join [file dirname [info script]] clock_trace.tcl]
-source flow/settings.tcl
+source [file join [file dirname [info script]] read_libraries.tcl]
 
 set def_file $::env(BREAKDOWN_DEF)
 set saif_file $::env(BREAKDOWN_SAIF)
@@ -27,13 +27,8 @@ suppress_message STA 1212
 
 # Read the layout at the typical corner
 puts "breakdown: reading $def_file"
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [corner_libs TT] {
-  read_liberty $lib
-}
+read_library_lefs
+read_corner_liberty tt
 read_def $def_file
 read_sdc constraints/itic_func.sdc
 source $platform_dir/setRC.tcl
