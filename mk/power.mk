@@ -47,8 +47,12 @@ power-signoff: power-views
 	$(MAKE) --no-print-directory power-port-slacks || status=1; \
 	exit $$status
 
+# The spare check runs whatever the other checks give.
 power-own-checks:
-	$(MAKE) --no-print-directory own-checks spare-check $(POWER_CHECKS)
+	status=0; \
+	$(MAKE) --no-print-directory own-checks $(POWER_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory spare-check $(POWER_CHECKS) || status=1; \
+	exit $$status
 
 power-path-classes:
 	$(MAKE) --no-print-directory path-classes $(POWER_CHECKS)
