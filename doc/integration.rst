@@ -20,6 +20,10 @@ figures of these notes hold for 1.2.
 Release 1.3 adds OVERRUN, bit 2 of IRQ, to the routed 1.2 block by a metal-only change that takes nine of the
 spares into use (section OVERRUN ECO). You integrate 1.3 from the views in ``build/overrun/views``.
 
+Release 1.4 is the 1.3 function laid out afresh with less power, at the same pins, pin order, outline, SRAM places,
+supply pins and keep-outs (section Release 1.4). Its timing and clock insertion differ from 1.3, so you integrate
+it from the views in ``build/power/views`` and balance its clock anew.
+
 The tables of pins, supply straps, obstructions and clock insertion are generated from the final layout and its
 views by ``make doc-figures``, which you run after ``make final views`` (for 1.1, ``make clip-views`` and ``make
 doc-figures BUILD=build/clip``). Each generated table names the checksum of the DEF that it was made from. The
@@ -531,6 +535,105 @@ the spare ECO of release 1.2 rerouted, have these flop counts, spreads of clock 
 the sign-off corners, from the sign-off parasitics of each release (``make overrun-leaves``):
 
 .. include:: generated/overrun_leaves.rst
+
+
+Release 1.4
+-----------
+
+Release 1.4 drops in where 1.3 stood: the sign-off holds its ports, pins, pin order and outline to the 1.3 final
+DEF, and the function is that of 1.3. Everything inside is new: the netlist, the placement, the clock tree, the
+scan chains and the spare clusters. The picture shows the 1.4 clock tree, each connection coloured by the level of
+its driver, from the clock pins at the north edge through the two levels of clock gates to the leaves
+(``make power-pictures``).
+
+.. image:: clock_tree.png
+
+The clock reaches the registers about 11 ps earlier than in 1.3. The sign-off measured these mean arrivals of the
+registers from the clock pin, each pin driven by a ``BUFx2_ASAP7_75t_R`` (run 53 for 1.4, run 36 for 1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - 1.3 (ps)
+     - 1.4 (ps)
+     - Change (ps)
+   * - ``clk``
+     - SS
+     - 267.3
+     - 256.4
+     - -10.9
+   * - ``clk``
+     - TT
+     - 195.7
+     - 184.2
+     - -11.5
+   * - ``clk``
+     - FF
+     - 154.9
+     - 143.6
+     - -11.3
+   * - ``pclk``
+     - SS
+     - 75.6
+     - 80.6
+     - +5.0
+   * - ``pclk``
+     - TT
+     - 54.5
+     - 57.5
+     - +3.0
+   * - ``pclk``
+     - FF
+     - 42.4
+     - 44.5
+     - +2.1
+
+The Liberty model of 1.4 states a ``clk`` insertion of 208.7 to 334.5 ps at SS over its input transitions (1.3:
+241.8 to 369.6 ps) and 120.8 to 201.4 ps at FF (1.3: 139.3 to 216.0 ps). The reference registers of the written SDC
+change too. The 1.4 views name them in
+``build/power/views/itic_MODE_CORNER.figures``, and section Reading the views at the top says how to use them.
+
+The worst slack of each port group in the sign-off of each release (``make power-port-slacks``, ports of one
+interface joined, since the two layouts share no netlist):
+
+.. include:: generated/power_port_slacks.rst
+
+The Liberty views of both releases at SS and FF, group by group, with the clock insertion that each model states
+as its minimum and maximum clock tree path (``make lib-ports``):
+
+.. include:: generated/lib_ports.rst
+
+The views check reads the 1.4 views back as a macro in a wrapper. Its class slacks agree with the sign-off within
+10 ps, but the Liberty model is up to 16.7 ps more pessimistic at SS (8.9 ps at FF) than the flat timing of the
+views on the hold of ``smp_data``, ``apb_psel`` and ``apb_penable``. Timed from the Liberty views, these inputs
+therefore show less hold slack than they have, which can make your tree add hold buffers that it does not need.
+
+The spare clusters of 1.2 are placed with the 1.4 design: 38 clusters of 16 spares and two tie cells, with the
+mix, ties, grid and 25 um reach of section Spare cells. The spare check writes their table to
+``build/power/checks/spare/clusters.rst``. The 16 scan chains are stitched afresh, 15 of 369 flops on ``clk`` and
+one of 69 on ``pclk``, and the 76 spare flops are in none.
+
+The standard-cell power of the three workloads, from the own power check at TT (run 56 for 1.4, run 36 for 1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Workload
+     - 1.3 (mW)
+     - 1.4 (mW)
+   * - Full load
+     - 22.320
+     - 19.691
+   * - One neighbor
+     - 12.610
+     - 11.174
+   * - Idle
+     - 1.055
+     - 0.990
 
 
 Typical-only SRAM views

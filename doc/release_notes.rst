@@ -1,6 +1,127 @@
 ITIC release notes
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.3 function in a fresh implementation with its standard-cell power recovered. The 1.3 sources
+(the 1.0 sources with ``eco/clip.patch`` and ``eco/overrun.patch``) are synthesized whole, so CLIP and OVERRUN
+are ordinary logic, and the block is laid out afresh at the same clock, outline, pins, pin order, SRAM places and
+power grid. It takes the place of 1.3 in the SoC without a change at the top. Every mask changes, as in any new
+revision. The function, the registers, the latency of 5 cycles and the pass length of 532 cycles are those of 1.3,
+and 1.4 is judged by exactly the 1.3 testbench. No RTL patch was made for power.
+
+The power is recovered by the layout alone (*ITIC specification*, section Power):
+
+* synthesis and repair may take the small xp33, xp5, xp67 and x1p5 drives and the hold delay cells, which 1.0 kept
+  out as the platform does;
+* the leaves of the clock tree aim at a slew of 56 ps at SS (37.5 ps before) and BUFx2 joins the leaf buffers;
+* the placement density is 0.72 (0.62 before);
+* the post-route ECO pads hold to 5 ps when it repairs, and the port buffers stay BUFx2 as in 1.3.
+
+The standard-cell power at full load falls from 25.352 to 22.089 mW in the sign-off's measure (-12.9%) and from
+22.320 to 19.691 mW in the own power check at TT (-11.8%). The clock reaches the registers about 11 ps earlier
+(mean ``clk`` arrival 256.4 ps at SS, 267.3 ps in 1.3), which the top must balance anew. The spare clusters of
+1.2 are placed with the design, 38 clusters of 16 spares and two tie cells, and the 16 scan chains are stitched
+afresh, 15 of 369 flops on ``clk`` and one of 69 on ``pclk``. *ITIC integration notes*, section Release 1.4, gives
+the port figures against 1.3.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` from a clean checkout rebuilds 1.0 to 1.3 as before and then builds and signs off 1.4:
+
+* ``make final views``, ``make clip-final clip-views``, ``make spare-final spare-views`` and ``make overrun-final
+  overrun-views`` build releases 1.0 to 1.3 under ``build/``, ``build/clip``, ``build/spare`` and
+  ``build/overrun``, from the same files as before. The flow's settings file gained settings whose defaults keep
+  1.0 as it was, and ``flow/spare_eco.tcl`` moved its cluster placement into ``flow/spare_clusters.tcl``.
+* ``make power-final power-views`` synthesizes the patched 1.3 sources in ``build/overrun/src`` and runs the flow
+  under ``build/power`` with ``flow/power_settings.tcl`` read after the flow's settings and the tree options of
+  ``POWER_CTS_ARGS`` (``tools/tools.mk``). Its sign-off is ``signoff/itic_power.toml`` (``itic-power``).
+
+The GDS is now written without the build time, so two builds of one DEF give the same bytes. Each release's
+checksums (sha256, first 16 digits) from the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Release
+     - Final DEF
+     - Final GDS
+   * - 1.0
+     - ``58b81f8f98b1116b``
+     - ``27952d7a6ffc9200``
+   * - 1.1
+     - ``2ddb4dc2374fd6dd``
+     - ``5cc537f3818312db``
+   * - 1.2
+     - ``2d7ed7abdb8aa5a2``
+     - ``f594b7993eb3dcbd``
+   * - 1.3
+     - ``ab6ba4210d955746``
+     - ``26222bb537deab34``
+   * - 1.4
+     - ``f43f20678dcb5184``
+     - ``9ed751e39b4dbcba``
+
+Sign-off of 1.4
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - Release commit
+     - ``657a8c6``
+   * - Release run
+     - run 56, ``make signoff`` from a clean checkout, 145 minutes for the five configurations, exit status 2 (the 1.4 views check)
+   * - Verdict
+     - SIGNOFF PASS ``itic``, ``itic-clip``, ``itic-spare``, ``itic-overrun`` and ``itic-power`` (30 passed, 4 not
+       applicable), all with ``--release``; own checks 5 of 5 on the 1.0 to 1.3 layouts and 4 of 5 on 1.4 (the
+       views check failed, see Known limits); the spare check passed on 1.2, 1.3 and 1.4 (on 1.4 by hand on the
+       same layout, see *Power recovery*); 9 of 9 CLIP and 13 of 13 OVERRUN mutants caught; the mask list passed
+   * - Standard-cell power at full load, TT
+     - 22.089 mW in the sign-off (1.3: 25.352 mW, goal at most 22.817 mW); 19.691 mW in the own power check
+       (1.3: 22.320 mW, at most 20.09 mW)
+   * - One neighbor and idle, own power check
+     - 56.7% (11.174 mW) and 5.0% (0.990 mW) of 1.4's full load (1.3: 56.5% and 4.7%)
+   * - Setup WNS at SS, functional and scan shift
+     - +13.35 ps (``det_ready`` into the output stage) and +132.0 ps (held APB address into the read data register)
+   * - Hold WNS at FF, both modes
+     - +7.0 ps (scan hop in the output queue)
+   * - Frozen against the 1.3 final DEF
+     - ports, pins, pin order and outline unchanged
+   * - Clock
+     - mean ``clk`` arrival 256.4 ps at SS, port register skew 12.0 ps, clock-pin slew 42.4 ps at TT
+   * - Static IR drop
+     - 1.31% (VDD), 1.25% (VSS)
+   * - Placed cells
+     - 44,746 (684 spares and ties), cell area 5,975 um2 (1.3: 6,535 um2)
+
+Views of 1.4
+~~~~~~~~~~~~
+
+The views of 1.4 are written as those of 1.0 to 1.3, in ``build/power`` in place of ``build/overrun``: GDS,
+netlist, LEF, SS and FF Liberty and SPEF, and the SDC of both modes at both corners, each Liberty view in a run of
+its own at its corner. The views check reads them back. Its class slacks agree with the sign-off within 10 ps,
+but the Liberty model is up to 16.7 ps (SS) and 8.9 ps (FF) more pessimistic than the flat timing of the views on
+the hold of ``smp_data``, ``apb_psel`` and ``apb_penable``, beyond the check's 6 ps, so the views check fails on
+1.4 (see Known limits).
+
+Known limits of 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* The views check fails as said above. Keeping the port buffers BUFx2, leaving the hold delay cells out and
+  keeping BUFx2 off the clock leaves each left the model's pessimism in place (runs 53 to 55). The error is on the
+  safe side for hold at the top.
+* The floorplan is that of 1.0, sized at 53% for the 1.0 netlist. The 1.4 netlist fills it to 50.2%, and the die
+  does not shrink, because the outline stays for the SoC.
+* CI runs the flow through placement for 1.4 in place of 1.0; ``make signoff`` still rebuilds and signs off 1.0.
+
+
 Release 1.3
 -----------
 

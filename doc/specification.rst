@@ -766,6 +766,87 @@ On the routed layout of the release sign-off (run 21 of the table of runs), at T
 at full load. A one-neighbor pass draws 56.4% of that
 and idle 4.6%, and 94.2% of the flops sit behind clock gates. The SRAMs are not part of these ratios.
 
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` prices every cell of a final layout at TT with the activity of the own power check at
+full load, and sums internal, switching and leakage power by group, by unit, by threshold flavor and by drive.
+Flops are timed twice: with their data pins and outputs held still, what is left is the power of their clock
+pins, and the rest is their data side. Logic cells take the unit of the unit boxes (``scripts/unit_boxes.tcl``),
+and the cells that repair adds are counted apart by the names that repair gives them. ``make power-doc`` writes
+the tables below from the breakdowns of the 1.3 and 1.4 release layouts.
+
+.. include:: generated/power_breakdown.rst
+
+On 1.3 (run 37 of the table of runs, on the layout of run 36) the standard cells draw 22.320 mW. The flops take
+35%, 4.39 mW at their clock pins and 3.51 mW on their data side, and the clock buffers another 2.65 mW. The
+correlator's logic draws 5.57 mW and the eight lanes 4.07 mW, 2,281 setup repair buffers 1.33 mW and 2,042 hold
+buffers 0.37 mW. Leakage is 0.08 mW at TT, so a change of threshold flavor saves little there. Of all cells, 95%
+are x1 and x2 drives (INVx1, AND2x2, OR2x2, FAx1 among them), because 1.0 kept the smaller xp33, xp5, xp67 and
+x1p5 drives out of synthesis and repair, as the platform does.
+
+Power recovery (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 builds the 1.3 function afresh at the same clock, outline, pins, floorplan and grid, with at least
+10% less standard-cell power at full load. The settings of ``flow/power_settings.tcl`` and the tree options of
+the 1.4 build replace those of 1.0 stage by stage. The plan below gives each change, its estimate from the 1.3
+breakdown, the slack that it spends and what the trial builds measured (own power check at TT, runs 38 to 51).
+
+.. list-table:: Recovery plan and measured savings
+   :header-rows: 1
+   :widths: 24 30 20 26
+
+   * - Change
+     - Estimate from the breakdown
+     - Slack spent
+     - Measured
+   * - Small drives and hold delay cells in synthesis and repair
+     - The xp33 to xp5 cells have 35 to 65% of the input capacitance of the x1 cells and less internal energy.
+       With about 60% of the 11.9 mW of logic, repair and hold buffers moving to them: -2.2 mW
+     - Their slower edges, about 5 ps of setup at SS, which repair buys back on the late paths
+     - -2.74 mW (run 43 against run 41), of it -2.54 mW of logic
+   * - Clock leaves aimed at 56 ps of slew at SS (37.5 before), BUFx2 among the leaf buffers
+     - Fewer and smaller leaf buffers: 10% of the 2.65 mW of clock buffers, -0.25 mW
+     - Slower clock edges at the registers, limited to 60 ps at TT
+     - -0.17 mW (run 41 against run 40)
+   * - Placement density 0.72 (0.62 before)
+     - Shorter data wires: 5% of the wire part of 8.3 mW of switching, -0.15 mW
+     - Routing room, no slack
+     - -0.18 mW (run 49 against run 43), -0.38 mW on 1.0 cells (run 45 against run 41)
+   * - Hold padded to 5 ps in the post-route ECO
+     - About 400 more hold delay cells, +0.05 mW
+     - None: it keeps hold at FF at 5 ps or more after a repair for slew
+     - +0.04 mW (run 50 against run 49)
+   * - Power recovery pass after setup repair
+     - Smaller and slower cells off the late paths, 3% of logic: -0.3 mW
+     - Setup slack down to its margin
+     - -0.07 mW (run 40 against run 39), left out
+   * - Power-priced placement and repair of the layout tool, slack beyond the margin given to power
+     - Shorter high-activity wires, 2% of switching: -0.2 mW
+     - Setup slack beyond the margin
+     - -0.36 mW on 1.0 cells (run 42). With the small cells, 19.535 mW at a density of 0.70 (run 47) against
+       19.517 mW without it at 0.72 (run 49), and a hold miss after the ECO (run 48), so it was left out
+   * - Synthesis that prices switching
+     - Less switching logic in the adders, -0.2 mW
+     - None
+     - +0.04 mW (run 46 against run 41), left out
+
+Changes that were judged and not made: a shallower clock tree (1.3 has 267 ps of insertion at SS over seven to
+nine levels, set by the two levels of clock gates and the balancing of the gated branches, which the tree builder
+does not let the flow choose), and an RTL patch. An RTL change that gates the upper bits of the 24-bit
+correlator accumulators on the carry of their lower bits would save about 0.44 mW of flop clock pins (400 flops
+at 1.1 uW), but it changes the timing of the accumulators that the 1.3 testbench reads at the end of a pass.
+Release 1.4 therefore has the 1.3 RTL, with no power patch, and is judged by the 1.3 testbench as it is.
+
+On the 1.4 release layout (run 56) the standard cells draw 19.691 mW at full load in the own power check
+(1.3: 22.320 mW, -11.8%) and 22.089 mW in the sign-off's measure (1.3: 25.352 mW, -12.9%), with setup at
++13.35 ps and hold at +7.0 ps. A one-neighbor pass draws 56.7% and idle 5.0% of 1.4's own full load.
+The saving lies where the plan put it. Against 1.3 the correlator's logic draws 1.33 mW less, the lanes 0.80 mW,
+the clock buffers 0.18 mW, the setup repair buffers 0.14 mW and the hold cells 0.08 mW, while the flops draw the
+same (their clock pins 4.39 mW in both, since the flops and their gating are those of 1.3). SLVT rose from 11.2 to
+16.1% of the cells.
+
 
 CLIP count (release 1.1)
 ------------------------

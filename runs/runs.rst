@@ -380,3 +380,203 @@ that decided something is linked in the last column.
      - 0
      - 44,743, 9 spares in use
      - *OVERRUN ECO*
+   * - 37
+     - power breakdown of the 1.3 release layout of run 36 with the own power check's full-load activity (``fedb50a``)
+     - breakdown at TT
+     -
+     -
+     -
+     -
+     -
+     - 44,743
+     - *Power recovery*
+   * - 38
+     - 1.3 RTL through the 1.0 flow and settings
+     - flow to GDS (trial)
+     - +22.9
+     - 0
+     - +6.6
+     -
+     - 0
+     - 42,411, 54.6%
+     - *Power recovery*
+   * - 39
+     - spares placed with the design
+     - flow to GDS (trial)
+     - +22.7
+     - 0
+     - +7.8
+     -
+     - 0
+     - 43,131, 55.2%
+     - *Power recovery*
+   * - 40
+     - power recovery pass after setup repair
+     - flow to GDS (trial)
+     - +16.8
+     - 0
+     - +7.9
+     -
+     - 0
+     - 43,131, 55.2%
+     - *Power recovery*
+   * - 41
+     - clock leaves aimed at 56 ps, BUFx2 leaves
+     - flow to GDS (trial)
+     - +16.3
+     - 0
+     - +7.6
+     -
+     - 0
+     - 43,131, 55.2%
+     - *Power recovery*
+   * - 42
+     - power-priced placement and repair
+     - flow to GDS (trial)
+     - +10.7
+     - 0
+     - +6.5
+     -
+     - 0
+     - 43,086, 55.1%
+     - *Power recovery*
+   * - 43
+     - small drives and hold delay cells allowed
+     - flow to GDS (trial)
+     - +7.8
+     - 0
+     - +0.2
+     -
+     - 0
+     - 42,118, 51.9%
+     - *Power recovery*
+   * - 44
+     - sign-off of run 43: routing, DRC, LVS, power and goals alone
+     - partial sign-off (``itic-power``)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - *Power recovery*
+   * - 45
+     - placement density 0.72 on run 41
+     - flow to GDS (trial)
+     - +17.0
+     - 0
+     - +7.2
+     -
+     - 0
+     - 42,535, 54.9%
+     - *Power recovery*
+   * - 46
+     - synthesis that prices switching
+     - flow to GDS (trial)
+     - +12.4
+     - 0
+     - +6.6
+     -
+     - 0
+     - 43,340, 55.1%
+     - *Power recovery*
+   * - 47
+     - run 43 with density 0.70 and the power-priced layout
+     - flow to GDS (trial)
+     - +18.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 41,705, 51.7%
+     - *Power recovery*
+   * - 48
+     - run 43 with the power-priced layout
+     - ECO stage failed (trial)
+     - +13.9
+     - 0
+     - -1.5
+     -
+     - 0
+     - 42,093, 51.9%
+     - *Power recovery*
+   * - 49
+     - run 43 with density 0.72
+     - flow to GDS (trial)
+     - +12.8
+     - 0
+     - +1.4
+     -
+     - 0
+     - 41,757, 51.7%
+     - *Power recovery*
+   * - 50
+     - hold padded to 5 ps in the post-route ECO
+     - flow to GDS (trial)
+     - +12.8
+     - 0
+     - +6.7
+     -
+     - 0
+     - 41,757, 51.7%
+     - *Power recovery*
+   * - 51
+     - spares legalized with the logic free to move
+     - flow to GDS (trial)
+     - +17.6
+     - 0
+     - +6.5
+     -
+     - 0
+     - 41,757, 51.7%
+     - *Power recovery*
+   * - 52
+     - release 1.4 settings, ``--record`` (``4e75b1f``)
+     - whole sign-off (``itic-power``)
+     - +20.55
+     - 0
+     - +6.34
+     - 0
+     - 0
+     - 44,828
+     - *Power recovery*
+   * - 53
+     - port buffers kept BUFx2, ``--record`` (``0fa217f``)
+     - whole sign-off (``itic-power``)
+     - +13.35
+     - 0
+     - +7.05
+     - 0
+     - 0
+     - 44,746
+     - *Power recovery*
+   * - 54
+     - hold delay cells left out (views check)
+     - flow and views (trial)
+     - +16.0
+     - 0
+     - +6.4
+     -
+     - 0
+     - 42,847, 52.0%
+     - *Power recovery*
+   * - 55
+     - BUFx2 kept off the clock leaves (views check)
+     - flow and views (trial)
+     - +18.6
+     - 0
+     - +8.3
+     -
+     - 0
+     - 41,733, 51.7%
+     - *Power recovery*
+   * - 56
+     - ``make signoff`` from a clean checkout of ``657a8c6`` (release 1.4): 1.0 to 1.3 rebuilt, 1.4 built and all five configurations signed off; the 1.4 views check failed
+     - whole sign-off (``itic``, ``itic-clip``, ``itic-spare``, ``itic-overrun``, ``itic-power``, ``--release``)
+     - +13.35
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 44,746, 684 spares and ties
+     - *Power recovery*

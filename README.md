@@ -5,66 +5,93 @@ squeezed-sector retry it takes a segment of 4,096 signed 8-bit target samples an
 adjacent tracks. It synthesizes each neighbor's interference through a 20-tap crosstalk response, subtracts it
 from the samples, refines the response between passes from the correlation of the residual with the neighbor
 bits, and streams the cleaned samples to the detector, eight samples a cycle. The block holds six SRAMs and about
-44,000 placed cells, with two-level clock gating and operand isolation of a disabled neighbor.
+44,700 placed cells, with two-level clock gating and operand isolation of a disabled neighbor.
 
-Release 1.3 is commit `1ebf685`, signed off by run 36 of the table of runs in `runs/`: `make signoff` on a clean
-checkout rebuilt releases 1.0, 1.1 and 1.2, made the OVERRUN ECO and signed off all four configurations under the
-sign-off's release bars. Release 1.3 adds OVERRUN, bit 2 of IRQ, which tells firmware that a segment ended while
-PENDING was still 1, as a metal-only change on the routed 1.2 block: nine of its spare cells take the logic, and
-only metal and via masks change. Release 1.2 (commit `a31a732`, run 31) added 39 clusters of spare cells to the
-routed 1.1 block. Release 1.1 (commit `996d1b8`, run 27) added the CLIP count of clipped samples (offset 0x014) as
-a functional ECO on the routed 1.0 block. Release 1.0 is commit `a1ef355`, signed off by run 21. *ITIC release
-notes* in `doc/` say what each release contains and how its views are built.
+Release 1.4 is commit `657a8c6`, signed off by run 56 of the table of runs in `runs/`: `make signoff` on a clean
+checkout rebuilt releases 1.0 to 1.3, built 1.4 and signed off all five configurations under the sign-off's
+release bars. Release 1.4 is the 1.3 function laid out afresh at the same clock, outline and pins, with 12.9% less
+standard-cell power at full load in the sign-off's measure. Every mask changes. Release 1.3 (commit `1ebf685`, run
+36) added OVERRUN, bit 2 of IRQ, as a metal-only change on the routed 1.2 block. Release 1.2 (commit `a31a732`, run
+31) added 39 clusters of spare cells to the routed 1.1 block. Release 1.1 (commit `996d1b8`, run 27) added the CLIP
+count of clipped samples (offset 0x014) as a functional ECO on the routed 1.0 block. Release 1.0 is commit
+`a1ef355`, signed off by run 21. *ITIC release notes* in `doc/` say what each release contains and how its views
+are built.
 
-![Placed units](doc/layout.png)
+![Placed units of release 1.4](doc/layout.png)
 
-The placed block, 173.2 x 108.3 um, each unit's cells shaded: SRAM columns in the west band, the lanes and
+The placed 1.4 block, 173.2 x 108.3 um, each unit's cells shaded: SRAM columns in the west band, the lanes and
 correlator in the middle, the output queue fenced at the `det_*` pins on the east edge.
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit `1ebf685` (run 36), with `--release`. It rebuilt
-the 1.0 block and signed it off (`itic`), made the CLIP ECO and signed off 1.1 (`itic-clip`), added the spare
-cells and signed off 1.2 (`itic-spare`), then made the OVERRUN ECO on the 1.2 final database, wrote and read back
-the 1.3 views, ran the whole sign-off `itic-overrun`, the project's own checks, the spare check, the worst-path
-report, the OVERRUN mutants and the mask list on the 1.3 layout. The table gives the 1.3 figures; *ITIC release
-notes* give those of earlier releases. Standard-cell power is at TT with the testbench's activity. SRAM timing and
-power rest on typical-only views, so those figures are estimates. Later commits change documents and add `make
-overrun-port-slacks`; the layouts and views are those of run 36.
+Figures are from `make signoff` on a clean checkout of commit `657a8c6` (run 56), with `--release`. It rebuilt
+and signed off 1.0 (`itic`), 1.1 (`itic-clip`), 1.2 (`itic-spare`) and 1.3 (`itic-overrun`) as before, then
+synthesized the 1.3 sources whole, laid out 1.4 under `build/power`, wrote and read back its views, and ran the
+whole sign-off `itic-power`, the own checks, the spare check, the worst-path report, the power breakdowns of 1.3
+and 1.4, the clock tree picture and the port comparisons against 1.3. The table gives the 1.4 figures, with the
+1.3 figure beside each power figure; *ITIC release notes* give those of earlier releases. Standard-cell power is
+at TT with the testbench's activity. SRAM timing and power rest on typical-only views, so those figures are
+estimates. Later commits change documents and let the 1.4 spare check run after a failed own check (it was then
+run by hand on the run 56 layout); the layouts and views are those of run 56.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS `itic-overrun` with `--release`, 30 checks passed, 4 not applicable | release sign-off |
-| OVERRUN: frozen 1.2 ports, pins, pin order, outline, placement, base layers, clock tree | 0 changes but the flop that joins the tree | 0 changes, `spare_c35_sdfh_1` excepted | release sign-off (frozen) |
-| OVERRUN: cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | release sign-off (goals, frozen) |
-| OVERRUN: nets routed again | at most 27, from run 33 | 27 (9 new, 18 with changed pins, no neighbor) | release sign-off (goals) |
-| OVERRUN: masks that differ from 1.2 | metal and via layers only | M2 to M7 and V1 to V6 | own mask list |
-| OVERRUN: function | equivalent to the synthesized 1.3 RTL | equivalent, every register's next state | release sign-off (equiv) |
-| Spares left: distance from any logic cell to a spare of each type | 25 um | 18.7 um (693 spare and tie cells left, 9 in use) | own spare check |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | 0 ps at 889 ps | +10.35 ps (`det_ready` into the output stage) | release sign-off |
-| Setup at SS, scan shift at 5 ns | 0 ps | +78.8 ps (held APB address into the read data register) | release sign-off |
-| Hold at FF, both modes | 0 ps | +7.6 ps | release sign-off |
-| Detector, sample, neighbor, APB and interrupt port budgets | 578, 400, 400, 2,500 and 445 ps | met, counted from the mean clock arrival, within 1.5 ps of 1.2 | release sign-off (sdc, slack) |
-| Port registers from the mean clock arrival | 44.5 ps (5% of the period) | 18.8 ps | release sign-off (clocks) |
-| Clock-pin slew at TT | 60 ps | 36.4 ps | release sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS `itic-power` with `--release`, 30 checks passed, 4 not applicable | release sign-off |
+| Standard-cell power at full load, sign-off's measure | at most 22.817 mW, 10% under 1.3 | 22.089 mW (1.3: 25.352 mW), -12.9% | release sign-off (goals) |
+| Standard-cell power at full load, own power check at TT | at most 20.09 mW, 10% under 1.3 | 19.691 mW (1.3: 22.320 mW), -11.8% | own power check |
+| Frozen 1.3 ports, pins, pin order, outline | 0 changes | 0 changes | release sign-off (frozen) |
+| Function | equivalent to the synthesized 1.3 RTL, judged by the 1.3 testbench | equivalent; 16 of 16 bench runs pass | release sign-off (equiv, rtl, bench) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | at least +5 ps at 889 ps | +13.35 ps (`det_ready` into the output stage; 1.3: +10.35 ps) | release sign-off |
+| Setup at SS, scan shift at 5 ns | at least +5 ps | +132.0 ps (held APB address into the read data register) | release sign-off |
+| Hold at FF, both modes | at least +5 ps | +7.0 ps (1.3: +7.6 ps) | release sign-off |
+| Detector, sample, neighbor, APB and interrupt port budgets | 578, 400, 400, 2,500 and 445 ps | met, counted from the mean clock arrival | release sign-off (sdc, slack) |
+| Port registers from the mean clock arrival | 44.5 ps (5% of the period) | 12.0 ps | release sign-off (clocks) |
+| Clock-pin slew at TT | 60 ps | 42.4 ps | release sign-off |
 | Pass length | 560 cycles | 532 cycles | testbench workload run |
 | Latency, final pass's first read to the first word at the port | 8 cycles | 5 cycles | testbench workload run, own metrics check |
-| Static IR drop, SRAMs at 4 and 2 mW | 3% | 1.34% (VDD), 1.30% (VSS) | release sign-off |
-| Outline | rectangle, 1.6:1, 53%, die at most 18,756 um2 | die 173.232 x 108.270 um (18,755.8 um2), core 169.776 x 106.110 um, 1.600, 53.1% at the floorplan | own metrics check, release sign-off (goals) |
+| Static IR drop, SRAMs at 4 and 2 mW | 3% | 1.31% (VDD), 1.25% (VSS) | release sign-off |
+| Outline | rectangle, 1.6:1, 53%, die at most 18,756 um2 | the frozen 1.0 outline: die 173.232 x 108.270 um (18,755.8 um2), core 169.776 x 106.110 um, 1.600, 53.1% for the 1.0 netlist; the 1.4 netlist fills it to 50.2% | own metrics and floorplan checks, release sign-off (goals) |
 | Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | release sign-off (routing) |
-| Placed cells | about 50,000 | 44,743 at TAPS 20, the largest accepted, 702 of them spares and ties | own spare check |
-| SLVT share | 28% | 11.2% (5,031 of 44,743 cells) | own metrics check |
-| Idle power | 15% of full load | 4.7% (1.055 of 22.320 mW) | own power check |
-| One-neighbor pass power | 60% of full load | 56.5% (12.610 of 22.320 mW) | own power check |
-| Flops behind clock gates | 90% | 94.0% (5,266 of 5,604, the 77 unused spare flops apart) | own power check |
-| Scan chains | 16, full scan | 16 chains shift, 368 to 370 clk flops each (chain 3 grew by the OVERRUN flop), 69 on pclk | own scan check |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, by the design's own bench alone as the release bars count; 13 of 13 hand-made OVERRUN mutants | release sign-off, `make overrun-mutants` |
+| Placed cells | about 50,000, at most 100,000 | 44,746 at TAPS 20, 684 of them spares and ties | release sign-off (placement) |
+| Spares: distance from any logic cell to a spare of each type | 25 um | 18.8 um (38 clusters, 684 spare and tie cells, none in use) | own spare check |
+| SLVT share | 28% | 16.1% (7,187 of 44,746 cells) | own metrics check |
+| Idle power | 15% of full load | 5.0% (0.990 of 19.691 mW; 1.3: 4.7%) | own power check |
+| One-neighbor pass power | 60% of full load | 56.7% (11.174 of 19.691 mW; 1.3: 56.5%) | own power check |
+| Flops behind clock gates | 90% | 94.0% (5,266 of 5,604, the 76 unused spare flops apart) | own power check |
+| Scan chains | 16, full scan | 16 chains shift, 15 of 369 clk flops and one of 69 pclk flops | own scan check |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, by the design's own bench alone as the release bars count | release sign-off |
+| Views read back | own views check | fails: the Liberty model is up to 16.7 ps more pessimistic than the flat timing of the views on input hold (see Open); the class slacks agree with the sign-off within 10 ps | own views check |
 
+*Power recovery* in `runs/` gives the breakdown of 1.3, each trial build and the sign-off of 1.4 against 1.3.
 *OVERRUN ECO* in `runs/` gives the worst setup and hold path of each timing class on the 1.3 layout against 1.2,
 *Spare cell ECO* those of 1.2 against 1.1, *CLIP functional ECO* those of 1.1 against 1.0, and *Closure and
 release sign-off* those of run 21.
 
+## Releases
+
+Each release's final DEF and GDS, by the first 16 digits of their sha256 checksums, as the release run of 1.4
+(run 56) rebuilt them. The GDS is written without the build time, so a rebuild of one DEF gives the same bytes.
+
+| Release | Commit | Release run | Final DEF | Final GDS |
+| --- | --- | --- | --- | --- |
+| 1.0 | `a1ef355` | 21 | `58b81f8f98b1116b` | `27952d7a6ffc9200` |
+| 1.1 | `996d1b8` | 27 | `2ddb4dc2374fd6dd` | `5cc537f3818312db` |
+| 1.2 | `a31a732` | 31 | `2d7ed7abdb8aa5a2` | `f594b7993eb3dcbd` |
+| 1.3 | `1ebf685` | 36 | `ab6ba4210d955746` | `26222bb537deab34` |
+| 1.4 | `657a8c6` | 56 | `f43f20678dcb5184` | `9ed751e39b4dbcba` |
+
 ## Status
+
+Release 1.4 is signed off by the sign-off command, and its power, latency and scan checks pass; its own views check fails (see Open). In run 56, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`, `itic-clip`, `itic-spare`, `itic-overrun` and `itic-power` under the release bars, the own checks passed on the 1.0 to 1.3 layouts and on 1.4 but for the views check, and the command exited with status 2 for that check. It synthesizes the 1.3
+sources whole (`make power-final power-views`) and lays them out with `flow/power_settings.tcl` read after the
+flow's own settings, so the 1.0 to 1.3 builds and their DEF checksums stay as they were. The power comes from the
+layout alone: synthesis and repair take the small xp33 to x1p5 drives and the hold delay cells that 1.0 kept out,
+the clock leaves aim at a slower slew with BUFx2 among them, the placement is denser and the spares are placed with
+the design. *ITIC specification*, section Power, gives the breakdown of 1.3 and 1.4 (`make power-breakdown`,
+`make power-doc`) and the plan, each change with its estimate and what the trial builds measured. Three changes
+that the trials found worth less than 2% (a power recovery pass, the layout tool's power pricing, synthesis that
+prices switching) were left out. No RTL patch was made, so 1.4 is judged by exactly the 1.3 testbench and
+equivalence holds it to the synthesized 1.3 RTL.
 
 Release 1.3 is signed off: in run 36, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`,
 `itic-clip`, `itic-spare` and `itic-overrun` under the release bars, and the own checks passed on all four
@@ -108,8 +135,15 @@ die area as a goal. A later RTL change needs a reason from a report, a review or
 
 Closed:
 
-- every target in the table above, with the sign-off verdict SIGNOFF PASS under the release bars for 1.0, 1.1, 1.2
-  and 1.3;
+- every target in the table above but the views check of 1.4, with the sign-off verdict SIGNOFF PASS under the
+  release bars for 1.0, 1.1, 1.2, 1.3 and 1.4;
+- release 1.4: the power breakdown of 1.3 and 1.4 by group, unit, flavor and drive (its table generator seen to
+  refuse a wrong header, a missing row and groups that miss the total, `make power-table-bad`), the recovery plan
+  with each change's estimate and measured saving, the standard-cell power goal in `itic-power`, the 1.3 port
+  figures against 1.4 (port-group slacks, Liberty port figures and clock insertion), the pictures of the 1.4 units
+  and clock tree (`make clock-picture-bad` shows the tree walk failing on a cut clock pin, an empty tree, a broken
+  and a missing DEF), spares placed with the design and the spare check on them, 16 scan chains stitched afresh,
+  and the GDS written without the build time, so that each release's GDS checksum repeats (*ITIC release notes*);
 - release 1.3: OVERRUN as a metal-only ECO on the 1.2 spares, with the gate mapping reviewed before the ECO's first
   run (findings V1 to V7 in *ITIC design review*), the mapping table of the spares in use, the mask list of
   the change (`make mask-list`, seen to fail on a moved cell, a base shape, a pin shape, M1 inside a cell, an
@@ -135,16 +169,25 @@ Closed:
 - the hand-off views (GDS, LEF, SS and FF Liberty, scan-inserted netlist, SS and FF SPEF, SDC of both modes at
   both corners), read back as a macro in a wrapper within 7.4 ps of the block's sign-off (*Hand-off views and
   their read-back*);
-- CI: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the
-  placed netlist, the early sign-off and the floorplan and scan check, for 1.0 and for 1.4.
+- CI: lock, design, bench, coverage and mutants, the flow of 1.4 through placement with its checks, equivalence of
+  the placed netlist, the early sign-off and the floorplan and scan check.
 
 Open:
 
-- 1.4: the floorplan check in CI fails on the 1.4 placement, whose synthesized cells, taps and SRAMs fill 50.1% of
-  the 1.3 core, under the 53% (within 1 point) that the outline was sized for. The cells shrank when the 1.4
-  settings let the smallest drives in (52.9% for 1.0 in the same run).
-- 1.4: the placed checks of the flow do not know spare cells, so CI passes their count of unclocked register pins
-  to the spare clock check. That rule belongs in the placed checks themselves.
+- 1.4: the views check fails. Read back as a macro, the Liberty model is up to 16.7 ps (SS) and 8.9 ps (FF) more
+  pessimistic than the flat timing of the views on the hold of `smp_data`, `apb_psel` and `apb_penable`, beyond
+  the check's 6 ps; the class slacks agree with the sign-off within 10 ps. Keeping the port buffers BUFx2, leaving
+  the hold delay cells out and keeping BUFx2 off the clock leaves each left it (runs 53 to 55). It stands in
+  `signoff/pending`.
+- 1.4: the clock tree keeps 1.3's depth (seven to nine levels, 256 ps of insertion at SS), which the tree builder
+  sets from the two levels of clock gates. A shallower tree and an RTL patch that gates the upper accumulator bits
+  were judged and not made (*ITIC specification*, section Power).
+- 1.4: the outline is the frozen 1.0 outline, which the 1.4 netlist fills to 50.2%; the die does not shrink.
+- 1.4: CI runs the flow through placement, equivalence, the early sign-off and the floorplan check on 1.4 in place
+  of 1.0, because with both CI took 19 of its 20 minutes; `make signoff` still rebuilds and signs off 1.0.
+- 1.4: the placed checks of the flow count the tied clock pins of unused spare flops as unclocked register pins,
+  so CI passes that count to `scripts/check_spare_clocks.tcl`, which accepts it only when every pin listed is such
+  a spare's. The rule belongs in the placed checks.
 - 1.3: in the configuration's list of 12 bench runs, `test=overrun` takes the place of the one-neighbor workload
   run, which still runs in the bound bench and the own power check.
 - 1.3: a PENDING clear taken in the cycle in which a segment ends with PENDING at 1 sets OVERRUN, as the
@@ -155,9 +198,11 @@ Open:
 - The testbench's `random_coefs` task has no `begin` and `end` around its loop body, so each call draws the
   index repeatedly but writes one coefficient. It stands in the frozen 1.0 bench and the patched copies; fixing it
   would change the stimulus of every run, so it is left as is.
-- Two builds of the same DEF give GDS files with different checksums, because the library header holds the time
-  of writing (byte 18 differs); `strmcmp` found the 1.3 GDS of runs 35 and 36 equal. The layer table and the mask
-  list name the checksums of the files they read.
+- 1.4: `scripts/power_breakdown.tcl` repeats the search for spares in use of `scripts/power.tcl`,
+  `scripts/clock_picture.py` ten lines of the legend drawing of `scripts/unit_picture.py`, `scripts/lib_ports.py`
+  the file checksum of `scripts/mask_list.py`, and `scripts/power_table.py`, `mk/power.mk` and the 1.4 steps of
+  `mk/ci.mk` the shape of the tables and recipes of `scripts/leaf_table.py`, `mk/spare.mk` and the 1.0 steps;
+  `flow/spare_clusters.tcl` keeps the cell locking of `flow/eco.tcl` that `flow/spare_eco.tcl` had.
 - 1.3: `scripts/leaf_clocks.tcl` repeats the input checks and library reading of `scripts/clock_insertion.tcl`,
   `flow/overrun_eco.tcl` the rerouting of touched nets of `flow/clip_eco.tcl` and a driver walk of the same shape
   as `scripts/scan_shift.tcl`, and `mk/overrun.mk` the shape of the sources and sign-off recipes of `mk/clip.mk`
@@ -201,20 +246,21 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, floorplan and
-placement with their checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed
-DEF, and the floorplan and scan check. It also patches the sources for release 1.1, runs the ECO
-configuration's lock and design, and runs the hand-made CLIP mutants and their bad case. For release 1.2 it runs
-the spare configuration's lock and design checks and shows the spare check and the scan check's spare rules
-failing on their bad cases. For release 1.3 it runs the lock, design and bench of `itic-overrun`, whose bench
-holds the CLIP runs and takes the place of the 1.1 bench in CI (`make signoff` still runs every bench), the
-OVERRUN mutants and their bad case, and the mask list's bad case. For release 1.4 it runs the lock and design of
-`itic-power`, the 1.4 flow through placement with the same checks as that of 1.0, equivalence of the 1.4 placed
-netlist with the 1.3 RTL, the early sign-off on the 1.4 placed DEF, and the floorplan and scan check on it. The
-unused spares that 1.4 places with the design have their clock pins on tie cells, which the placed checks count
-as unclocked register pins. `scripts/check_spare_clocks.tcl` accepts that failure alone, and only when every pin
-listed is the tied clock pin of an unused spare flop. On a clean clone of `00c702b` with an empty HOME it took
-19.0 minutes on this machine, and 21 of 22 steps passed (see Open). Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks of 1.0. It patches the sources
+for release 1.1, runs the ECO configuration's lock and design, and runs the hand-made CLIP mutants and their bad
+case. For release 1.2 it runs the spare configuration's lock and design checks and shows the spare check and the
+scan check's spare rules failing on their bad cases. For release 1.3 it runs the lock, design and bench of
+`itic-overrun`, whose bench holds the CLIP runs and takes the place of the 1.1 bench in CI (`make signoff` still
+runs every bench), the OVERRUN mutants and their bad case, and the mask list's bad case. For release 1.4 it runs
+the lock and design of `itic-power`, the bad cases of the power table, the clock tree walk and the Liberty port
+comparison, and the 1.4 flow through synthesis, floorplan and placement with their checks, equivalence of the
+placed netlist with the 1.3 RTL, the early sign-off on the placed DEF and the floorplan and scan check. The 1.4
+flow takes the place of the 1.0 flow in CI, because with both CI took 19 of its 20 minutes; `make signoff` still
+builds every release. The unused spares that 1.4 places with the design have their clock pins on tie cells, which
+the placed checks count as unclocked register pins, and `scripts/check_spare_clocks.tcl` accepts that failure
+alone, and only when every pin listed is the tied clock pin of an unused spare flop. On a clean clone of `38981ef`
+with an empty HOME it took 18.9 minutes on this machine with a sign-off and trial builds running beside it, and
+21 of 21 steps passed. Other targets:
 
 | Target | Result |
 | --- | --- |
@@ -222,7 +268,7 @@ listed is the tied clock pin of an unused spare flop. On a clean clone of `00c70
 | `make eco` | the post-route ECO stage: the routed layout extracted and timed in both modes at SS and FF, repaired where it fails, in `build/eco/` |
 | `make final views` | the routed GDS, DEF and netlist in `build/final/`, and the LEF, netlist, SS and FF Liberty and SPEF, and the SDC of each mode and corner in `build/views/` |
 | `make views-check` | the views read back: the LEF against the DEF, each written SDC against the flow's timing, and the LEF and Liberty as a macro against the block's own timing and the sign-off reports in `build/signoff/` |
-| `make signoff` | the whole flow and the views, `signoff run signoff/itic.toml`, the own checks and the worst-path report |
+| `make signoff` | the whole flow and the views, `signoff run signoff/itic.toml`, the own checks and the worst-path report, then the sign-off and checks of releases 1.1 to 1.4 |
 | `make unit-boxes unit-picture` | each unit's box on the routed layout in `build/final/units.log`, and the picture of the placed units in `build/final/itic_units.png`, which `make doc-picture` copies to `doc/layout.png` |
 | `make doc-figures` | the tables of pins, supply straps, obstructions and clock insertion in `doc/generated/`, from the final layout and views |
 | `make clip-final clip-views` | release 1.1: the patched sources, the patched synthesis, the ECO on `build/final/itic.odb`, its repair and fill, and the views, all under `build/clip/` |
@@ -237,6 +283,11 @@ listed is the tied clock pin of an unused spare flop. On a clean clone of `00c70
 | `make overrun-sim`, `make overrun-mutants` | every run of the 1.3 bench on the patched RTL; 13 hand-made mutants of the OVERRUN logic, each of which must fail the bench |
 | `make mask-list` | every layer of the 1.3 GDS against the 1.2 GDS, failing where a base layer, a pin shape or M1 inside a cell differs; `make mask-doc` writes the table into `doc/generated/` |
 | `make overrun-doc`, `make overrun-leaves`, `make overrun-rerouted`, `make overrun-port-slacks` | the tables of the spares in use, the masks and the clock leaves for the integration notes; the clock leaves alone; the nets that the ECO routed again; the worst slack of each port group, 1.2 against 1.3 |
+| `make power-final power-views` | release 1.4: the 1.3 sources synthesized whole and laid out afresh with `flow/power_settings.tcl`, fill, GDS and the views, all under `build/power/` |
+| `make power-signoff` | `signoff run signoff/itic_power.toml`, the own checks with the spare check, the worst-path report, the power breakdowns of 1.3 and 1.4, the pictures, the Liberty port figures and the port-group slacks of 1.3 against 1.4 (`make signoff` runs it after 1.3) |
+| `make power-breakdown`, `make power-doc` | the standard-cell power of a final layout at full load by group, unit, flavor and drive (`BREAKDOWN_BUILD=build/overrun` for 1.3); the tables of 1.3 against 1.4 in `doc/generated/power_breakdown.rst` |
+| `make power-pictures`, `make clock-picture` | the pictures of the 1.4 units and clock tree in `build/power/final/`; the clock tree of any final layout |
+| `make power-port-slacks` | the worst slack of each port group in the 1.3 and 1.4 sign-offs, as a table in `doc/generated/power_port_slacks.rst` |
 | `make lib-ports`, `make lib-ports-bad` | the worst setup, hold, clock to output and input capacitance figures of each port group, and the clock insertion, in the SS and FF Liberty views of 1.3 (`build/overrun/views`) against 1.4 (`build/power/views`), as a table in `doc/generated/lib_ports.rst`; the comparison refusing a missing pin, a broken table, a missing group, a cut-off file and a missing file in `tests/cases/lib_ports_bad` |
 | `make gds-layers` | the table of the final GDS's layers, each marked base or metal from the kit's layer map |
 | `make clip-mutants` | nine hand-made mutants of the CLIP logic, each run with `test=clip` and then `test=same_cycle` on the patched sources, each of which must fail the bench |
@@ -260,7 +311,7 @@ four main tools stands in `tools/`.
 | `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
 | `eco/` | releases 1.1 and 1.3: the patches to the RTL, model and testbench, the CLIP ECO logic and its constraints, the ECO configurations' design files, and the hand-made mutants of the CLIP and OVERRUN logic |
 | `constraints/` | the SDC of the functional and scan shift modes |
-| `flow/` | the layout scripts, one file a stage, with their settings, the CLIP, spare and OVERRUN ECOs included |
+| `flow/` | the layout scripts, one file a stage, with their settings, the CLIP, spare and OVERRUN ECOs and the settings of release 1.4 included |
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `scripts/`, `mk/`, `tests/cases/` | the project's own checks, their make targets and the bad inputs they must reject |
