@@ -82,16 +82,19 @@ Each release's final DEF and GDS, by the first 16 digits of their sha256 checksu
 
 ## Status
 
-Release 1.4 is signed off by the sign-off command, and its power, latency and scan checks pass; its own views check fails (see Open). In run 56, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`, `itic-clip`, `itic-spare`, `itic-overrun` and `itic-power` under the release bars, the own checks passed on the 1.0 to 1.3 layouts and on 1.4 but for the views check, and the command exited with status 2 for that check. It synthesizes the 1.3
-sources whole (`make power-final power-views`) and lays them out with `flow/power_settings.tcl` read after the
+Release 1.4 is signed off by the sign-off command, and its power, latency and scan checks pass; its own views check
+fails (see Open). In run 56, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`, `itic-clip`,
+`itic-spare`, `itic-overrun` and `itic-power` under the release bars, the own checks passed on the 1.0 to 1.3
+layouts and on 1.4 but for the views check, and the command exited with status 2 for that check. It synthesizes the
+1.3 sources whole (`make power-final power-views`) and lays them out with `flow/power_settings.tcl` read after the
 flow's own settings, so the 1.0 to 1.3 builds and their DEF checksums stay as they were. The power comes from the
 layout alone: synthesis and repair take the small xp33 to x1p5 drives and the hold delay cells that 1.0 kept out,
 the clock leaves aim at a slower slew with BUFx2 among them, the placement is denser and the spares are placed with
-the design. *ITIC specification*, section Power, gives the breakdown of 1.3 and 1.4 (`make power-breakdown`,
-`make power-doc`) and the plan, each change with its estimate and what the trial builds measured. Three changes
-that the trials found worth less than 2% (a power recovery pass, the layout tool's power pricing, synthesis that
-prices switching) were left out. No RTL patch was made, so 1.4 is judged by exactly the 1.3 testbench and
-equivalence holds it to the synthesized 1.3 RTL.
+the design. *ITIC specification*, section Power, gives the breakdown of 1.3 and 1.4 (`make power-breakdown`, `make
+power-doc`) and the plan, each change with its estimate and what the trial builds measured. Three changes that the
+trials found worth less than 2% (a power recovery pass, the layout tool's power pricing, synthesis that prices
+switching) were left out. No RTL patch was made, so 1.4 is judged by exactly the 1.3 testbench and equivalence
+holds it to the synthesized 1.3 RTL.
 
 Release 1.3 is signed off: in run 36, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`,
 `itic-clip`, `itic-spare` and `itic-overrun` under the release bars, and the own checks passed on all four
