@@ -261,9 +261,9 @@ placed netlist with the 1.3 RTL, the early sign-off on the placed DEF and the fl
 flow takes the place of the 1.0 flow in CI, because with both CI took 19 of its 20 minutes; `make signoff` still
 builds every release. The unused spares that 1.4 places with the design have their clock pins on tie cells, which
 the placed checks count as unclocked register pins, and `scripts/check_spare_clocks.tcl` accepts that failure
-alone, and only when every pin listed is the tied clock pin of an unused spare flop. On a clean clone of `38981ef`
-with an empty HOME it took 18.9 minutes on this machine with a sign-off and trial builds running beside it, and
-21 of 21 steps passed. Other targets:
+alone, and only when every pin listed is the tied clock pin of an unused spare flop. On a clean clone of `de4a85d`
+with an empty HOME it took 14.3 minutes on this machine, and 21 of 21 steps passed (18.9 minutes on `38981ef`
+with a sign-off and trial builds running beside it). Other targets:
 
 | Target | Result |
 | --- | --- |
