@@ -32,7 +32,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the functional constraints
-read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC_FILE)
+# A speed grade's constraints read those of the block from the folder above, which must be named to the reader.
+set sdc_dirs {}
+foreach dir $::env(SDC_INCLUDE_DIR) {
+  lappend sdc_dirs -read_dir $dir
+}
+read_sdc {*}$sdc_dirs $::env(SDC_FILE)
 
 # Build the netlist
 synthesize -stages $out_dir/stages
