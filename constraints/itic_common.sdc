@@ -24,20 +24,23 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Asynchronous resets
+if {![info exists itic_clk_period]} {
+  set itic_clk_period 889
+}
 
-# Bound both resets to 889 ps, one functional clk period, so that a release reaches every first
+# Bound both resets to one functional clk period, so that a release reaches every first
 # synchronizer stage within one cycle of the others.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $itic_clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Cut hold from the resets, because the synchronizers sample them at any phase.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
 
-# Bound every crossing to 889 ps, one functional clk period. The APB request and acknowledge pass
+# Bound every crossing to one functional clk period. The APB request and acknowledge pass
 # two-stage synchronizers, and the held address, write data and read data stay stable for at least two
 # destination cycles before they are used, so the bound keeps each bus settled ahead of its strobe.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $itic_clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $itic_clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Cut hold between the two clocks, because they have no phase relation and the synchronizers absorb it.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -3,7 +3,11 @@
 set_units -time ps -capacitance fF
 
 # Define the clocks
-create_clock -name clk -period 889 [get_ports clk]
+# A speed grade's constraints set itic_clk_period before they read this file.
+if {![info exists itic_clk_period]} {
+  set itic_clk_period 889
+}
+create_clock -name clk -period $itic_clk_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 # Hold the scan muxes and the clock gates' test enables, so that shift paths are timed only in shift mode.
@@ -55,4 +59,4 @@ set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[15]}]
 
 # Bound the scan outputs to one clk period, because the last flop of a chain carries no data that leaves
 # the block in this mode and has no budget of its own.
-set_max_delay 889 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $itic_clk_period -ignore_clock_latency -to [get_ports scan_out*]

@@ -3,6 +3,7 @@
 PATHS_DEF ?= $(BUILD)/final/$(DESIGN).def
 PATHS_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 PATHS_DIR ?= $(BUILD)/paths
+PATHS_SDC_DIR ?= constraints
 PATHS_JOBS ?= 2
 PATHS_THREADS ?= 1
 PATHS_SESSIONS := SS_func FF_func SS_shift FF_shift
@@ -22,7 +23,7 @@ $(PATHS_DIR)/%.tsv: FORCE
 	@rm -f $@
 	@echo "paths: timing $(subst _, in ,$(notdir $*)), log in $(@:.tsv=.log)"
 	@PATHS_CORNER=$(firstword $(subst _, ,$(notdir $*))) PATHS_MODE=$(lastword $(subst _, ,$(notdir $*))) PATHS_DEF=$(PATHS_DEF) \
-	  PATHS_SPEF=$(PATHS_SPEF_DIR)/$(firstword $(subst _, ,$(notdir $*))).spef PATHS_OUT=$(@:.tsv=) \
+	  PATHS_SPEF=$(PATHS_SPEF_DIR)/$(firstword $(subst _, ,$(notdir $*))).spef PATHS_OUT=$(@:.tsv=) PATHS_SDC_DIR=$(PATHS_SDC_DIR) \
 	  openroad -no_init -no_splash -threads $(PATHS_THREADS) -exit scripts/path_classes.tcl > $(@:.tsv=.log) 2>&1; \
 	  status=$$?; grep "^paths:" $(@:.tsv=.log); exit $$status
 

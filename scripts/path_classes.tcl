@@ -7,7 +7,11 @@ set mode $::env(PATHS_MODE)
 set def_file $::env(PATHS_DEF)
 set spef_file $::env(PATHS_SPEF)
 set out_base $::env(PATHS_OUT)
-set sdc_file constraints/itic_$mode.sdc
+set sdc_dir constraints
+if {[info exists ::env(PATHS_SDC_DIR)]} {
+  set sdc_dir $::env(PATHS_SDC_DIR)
+}
+set sdc_file $sdc_dir/itic_$mode.sdc
 
 # Choose the check of the corner
 set checks {SS max FF min}
