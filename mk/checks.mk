@@ -24,7 +24,8 @@ BENCH_SOURCES := $(SOURCE_DIR)/tb/itic_bench_probe.sv $(SOURCE_DIR)/tb/itic_tb.s
 WORKLOAD_FILES = $(SOURCE_DIR)/model/itic_model_pkg.sv sim/itic_sram_probe.sv $(BENCH_SOURCES) $(CHECK_NETLIST) \
   $(CELL_MODELS) sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
 WORKLOADS := full one idle
-CLK_PERIOD_NS := 0.889
+CLK_PERIOD_NS ?= 0.889
+POWER_FULL_LIMIT_MW ?=
 
 OWN_CHECKS := scan-check four-state-check power-check metrics-check
 BAD_CHECKS := scan-check-bad scan-spare-check-bad four-state-check-bad power-check-bad metrics-check-bad
@@ -112,7 +113,8 @@ ACTIVITY_DIR ?= $(CHECKS_DIR)/workload
 power-check: $(foreach load,$(WORKLOADS),$(ACTIVITY_DIR)/$(load).saif)
 	@$(call require,$(CHECK_DEF),power)
 	@mkdir -p $(CHECKS_DIR)/power
-	@CHECK_DEF=$(CHECK_DEF) CHECK_ACTIVITY=$(ACTIVITY_DIR) CHECK_OUT=$(CHECKS_DIR)/power $(OPENROAD_CHECK) scripts/power.tcl \
+	@CHECK_DEF=$(CHECK_DEF) CHECK_ACTIVITY=$(ACTIVITY_DIR) CHECK_OUT=$(CHECKS_DIR)/power POWER_FULL_LIMIT_MW=$(POWER_FULL_LIMIT_MW) \
+	  $(OPENROAD_CHECK) scripts/power.tcl \
 	  > $(CHECKS_DIR)/power/power.log 2>&1; status=$$?; grep "^power:" $(CHECKS_DIR)/power/power.log; exit $$status
 
 # SLVT share, utilization, aspect and latency
@@ -160,7 +162,7 @@ four-state-check-bad:
 	$(call expect_failure,four-state-check,$(BAD_CASES)/four_state_bad,SYNTH_NETLIST=$(BAD_CASES)/four_state_bad/itic.sv CHECK_NETLIST=$(BAD_CASES)/four_state_bad/itic.sv)
 
 power-check-bad:
-	$(call expect_failure,power-check,$(BAD_CASES)/power_bad,ACTIVITY_DIR=$(BAD_CASES)/power_bad)
+	$(call expect_failure,power-check,$(BAD_CASES)/power_bad,ACTIVITY_DIR=$(BAD_CASES)/power_bad POWER_FULL_LIMIT_MW=1.0)
 
 metrics-check-bad:
 	$(call expect_failure,metrics-check,$(BAD_CASES)/metrics_bad,CHECK_DEF=$(BAD_CASES)/metrics_bad/itic.def OUTLINE_DEF=$(BAD_CASES)/metrics_bad/itic.def LATENCY_LOG=$(BAD_CASES)/metrics_bad/workload.log)

@@ -6,7 +6,8 @@ VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 VIEW_FILES = $(BUILD)/final/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc $(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).figures))
-VIEWS_ENV = DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) SIGNOFF_TIMING=$(SIGNOFF_TIMING)
+VIEWS_ENV = DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+  CLK_PERIOD_NS=$(CLK_PERIOD_NS)
 
 .PHONY: views-check views-check-bad
 

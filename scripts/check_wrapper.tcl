@@ -25,7 +25,7 @@ set classes {
   irq_out  clk  445  output {irq}
 }
 set unbudgeted {clk pclk rst_n presetn scan_en scan_in* scan_out*}
-set periods {clk 889 pclk 5000}
+set periods [list clk [expr {round(1000.0 * $::env(CLK_PERIOD_NS))}] pclk 5000]
 
 # Set the tolerances
 # Against the flat timing of the same views the model may be pessimistic by a

@@ -323,6 +323,15 @@ foreach {workload limit} $ratio_limits {
   puts [format "power: %s %s %.3f mW is %.1f%% of full load %.3f mW (at most %.0f%%)" $verdict $workload \
       [dict get $power $workload] $ratio $full_mw $limit]
 }
+# Judge full load against a release's own limit, where it has one
+if {[info exists ::env(POWER_FULL_LIMIT_MW)] && $::env(POWER_FULL_LIMIT_MW) ne ""} {
+  set full_limit $::env(POWER_FULL_LIMIT_MW)
+  set verdict [expr {$full_mw <= $full_limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts [format "power: %s full load %.3f mW (at most %.2f mW)" $verdict $full_mw $full_limit]
+}
 set verdict [expr {$gated_share >= $gated_limit ? "PASS" : "FAIL"}]
 if {$verdict eq "FAIL"} {
   incr failures
