@@ -187,8 +187,8 @@ sim:
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
-# Sign-off and the project's own checks of 1.0, of the CLIP, spare and OVERRUN ECOs and of release 1.4, each run
-# whatever the others give
+# Sign-off and the project's own checks of 1.0, of the CLIP, spare and OVERRUN ECOs and of releases 1.4 and 1.5,
+# each run whatever the others give
 # The sign-off applies the release bars, under which nothing may be open; give SIGNOFF_RELEASE= for a working run.
 SIGNOFF_RELEASE ?= --release
 signoff: $(BUILD)/final/$(DESIGN).gds views
@@ -200,11 +200,12 @@ signoff: $(BUILD)/final/$(DESIGN).gds views
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	$(MAKE) --no-print-directory overrun-signoff || status=1; \
 	$(MAKE) --no-print-directory power-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
-	  $(BUILD)/views $(BUILD)/equivalence $(BUILD)/clip $(BUILD)/spare $(BUILD)/overrun $(BUILD)/power
+	  $(BUILD)/views $(BUILD)/equivalence $(BUILD)/clip $(BUILD)/spare $(BUILD)/overrun $(BUILD)/power $(BUILD)/fast
 
 FORCE:
 

@@ -5,14 +5,16 @@ CHECK_RUN = openroad -no_init -no_splash -threads $(SIGNOFF_JOBS) -exit
 BAD_LAYOUT := tests/cases/floorplan_bad
 
 # Steps
-# The flow through placement runs on 1.4 alone, in place of that of 1.0 (ci-flow, equivalence, ci-early and
-# floorplan-check): with both, CI took 19 of its 20 minutes. make signoff still rebuilds and judges every release.
+# The flow through placement runs on the 1.5 grade alone, in place of those of 1.0 and 1.4 (ci-flow, equivalence,
+# ci-early and floorplan-check): with two of them, CI took 19 of its 20 minutes. make signoff still rebuilds and
+# judges every release.
 CI_STEPS := ci-bench ci-overrun-bench ci-clip-design ci-spare-design ci-power-design spare-check-bad scan-spare-check-bad \
   clip-mutants-bad clip-mutants overrun-mutants-bad overrun-mutants mask-list-bad floorplan-check-bad spare-clocks-check-bad \
-  power-table-bad clock-picture-bad lib-ports-bad ci-power-flow ci-power-equivalence ci-power-early ci-power-floorplan-check
+  power-table-bad clock-picture-bad lib-ports-bad ci-fast-design ci-fast-flow ci-fast-equivalence ci-fast-early ci-fast-floorplan-check
 
 .PHONY: ci ci-bench ci-early floorplan-check floorplan-check-bad ci-power-design ci-power-flow ci-power-equivalence \
-        ci-power-early ci-power-floorplan-check spare-clocks-check-bad
+        ci-power-early ci-power-floorplan-check spare-clocks-check-bad placed-checks ci-fast-design ci-fast-flow \
+        ci-fast-equivalence ci-fast-early ci-fast-floorplan-check
 
 # Run the steps in order and stop at the first failure
 ci:
@@ -61,17 +63,20 @@ ci-power-design: overrun-sources
 # register pins. The spare clock check then passes the run only if that is its one failure and every pin listed is
 # the tied clock pin of an unused spare flop.
 POWER_PLACED = $(POWER)/place
-POWER_FLOW_ENV = BUILD_DIR=$(abspath $(POWER)) FLOW_SETTINGS=$(POWER_SETTINGS)
 
-ci-power-flow: power-place
-	@rm -f $(POWER_PLACED)/checks.log $(POWER_PLACED)/check_setup.rpt
-	@echo "placed checks: running on $(POWER_PLACED)/$(DESIGN).odb"
-	@$(POWER_FLOW_ENV) $(call layout_run,flow/checks.tcl,$(POWER_PLACED)/checks.log) > /dev/null 2>&1 || true
-	@grep "^check:" $(POWER_PLACED)/checks.log || true
-	@CHECK_LOG=$(POWER_PLACED)/checks.log CHECK_SETUP_REPORT=$(POWER_PLACED)/check_setup.rpt CHECK_DEF=$(POWER_PLACED)/$(DESIGN).def \
-	  $(CHECK_RUN) scripts/check_spare_clocks.tcl > $(POWER_PLACED)/spare_clocks.log 2>&1; \
-	  status=$$?; grep "^spare clocks:" $(POWER_PLACED)/spare_clocks.log; exit $$status
-	@$(call log_check,$(POWER_PLACED)/checks.log $(POWER)/floorplan/floorplan.log $(POWER_PLACED)/place.log)
+ci-power-flow: overrun-sources
+	$(POWER_MAKE) placed-checks
+
+# Placed checks of the build folder and settings given
+placed-checks: $(BUILD)/place/$(DESIGN).odb
+	@rm -f $(BUILD)/place/checks.log $(BUILD)/place/check_setup.rpt
+	@echo "placed checks: running on $(BUILD)/place/$(DESIGN).odb"
+	@$(call layout_run,flow/checks.tcl,$(BUILD)/place/checks.log) > /dev/null 2>&1 || true
+	@grep "^check:" $(BUILD)/place/checks.log || true
+	@CHECK_LOG=$(BUILD)/place/checks.log CHECK_SETUP_REPORT=$(BUILD)/place/check_setup.rpt CHECK_DEF=$(BUILD)/place/$(DESIGN).def \
+	  $(CHECK_RUN) scripts/check_spare_clocks.tcl > $(BUILD)/place/spare_clocks.log 2>&1; \
+	  status=$$?; grep "^spare clocks:" $(BUILD)/place/spare_clocks.log; exit $$status
+	@$(call log_check,$(BUILD)/place/checks.log $(BUILD)/floorplan/floorplan.log $(BUILD)/place/place.log)
 
 # Equivalence of the 1.4 placed netlist with the 1.3 RTL
 ci-power-equivalence: overrun-sources
@@ -98,3 +103,20 @@ spare-clocks-check-bad:
 	  else echo "not rejected: $$line"; missing=1; fi; \
 	done < $(SPARE_CLOCKS_CASE)/expected.txt; \
 	test $$missing -eq 0
+
+# Release 1.5: lock and design, then its flow through placement, equivalence with the patched RTL, early sign-off
+# and the floorplan and scan check
+ci-fast-design: fast-sources
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci-fast-design
+
+ci-fast-flow: fast-sources
+	$(FAST_MAKE) placed-checks
+
+ci-fast-equivalence: fast-sources
+	$(FAST_MAKE) equivalence
+
+ci-fast-early: fast-place
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --early $(FAST)/place/$(DESIGN).def --out $(BUILD)/signoff/ci-fast-early
+
+ci-fast-floorplan-check: fast-sources
+	$(FAST_MAKE) floorplan-check

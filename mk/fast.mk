@@ -42,3 +42,52 @@ fast-final: fast-sources
 
 fast-views: fast-final
 	$(FAST_MAKE) views
+
+# Pictures of the placed units and of the clock tree
+fast-pictures: fast-final
+	$(FAST_MAKE) unit-picture clock-picture
+
+# Sign-off of the grade and its own checks
+# The own power check holds full load to 22.320 mW (1.3, run 36) scaled by 889/800.
+FAST_CHECKS = BUILD=$(FAST) SOURCE_DIR=$(FAST_SOURCES) SYNTH_NETLIST=$(FAST)/synth/$(DESIGN).v \
+  OUTLINE_DEF=$(BUILD)/floorplan/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(FAST_NAME)/timing \
+  PATHS_SPEF_DIR=$(BUILD)/signoff/$(FAST_NAME)/parasitics PATHS_ECO=clip PATHS_SDC_DIR=$(FAST_SDC_DIR) \
+  CLK_PERIOD_NS=0.800 POWER_FULL_LIMIT_MW=24.80
+
+.PHONY: fast-signoff fast-own-checks fast-path-classes fast-port-slacks fast-lib-ports
+
+fast-signoff: fast-views
+	status=0; \
+	signoff run $(FAST_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
+	$(MAKE) --no-print-directory fast-own-checks || status=1; \
+	$(MAKE) --no-print-directory fast-path-classes || status=1; \
+	$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(FAST) || status=1; \
+	$(MAKE) --no-print-directory fast-pictures || status=1; \
+	$(MAKE) --no-print-directory fast-lib-ports || status=1; \
+	$(MAKE) --no-print-directory fast-port-slacks || status=1; \
+	exit $$status
+
+# The spare check runs whatever the other checks give.
+fast-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks $(FAST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory spare-check $(FAST_CHECKS) || status=1; \
+	exit $$status
+
+fast-path-classes:
+	$(MAKE) --no-print-directory path-classes $(FAST_CHECKS)
+
+# Worst slack of each port group and the Liberty port figures, 1.4 against the grade
+fast-port-slacks:
+	python3 scripts/port_slacks.py $(BUILD)/signoff/$(POWER_NAME)/timing $(BUILD)/signoff/$(FAST_NAME)/timing --groups \
+	  --table doc/generated/fast_port_slacks.rst
+
+fast-lib-ports:
+	$(MAKE) --no-print-directory lib-ports LIB_PORTS_BEFORE=$(POWER)/views LIB_PORTS_AFTER=$(FAST)/views \
+	  LIB_PORTS_BEFORE_LABEL=1.4 LIB_PORTS_AFTER_LABEL=1.5 LIB_PORTS_DOC=doc/generated/fast_lib_ports.rst
+
+# Breakdown tables of the specification: 1.4 against the grade
+.PHONY: fast-doc
+fast-doc:
+	python3 scripts/power_table.py doc/generated/fast_power_breakdown.rst 1.4=$(POWER)/checks/breakdown/full.tsv \
+	  1.5=$(FAST)/checks/breakdown/full.tsv
