@@ -24,6 +24,10 @@ export CTS_ARGS
 # smaller leaf buffers drive the registers. The specification's limit is 60 ps at TT.
 POWER_CTS_ARGS := $(CTS_ARGS) -load_ratio 0.9
 
+# Timer settings that the views session reads before it writes the model
+VIEWS_TIMER_HOOK := tools/views_timer.tcl
+export VIEWS_TIMER_HOOK
+
 # Constraints that match nothing, in layout logs
 # The timer warns of a name that it cannot find and of an exception left empty,
 # and goes on.
