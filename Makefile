@@ -126,7 +126,7 @@ views: $(BUILD)/final/$(DESIGN).gds \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) flow/views.tcl $(VIEWS_TIMER_HOOK)
 	mkdir -p $(@D)
 	export VIEW_CORNER=$*; $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
 

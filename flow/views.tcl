@@ -24,6 +24,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_spef $out_dir/${design}_$corner.spef
 
+# Time the model's arcs as the sign-off does
+# The hook holds the layout tool's own timer settings. Without it the tool can
+# count inputs of a gate that carry one signal as switching together, and the
+# model's hold checks then come out several ps above the sign-off's.
+source $::env(VIEWS_TIMER_HOOK)
+
 # Write the timing model
 write_timing_model -corner $corner -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 
