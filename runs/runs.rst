@@ -580,7 +580,7 @@ that decided something is linked in the last column.
      - 0
      - 44,746, 684 spares and ties
      - *Power recovery*
-   * - 57
+   * - 58
      - 1.4 and 1.3 views written again from run 56's databases, the model timed as the sign-off times the block (``8970946``); views check passed on both
      - views and views check
      - +11.1
