@@ -580,6 +580,16 @@ that decided something is linked in the last column.
      - 0
      - 44,746, 684 spares and ties
      - *Power recovery*
+   * - 57
+     - 1.3 sources at 800 ps with the 1.4 settings (``constraints/fast``), the grade's baseline; the flow's ECO stage stopped on 380 setup misses
+     - route and ECO stage, classes on the ECO's extraction
+     - -48.9
+     - -5,683
+     - +8.7
+     - 33 tracks
+     - 0
+     - 48,886 components
+     - *Release 1.5*
    * - 58
      - 1.4 and 1.3 views written again from run 56's databases, the model timed as the sign-off times the block (``8970946``); views check passed on both
      - views and views check
