@@ -28,6 +28,9 @@ POWER_CTS_ARGS := $(CTS_ARGS) -load_ratio 0.9
 VIEWS_TIMER_HOOK := tools/views_timer.tcl
 export VIEWS_TIMER_HOOK
 
+# Clock tree options of release 1.5
+FAST_CTS_ARGS := $(POWER_CTS_ARGS)
+
 # Constraints that match nothing, in layout logs
 # The timer warns of a name that it cannot find and of an exception left empty,
 # and goes on.
