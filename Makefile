@@ -65,7 +65,8 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.stamp
 place: $(BUILD)/place/$(DESIGN).odb
 
 $(BUILD)/place/inputs.stamp: $(BUILD)/floorplan/$(DESIGN).odb $(SDC_ALL) $(FLOW_COMMON) \
-    flow/place.tcl flow/scan_stitch.tcl flow/spare_clusters.tcl flow/spare_settings.tcl FORCE
+    flow/place.tcl flow/gate_placement.tcl flow/scan_stitch.tcl flow/spare_clusters.tcl flow/spare_settings.tcl \
+    FORCE
 	$(call stamp,place)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.stamp
