@@ -13,6 +13,11 @@ global_placement -timing_driven -density $place_density \
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Place the clock gates at their flops
+if {$place_gates_at_leaves} {
+  source [file join [file dirname [info script]] gate_placement.tcl]
+}
+
 # Buffer the ports and repair slew, capacitance and fanout
 # This also builds the scan_en tree, which drives every scan flop.
 estimate_parasitics -placement

@@ -98,6 +98,16 @@ set port_buffer BUFx2_ASAP7_75t_L
 set keep_port_buffers 0
 set place_spares 0
 
+# Clock gates
+# With place_gates_at_leaves, each gate is copied once for every group of at
+# most gate_leaf_count flops, or of flops more than gate_leaf_span um apart
+# (groups of gate_leaf_least flops at least), and placed at its group.
+set place_gates_at_leaves 0
+set gate_leaf_count 128
+set gate_leaf_span 24.0
+set gate_leaf_least 16
+set gate_cell ICGx4_ASAP7_75t_L
+
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
