@@ -7,6 +7,21 @@ file mkdir $out_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Size the clock gates
+if {$clock_gate_cell ne ""} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && [string match ICG* [$master getName]] && $master ne $gate_master} {
+      $inst swapMaster $gate_master
+      incr resized
+    }
+  }
+  detailed_placement
+  puts "cts: $resized clock gates sized to $clock_gate_cell"
+}
+
 # Take the SRAM clock pins off the tree
 # The SRAMs are hung on the register tree afterwards, because the tree builder
 # would give them a macro tree of their own, clocked well ahead of the flops.

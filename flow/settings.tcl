@@ -114,6 +114,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 
+# Clock gate cell
+# An empty name keeps the gates that synthesis made. A cell named here replaces
+# every integrated clock gate before the tree is built.
+set clock_gate_cell {}
+
 # det_ready capture registers
 # Their aim after the mean arrival leaves 12 ps of the 30 ps port window for
 # routing, and the branches tried run from about 25 to 70 ps at the slow corner.
