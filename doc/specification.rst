@@ -986,6 +986,240 @@ setup at SS by 15.7 ps, because the old read data arrives there last (the ECO re
 flops on its clock leaf, so one chain grows by one flop, and SE joins the scan enable net of its neighbors.
 
 
+1.25 GHz speed grade (release 1.5)
+----------------------------------
+
+Release 1.5 is the 1.3 function at 800 ps (1.25 GHz) at SS, in the outline and at the pins of release 1.4. The
+ports, the port protocol, the registers and the interrupt are those of 1.3, and every port budget keeps its
+picoseconds, so ``det_ready`` has about 222 ps less inside the block than at 889 ps. The change to the RTL is
+``eco/fast.patch``, which ``make fast-sources`` applies after the CLIP and OVERRUN patches to a copy under
+``build/fast/src``. The 1.3 sources and testbench stay as they are.
+
+The changes come from run 57, the 1.3 sources laid out at 800 ps with the 1.4 settings and timed with extracted
+parasitics at SS in functional mode after the flow's repair. Each row below names the worst path that calls for
+a change. Hold at FF was met everywhere in that run (8.7 ps or more).
+
+.. list-table:: Paths of run 57 and their changes
+   :header-rows: 1
+   :widths: 22 8 30 40
+
+   * - Path class
+     - Slack (ps)
+     - Start and end
+     - Change
+   * - ``det_ready`` into the output stage
+     - -48.9
+     - ``det_ready`` to ``u_output_queue.det_data[43]``
+     - a skid register behind the port register, so that the queue pops from flops alone
+   * - Coefficient broadcast to the lanes
+     - -10.3
+     - ``u_coef_bank.neighbor_total[19]`` to ``g_lane[5].u_lane.r_e4[4]``
+     - each lane adds the sample, the rounding constant and ``SH_k`` one stage early, into ``base_e3``
+   * - Coefficient sums (inside the bank)
+     - -24.8, -10.7
+     - ``partial[1]`` to ``neighbor_total[15]``, ``g_coefficient[24].value[1]`` to ``partial[26]``
+     - three stages of three-input adds in place of two stages of four and five inputs
+   * - Tree 1 (inside the lanes)
+     - -15.2
+     - ``u_sample_buffer.tag_e1[8]`` to ``g_lane[2].u_lane.g_neighbor[1].tree_e2[0][4]``
+     - the window's alignment selects are decoded from ``tag_e0`` and registered at E1
+   * - Residual broadcast to the correlator
+     - -10.8
+     - ``g_lane[5].u_lane.r_e4[3]`` to ``u_correlator.g_neighbor[0].total[12]``
+     - the broadcast register holds pair sums and differences of the residuals, and the residual total is gone
+   * - Correlator sums (inside the correlator)
+     - -27.5
+     - ``g_neighbor[0].bits[14]`` to ``g_neighbor[0].g_tap[5].sum_e6[11]``
+     - five rows a tap in place of nine, from the same pair sums
+   * - Correlator accumulators
+     - -5.6
+     - ``u_correlator.tag_e6[11]`` to the accumulators
+     - a copy of the first-word flag in each tap
+   * - Updater
+     - -1.5
+     - ``u_updater.group[3]`` to ``u_updater.upd_data[12]``
+     - a register stage between the selection of a group and the add
+   * - CLIP count and register
+     - +22.6
+     - ``g_lane[1].u_lane.r_e4[7]`` to ``u_output_queue.clip_total[8]``
+     - the count of a word is registered at E5 and added at E6
+
+Tree 2 (+10.4 ps) and the ``det_data`` outputs (+31.1 ps) are left as they are. The outputs leave straight from
+the port register, so only the clock tree can move them.
+
+Only the updater's stage costs a cycle. The latency stays at 5 cycles and the credit loop at 7, and a
+non-final pass takes one cycle more.
+
+.. list-table:: Cycles of a non-final pass at 800 ps
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Cycles
+     - TAPS = 16
+     - TAPS = 20
+   * - Read issue, one word a cycle
+     - 512
+     - 512
+     - 512
+   * - Drain, from the issue of word 511 to its accumulation at E7
+     - 8
+     - 8
+     - 8
+   * - Update, four coefficients a cycle
+     - 2 x TAPS / 4
+     - 8
+     - 10
+   * - Updater select stage, output register and ``upd_done`` to the next issue
+     - 3
+     - 3
+     - 3
+   * - Non-final pass
+     -
+     - 531
+     - 533
+
+Output stage
+~~~~~~~~~~~~
+
+The output stage holds two words: the port register (``det_data``, ``det_valid`` and its copy ``port_valid``,
+and ``det_last``) and a skid register (``skid_data``, ``skid_last``, ``skid_valid``) behind it. The queue moves its
+head word into the output stage (a push) whenever the skid register is empty and a word is available, either in
+storage or at E4 when storage is empty. The push, the read pointer, the count and the credit return are
+therefore decided from flops alone. ``det_ready`` selects, through one multiplexer, whether the port register
+holds or loads, and it feeds ``skid_valid`` and ``seg_done`` through one gate each. No clock gate enable depends
+on it.
+
+In each cycle the port register loads when it is empty or ``det_ready`` is 1, and then takes the skid word if
+there is one, else the pushed word. A word pushed while the port register holds an unaccepted word and
+``det_ready`` is 0 goes into the skid register. The skid register loads on every push into an occupied port
+register, because it cannot know in time whether the port will take the word.
+
+.. list-table:: Output stage, cycle by cycle (port word A waiting, words B, C, D behind it)
+   :header-rows: 1
+   :widths: 8 12 20 20 20 20
+
+   * - Cycle
+     - ``det_ready``
+     - Port after the edge
+     - Skid after the edge
+     - Push in the cycle
+     - ``credit_return`` after the edge
+   * - 1
+     - 0
+     - A held
+     - B
+     - B
+     - 1 (for B)
+   * - 2
+     - 0
+     - A held
+     - B held
+     - none
+     - 0
+   * - 3
+     - 1
+     - B
+     - empty
+     - none
+     - 0
+   * - 4
+     - 1
+     - C
+     - empty
+     - C
+     - 1 (for C)
+   * - 5
+     - 0
+     - C held
+     - D
+     - D
+     - 1 (for D)
+
+With ``det_ready`` held at 1 the skid register stays empty and one word is pushed and sent each cycle, so a final
+pass still takes 512 cycles. After a stall the port sends the skid word in the first cycle with ``det_ready`` at
+1 and the next pushed word in the second, so the port never idles while words wait. A word at E4 that finds
+storage and the skid register empty and the port free reaches the port register at E5, as in 1.3, so the latency
+is 5 cycles.
+
+Credits and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit now returns when its word is pushed, that is when it leaves storage, or passes it, for the port or the
+skid register. The loop is unchanged: issue to E0 (1), E0 to the push at E5 (5), ``credit_return`` to the next
+issue that uses the credit (1), 7 cycles against 11 credits. Storage keeps 11 entries and never holds more, and
+the queue holds 13 words with the port and skid registers. During a long stall the skid register fills in the
+first cycle, storage fills to 11 words, and issue stops with the credits at 0. Credits come back from the second
+cycle with ``det_ready`` at 1.
+
+Segment end
+~~~~~~~~~~~
+
+The last word of a segment carries its flag through storage, the skid register and the port register.
+``seg_done`` is set at the edge after the cycle in which ``det_valid``, ``det_ready`` and ``det_last`` are all 1,
+as in 1.3, so PENDING, SEG_COUNT, OVERRUN and ``irq`` move in the same cycles as before. The next segment's first
+words may wait in the skid register and in storage meanwhile.
+
+The CLIP count of each final-pass word is registered at E5 (``clip_word``) together with its valid and last flags,
+and added into ``clip_sum`` at E6. The last word loads ``clip_total`` at E6. The earliest ``seg_done`` for that
+word is set at E6 and the register file takes CLIP at the edge after, so CLIP still reads the total of the
+segment just completed.
+
+Resets
+~~~~~~
+
+``rst_n`` in the middle of a segment clears ``det_valid`` and ``port_valid`` at edge 3 of the reset sequence. In
+the cycle after edge 3 the port register may load the skid or head word while ``det_valid`` stays 0, so nothing
+reaches the detector. At edge 4 ``rst`` clears the skid register's valid, storage, the pointers, the count,
+``credit_return``, ``seg_done`` and the CLIP registers, and the sequencer's credits return to 11. The words of the
+interrupted segment are lost, and no ``seg_done`` pulse follows for it. ``presetn`` alone does not touch the
+output stage.
+
+Lanes
+~~~~~
+
+In 1.3 the residual stage added five rows: the sample with the rounding constant, the two ``SH_k`` and the two
+doubled tree sums. ``SH_k`` came from the coefficient bank across the block and entered the first carry-save
+level. Each lane now forms ``base_e3 = 64 * sample + 31 + 2 * (number of enabled neighbors) + sum of the enabled
+SH_k`` from ``sample_e2`` and ``tag_e2`` in the tree-2 cycle, and the residual stage adds only ``base_e3`` and
+``2 * ~T_k`` of each enabled neighbor: one carry-save level and the 20-bit add. The result is the 1.3 residual
+bit for bit. ``SH_k`` is now read at E3, one edge earlier.
+
+The bank forms ``SH_k`` in three stages after a coefficient write: seven sums of up to three coefficients, three
+sums of those, and the total, each a three-input add. ``SH_k`` is therefore valid three edges after the last
+write (two in 1.3). After an update, whose last write shares its edge with ``upd_done``, the next pass's first
+word reaches E3 five edges later. After an APB write the take comes one edge later at the earliest and that word
+reaches E3 six edges later. Both leave one edge or more to spare.
+
+The window decodes the alignment of each word (history, prefix or zeros, odd or even half, neighbor enable) from
+``tag_e0`` and registers six selects per neighbor at E1, so that each aligned bit is one AND-OR of the history,
+prefix and neighbor bits. The history and prefix registers still load from ``tag_e1`` as before. The tree-1
+clock gates keep their names and timing.
+
+Correlator
+~~~~~~~~~~
+
+For a pair of lanes ``a = 2p`` and ``b = 2p + 1`` the two terms ``±r_a ±r_b`` take one of four values: ``s_p``,
+``d_p``, ``-d_p`` or ``-s_p``, where ``s_p = r_a + r_b`` and ``d_p = r_a - r_b``. The broadcast register of each
+neighbor half now holds the four ``s_p`` and four ``d_p`` (11 bits each) with the aligned bits, formed from
+``r_e4`` by one 11-bit add or subtract each. Each tap selects ``s_p`` when its two bits are equal and ``d_p``
+otherwise, inverts it when bit ``a`` is 0, and adds the count of inverted terms as a fifth row. The tap sum at E6
+is the 1.3 sum ``2 * sum(b * r) - sum(r)`` bit for bit, from five rows (three carry-save levels) in place of nine
+(four), and the residual total and its register are gone. The broadcast register holds 115 bits a neighbor
+(120 in 1.3).
+
+Each tap also registers its own copy of the first-word flag at E6, beside ``sum_e6``, so that the flag drives 24
+accumulator bits and not 960.
+
+Updater
+~~~~~~~
+
+The updater selects the accumulator and the coefficient of group ``g`` and registers the shifted accumulator
+(15 bits) and the coefficient (12 bits) of each of the four elements. The add, the rounding and the saturation
+follow in the next cycle. The writes, ``upd_idx`` and ``upd_done`` come one cycle later than in 1.3, which is the
+one cycle added to a non-final pass.
+
+
 Verification
 ------------
 
