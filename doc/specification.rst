@@ -1088,7 +1088,8 @@ head word into the output stage (a push) whenever the skid register is empty and
 storage or at E4 when storage is empty. The push, the read pointer, the count and the credit return are
 therefore decided from flops alone. ``det_ready`` selects, through one multiplexer, whether the port register
 holds or loads, and it feeds ``skid_valid`` and ``seg_done`` through one gate each. No clock gate enable depends
-on it.
+on it. The next word and the held word are kept as nets in synthesis, which would otherwise merge the port's empty
+state into the select and put a gate between ``det_ready`` and its fan-out.
 
 In each cycle the port register loads when it is empty or ``det_ready`` is 1, and then takes the skid word if
 there is one, else the pushed word. A word pushed while the port register holds an unaccepted word and
@@ -1201,12 +1202,12 @@ Correlator
 
 For a pair of lanes ``a = 2p`` and ``b = 2p + 1`` the two terms ``±r_a ±r_b`` take one of four values: ``s_p``,
 ``d_p``, ``-d_p`` or ``-s_p``, where ``s_p = r_a + r_b`` and ``d_p = r_a - r_b``. The broadcast register of each
-neighbor half now holds the four ``s_p`` and four ``d_p`` (11 bits each) with the aligned bits, formed from
-``r_e4`` by one 11-bit add or subtract each. Each tap selects ``s_p`` when its two bits are equal and ``d_p``
-otherwise, inverts it when bit ``a`` is 0, and adds the count of inverted terms as a fifth row. The tap sum at E6
-is the 1.3 sum ``2 * sum(b * r) - sum(r)`` bit for bit, from five rows (three carry-save levels) in place of nine
-(four), and the residual total and its register are gone. The broadcast register holds 115 bits a neighbor
-(120 in 1.3).
+neighbor half now holds the four ``s_p`` and four ``d_p`` (11 bits each), formed from ``r_e4`` by one 11-bit add
+or subtract each, the 26 aligned bits that the taps read, and the equality of each two neighboring bits
+(``same``). Each tap selects ``s_p`` when its two bits are equal and ``d_p`` otherwise, inverts it when bit ``a``
+is 0, and adds the count of inverted terms as a fifth row. The tap sum at E6 is the 1.3 sum
+``2 * sum(b * r) - sum(r)`` bit for bit, from five rows (three carry-save levels) in place of nine (four), and the
+residual total and its register are gone. The broadcast register holds 140 bits a neighbor (120 in 1.3).
 
 Each tap also registers its own copy of the first-word flag at E6, beside ``sum_e6``, so that the flag drives 24
 accumulator bits and not 960.
@@ -1218,6 +1219,60 @@ The updater selects the accumulator and the coefficient of group ``g`` and regis
 (15 bits) and the coefficient (12 bits) of each of the four elements. The add, the rounding and the saturation
 follow in the next cycle. The writes, ``upd_idx`` and ``upd_done`` come one cycle later than in 1.3, which is the
 one cycle added to a non-final pass.
+
+Results
+~~~~~~~
+
+The testbench measures ``latency_cycles 5`` and ``pass_cycles 533`` at TAPS 20 on the patched sources, in the
+bench runs on the sources of run 59. The table gives the worst setup slack at SS of each path class, from
+extracted parasitics after the ECO stage. Run 58 has every change above but the ``same`` bits and the kept nets,
+and run 59 has all of them (*RTL of the 1.25 GHz speed grade* has both runs).
+
+.. list-table:: Setup slack at SS in ps
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path class
+     - Run 57 (1.3)
+     - Run 58
+     - Run 59
+   * - ``det_ready`` into the output stage
+     - -48.9
+     - -2.5
+     - -0.1
+   * - ``det_valid`` and ``det_data`` out
+     - +31.1
+     - +43.3
+     - +55.4
+   * - Coefficient broadcast to the lanes
+     - -10.3
+     - +54.9
+     - +35.5
+   * - Lane trees
+     - +10.4
+     - +60.6
+     - +30.2
+   * - Residual broadcast to the correlator
+     - -10.8
+     - +94.0
+     - +83.4
+   * - Updater
+     - -1.5
+     - +95.4
+     - +71.7
+   * - CLIP count and register
+     - +22.6
+     - +149.2
+     - +86.1
+   * - Tree 1, correlator sums, accumulators, coefficient sums (worst of the four)
+     - -27.5
+     - +19.3
+     - +22.3
+
+Run 59 passes the flow's ECO stage with no failing endpoint and reaches GDS. Hold at FF is met (+6.4 ps). The
+``det_ready`` path misses by 0.1 ps because hold repair at FF put a 32 ps delay cell before one port register's
+D pin. The capture registers of ``det_ready`` are clocked about 18 ps after the mean (see *Timing budget*), which
+the 1.3 logic needed for setup and which now costs hold on the shorter path.
 
 
 Verification
