@@ -1274,6 +1274,10 @@ Run 59 passes the flow's ECO stage with no failing endpoint and reaches GDS. Hol
 D pin. The capture registers of ``det_ready`` are clocked about 18 ps after the mean (see *Timing budget*), which
 the 1.3 logic needed for setup and which now costs hold on the shorter path.
 
+The testbench passes 15 of its 16 runs on these sources. ``test=apb`` fails because its background CLIP reader
+can be paused by the next timed part before it reads the count of a segment that has just ended, which depends on
+where that end falls against ``pclk``. Coverage and mutants could not be judged while that run fails.
+
 
 Verification
 ------------

@@ -179,5 +179,12 @@ not started, and the count of segment 9 is never read:
    [35217089] ERROR segment 9: CLIP was not read while it held the count 1660
    [35217089] CLIP read after 13 of 14 segments, 0 cleared by rst_n before a read
 
-Every word on ``det_data`` and every SRAM read of that run match the model. Mutants and coverage were run on
-these sources, and their results are in the specification's section.
+Every word on ``det_data`` and every SRAM read of that run match the model. Because sign-off runs coverage and
+mutants only on a bench that passes with no mutant on, neither could be judged on these sources, and both stay
+unchecked until the bench's race is mended:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 531 s
+   ERROR mutants      0 of 1 items passed, 777 s
+           error run: with no mutant on, run test=apb,seed=6 of itic_tb does not pass on the RTL as Yosys reads it
