@@ -126,7 +126,7 @@ The worst paths inside units, where no class looks:
      - 0
    * - Hold WNS func FF, extracted (ps)
      - +8.7
-     - not timed
+     - +7.3
      - +6.4
    * - Synthesized cells, registers
      - 39,474, 5,604
