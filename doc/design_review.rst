@@ -218,3 +218,189 @@ RTL, which compares every register's next state.
      - low
      - The AOI22 that drives D gives 0 whenever the reset is 1, whatever its other inputs.
      - The four-state check on the 1.3 layout
+
+
+Release 1.5 review
+------------------
+
+The plan of the 1.25 GHz speed grade was reviewed as of commit ``4d354cd``, that is *ITIC specification*,
+section "1.25 GHz speed grade (release 1.5)", against *ITIC interface* and the 1.3 RTL that it changes. Each case
+was worked through on the plan and the 1.3 RTL cycle by cycle. The output stage, the lane residual and the
+correlator pair sums were also run through short models of the plan's equations, which are not kept in the
+repository. Rows with severity "none" are cases that work as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``det_ready`` to ``u_output_queue.det_data[43]`` misses by 48.9 ps in run 57. The skid register takes the
+       ``available`` term out of the load enable and takes the read pointer, the count and the credit flop off
+       ``det_ready`` (9 of its 77 loads, with ``skid_valid`` added), but ``det_ready`` still selects hold or load for 65 port register bits, ``det_valid`` and
+       ``port_valid``, through an OR with ``~port_valid``. By the terms of the section Timing budget, setup at SS
+       leaves about 153 ps at 800 ps (222 less 27 of uncertainty, 25 of setup and 35 of derate on the insertion,
+       plus the 18 ps late capture branch). The same paths need about 50 ps at FF for hold (minimum input delay
+       0, capture clock some 34 ps late at FF, *Unit placement*), and hold repair puts its delay on nets that the
+       setup paths share (run 12: input buffer 20 ps, OA332 load enable 40 ps, hold buffer 45 ps, AO221 20 ps).
+       At 889 ps the window of these paths was 10.5 ps of setup and 17.6 ps of hold. Taking 89 ps off setup
+       leaves no window unless the logic and the hold fixes both move, and the plan shows neither.
+     - high
+     - Give the ``det_ready`` budget at 800 ps at SS and at FF, term by term, and the stage delays of run 57's
+       path against it. Compute the hold operand from flops (``port_valid ? det_data : next word``), so that
+       ``det_ready`` is only the select of the last 2:1 multiplexer, with no OR ahead of it. Place the hold delay
+       on the branches to the early endpoints (``seg_done``, ``skid_valid``), not on the shared net, and weigh
+       the late capture branch, which gains 18 ps at SS and costs about 34 ps of hold at FF.
+     - ``make signoff`` of the 1.5 configuration (setup at SS, hold at FF, port budgets). No testbench run
+       covers timing.
+   * - F2
+     - The opening paragraph says that ``det_ready`` has about 222 ps less inside the block than at 889 ps. It
+       has 89 ps less, and about 222 ps are left. The ``det_ready`` budget table of the section Timing budget
+       still gives 889 ps and about 200 ps, and the 1.5 section gives no replacement.
+     - low
+     - Correct the sentence and give the 800 ps table once, in the 1.5 section (see F1).
+     - not covered: a document figure
+   * - F3
+     - A one-pass segment ends under backpressure. The port holds word 510, and ``det_ready`` is 0 in the cycle
+       in which word 511 is pushed, so word 511 goes into the skid register. Storage is empty and the next
+       segment is still in its first pass, so no final-pass word is at E4. ``det_ready`` then rises and the port
+       register should take word 511 from the skid register. The 1.3 queue gate enable is ``count != 0`` or a
+       final-pass word at E4 (it leaves out the port register that the gating table names), so ``clk_queue`` is
+       stopped at that edge. ``det_data`` and ``det_last`` keep word 510 while ``det_valid``, on the free clock,
+       stays 1. Word 510 is sent twice, word 511 is lost, ``seg_done`` never comes and BUSY stays 1. In the
+       cycle model with the 1.3 enable, 38 of 40 random seeds failed at 50% ``det_ready`` and all 40 with
+       ``det_ready`` toggling every cycle.
+     - high
+     - State the queue's root gate enable for 1.5: storage not empty, a final-pass word at E4, or ``port_valid``
+       (the skid register is full only while the port register is). With that enable the cycle model passed
+       every seed and pattern.
+     - ``test=backpressure`` (``det_ready`` at 50% and 10% across segment ends, each word checked against the
+       model), ``test=clip`` (stalls across each segment end). In the cycle model the last word reaches the
+       skid register at about half of the segment ends at 50%.
+   * - F4
+     - A one-segment run with ``det_ready`` held at 1. The last word goes from E4 straight to the port register
+       at E5, and ``clip_word`` with its valid and last flags is registered at E5. In the cycle before E6 storage
+       is empty and no final-pass word is at E4, so the 1.3 queue gate enable is 0 and ``clip_sum`` and
+       ``clip_total``, on ``clk_queue`` as in 1.3, miss the add. CLIP then loads a stale total with PENDING.
+     - medium
+     - Open the queue gate in the E6 cycle. The enable of F3 does it, because the last word is in the output
+       stage or in storage at E6, and the E5 valid flag should be a control flop on the free clock.
+     - ``test=clip`` and the CLIP check after every segment of every run
+   * - F5
+     - Firmware writes COEF[0][0] with ENABLE at 0 and then sets ENABLE. The write loads the coefficient at edge
+       W, and the three ``SH_k`` stages load at W+1, W+2 and W+3. The bank's root gate follows a coefficient
+       write, an updater write and two tracking flops, as the gating table says ("held two cycles for
+       ``SH_k``"), so it is closed at W+3. ``SH_0`` keeps its old value and every residual of the segment is
+       wrong. The same happens after an update's last write.
+     - medium
+     - Add a third tracking flop, hold the root gate for three cycles and give each stage its own fine gate.
+       Amend the row of the gating table.
+     - ``test=directed`` (seeded coefficients and hand-computed residuals), ``test=apb``, ``test=random``
+   * - F6
+     - ``SH_k`` read at E3. After an update the last write and ``upd_done`` share edge L. The next pass issues
+       at L+1, its first word is at E0 at L+2 and at E3 at L+5. ``SH_k`` is valid from L+3, one edge to spare.
+       With NBR_EN at 01 and TAPS 20 the last write of neighbor 0 is five groups before ``upd_done``, and with 10
+       it is at ``upd_done``. After a COEF write at W, the take is at W+1 at the earliest (a take in the write's
+       cycle refuses it), issue at W+2 and E3 at W+6, two edges to spare.
+     - none
+     - none needed, given F5
+     - ``test=same_cycle`` (COEF write one cycle before a take), ``test=back_to_back`` (every pair of enables
+       and pass counts), ``test=directed``
+   * - F7
+     - Lane residual from ``base_e3 = 64 * sample + 31 + 2 * n + sum of enabled SH_k`` plus ``2 * ~T_k`` of each
+       enabled neighbor, ``>>> 6``, saturated to 10 bits. It equals ``sat10(sample - ((S + 32) >>> 6))``
+       because ``-2T = 2 * ~T + 2``. A model compared both for 300,000 random cases at TAPS 12, 16 and 20, all
+       four NBR_EN values and coefficients at -2048 and 2047, and found no difference. The sum stays inside 20
+       bits. A disabled neighbor must add neither its 2 nor ``2 * ~T_k``.
+     - none
+     - none needed
+     - ``test=directed`` (saturation at each limit, neighbor enables), ``test=random``
+   * - F8
+     - Correlator pair sums. The 11-bit ``s_p`` and ``d_p`` hold -1024 to 1023. Inverting at 11 bits and sign
+       extending gives the same as inverting after extension, so ``-s_p`` = 1024 comes out right with the count
+       of inverted terms. A model compared the five-row sum with the 1.3 sum for 300,000 random cases with
+       residuals at -512 and 511 and found no difference. With one neighbor disabled its broadcast copy, sums
+       and accumulators stay gated, and the per-tap first-word flag loads with ``sum_e6`` on the same gate, so
+       it stays with its word.
+     - none
+     - none needed
+     - ``test=directed`` (a one-neighbor correlating pass after a two-neighbor one, with coefficient readback),
+       ``test=back_to_back``
+   * - F9
+     - Updater stage. In 1.3 ``acc_done`` is set at E7 of word 511 and ``upd_done`` 12 edges later at TAPS 20,
+       and the next pass issues in the cycle after it: 511 + 21 = 532 cycles. The added stage makes it 533 (531
+       at TAPS 16), under 560. The final pass and the latency of 5 cycles do not change.
+     - none
+     - none needed
+     - ``test=workload`` (``pass_cycles``, failing above 560), the sign-off goal on ``bench_pass_cycles``
+   * - F10
+     - Output stage at a segment end, with ``det_ready`` low in each cycle: the last word at E4, entering
+       storage, pushed into the port or skid register, in the port register and after, and ``det_ready``
+       toggling every cycle in both phases. Worked through on the plan's table and run through the cycle model
+       with the enable of F3, with random gaps between final passes. Words leave in order with none lost or
+       repeated, ``det_data`` holds while not accepted, ``seg_done`` comes once a segment at the edge after
+       acceptance, credits stay within 0 to 11 and storage within 11 (reached). No word reaches the port later
+       than with the 1.3 queue.
+     - none
+     - none needed, given F3
+     - ``test=backpressure``, ``test=clip``, ``test=overrun``
+   * - F11
+     - Changes seen outside that the plan does not carry into *ITIC interface*. The queue now holds 13 words,
+       where the Conflicts table says 12. Because a credit returns at the push, the last read of a stalled final
+       pass issues earlier (by a few cycles a segment at 50% ``det_ready`` in the cycle model), so a slot is freed, its
+       LOADED bit falls, the input ready rises and the next take can come earlier than in 1.3. *ITIC interface*
+       still gives the 889 ps period and 530 cycles at TAPS 16, and the pass timing of *ITIC specification*
+       still gives 533 and 535 with the three spare stages (534 and 536 in 1.5).
+     - low
+     - Give the 1.5 figures in *ITIC interface* (period, 13 words, 531 and 533 cycles) and amend the
+       spare-stage sentence.
+     - not covered: the bench checks the protocol and each word, not the queue depth or the cycle of a take
+   * - F12
+     - ``rst_n`` alone in mid-segment. (a) A push into the skid register at edge 3 of the reset: ``skid_valid``
+       is set from ``port_valid`` at 1, and ``det_valid`` and ``port_valid`` clear at the same edge. In the next
+       cycle the port register loads the skid word with ``det_valid`` at 0, and edge 4 clears the rest. (b) The
+       skid register full and ``det_ready`` at 1 before edge 3: the port word is accepted at edge 3, as allowed,
+       and the skid word moves in unseen. (c) The last word accepted at edge 3 sets ``seg_done``, but the reset
+       wins at edge 4, so PENDING and SEG_COUNT do not count it. (d) ``credit_return`` set at edge 3 is never
+       added, because the credits return to 11 at edge 4. Nothing reaches the detector.
+     - none
+     - none needed. The skid register's valid must be a control flop reset by ``rst`` and its data must sit on
+       the queue gate, which ``rst`` opens.
+     - ``test=reset`` (resets at offsets 0 to 3 after a transfer, held words checked after the reset),
+       ``test=clip`` (``rst_n`` while a last word waits at the port). A reset in the exact cycle of a push into
+       the skid register is hit only by chance.
+   * - F13
+     - ``presetn`` alone in mid-segment, with the skid register full. The reset reaches only the pclk side of the
+       bridge, so the output stage, the credits and ``seg_done`` run on.
+     - none
+     - none needed
+     - ``test=reset``, ``test=overrun``
+   * - F14
+     - APB accesses at a segment end. ``seg_done`` keeps its cycle relative to the acceptance, so IRQ, OVERRUN and
+       SEG_COUNT reads and writes behave as in 1.3. For CLIP the last word is registered at E5 and added into
+       ``clip_total`` at E6, the earliest ``seg_done`` is at E6 and CLIP loads at E7 from the new total. The
+       next segment's last word comes some 500 cycles later.
+     - none
+     - none needed, given F4
+     - ``test=same_cycle`` (CLIP read at a segment end and one cycle to each side), ``test=overrun`` (IRQ writes
+       of 0x3, 0x6 and 0x5 around a segment end)
+   * - F15
+     - Other ports and crossings at 800 ps, from the release figures of run 21 less 89 ps. Sample and neighbor
+       inputs keep about 130 ps and their ready outputs about 76 ps. ``det_data`` has +31.1 ps in run 57. The
+       crossing from ``held_address`` to ``resp_rdata`` had 142 ps against the 889 ps bound, about 53 ps against
+       800 ps in both modes. ``irq`` leaves a flop and was not among run 57's failing paths.
+     - none
+     - none needed. The skid register adds one 2:1 select between ``r_e4`` and ``det_data``, and the plan should
+       quote run 57's slack on that path.
+     - ``make signoff`` of the 1.5 configuration
+   * - F16
+     - Window selects decoded from ``tag_e0``. The six selects of each neighbor depend on the tag alone (first,
+       segment's first pass, sector, odd, neighbor enable), and the history and prefix registers keep their
+       ``tag_e1`` loads, so each aligned bit is the 1.3 bit one stage later in the decode only.
+     - none
+     - none needed
+     - ``test=directed`` (history bits and sector start), ``test=random``, the bound tree-1 checker
