@@ -590,7 +590,7 @@ that decided something is linked in the last column.
      - 0
      - 48,886 components
      - *Release 1.5*
-   * - 58
+   * - 60
      - 1.4 and 1.3 views written again from run 56's databases, the model timed as the sign-off times the block (``8970946``); views check passed on both
      - views and views check
      - +11.1

@@ -1,7 +1,7 @@
 Hold checks of the 1.4 timing model
 ===================================
 
-Run 58 wrote the hand-off views of release 1.4 again from the final database of run 56 (DEF sha256
+Run 60 wrote the hand-off views of release 1.4 again from the final database of run 56 (DEF sha256
 ``f43f20678dcb5184``, not rebuilt) and ran ``make views-check`` on them. It did the same for 1.3 from that run's
 ``build/overrun``. The views were made with ``make views`` under the 1.4 settings and ``-o`` on the final database
 and GDS, in a build folder of copies, at commit ``8970946``. Each corner's views took about 12 s and each check
@@ -125,7 +125,7 @@ SPEF, SDC and figures files of both releases came out the same as run 56's, apar
 
    * - Figure
      - Run 56
-     - Run 58
+     - Run 60
    * - 1.4 SS, ``smp_data[4]`` hold
      - -16.78 (89.87 against 106.65)
      - -0.53 (106.12 against 106.65)
