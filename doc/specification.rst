@@ -1035,49 +1035,17 @@ a change. Hold at FF was met everywhere in that run (8.7 ps or more).
      - -5.6
      - ``u_correlator.tag_e6[11]`` to the accumulators
      - a copy of the first-word flag in each tap
-   * - Updater
-     - -1.5
-     - ``u_updater.group[3]`` to ``u_updater.upd_data[12]``
-     - a register stage between the selection of a group and the add
    * - CLIP count and register
      - +22.6
      - ``g_lane[1].u_lane.r_e4[7]`` to ``u_output_queue.clip_total[8]``
      - the count of a word is registered at E5 and added at E6
 
-Tree 2 (+10.4 ps) and the ``det_data`` outputs (+31.1 ps) are left as they are. The outputs leave straight from
-the port register, so only the clock tree can move them.
+Tree 2 (+10.4 ps), the updater (-1.5 ps) and the ``det_data`` outputs (+31.1 ps) are left as they are. The
+outputs leave straight from the port register, so only the clock tree can move them. The updater's path closed in
+the flow's repair once the other paths no longer competed for it (see Results).
 
-Only the updater's stage costs a cycle. The latency stays at 5 cycles and the credit loop at 7, and a
-non-final pass takes one cycle more.
-
-.. list-table:: Cycles of a non-final pass at 800 ps
-   :header-rows: 1
-   :widths: 52 16 16 16
-
-   * - Step
-     - Cycles
-     - TAPS = 16
-     - TAPS = 20
-   * - Read issue, one word a cycle
-     - 512
-     - 512
-     - 512
-   * - Drain, from the issue of word 511 to its accumulation at E7
-     - 8
-     - 8
-     - 8
-   * - Update, four coefficients a cycle
-     - 2 x TAPS / 4
-     - 8
-     - 10
-   * - Updater select stage, output register and ``upd_done`` to the next issue
-     - 3
-     - 3
-     - 3
-   * - Non-final pass
-     -
-     - 531
-     - 533
+No change costs a cycle. The latency stays at 5 cycles, the credit loop at 7 and a non-final pass at 532 cycles
+(TAPS 20), as in section Pass timing.
 
 Output stage
 ~~~~~~~~~~~~
@@ -1211,14 +1179,6 @@ residual total and its register are gone. The broadcast register holds 140 bits 
 
 Each tap also registers its own copy of the first-word flag at E6, beside ``sum_e6``, so that the flag drives 24
 accumulator bits and not 960.
-
-Updater
-~~~~~~~
-
-The updater selects the accumulator and the coefficient of group ``g`` and registers the shifted accumulator
-(15 bits) and the coefficient (12 bits) of each of the four elements. The add, the rounding and the saturation
-follow in the next cycle. The writes, ``upd_idx`` and ``upd_done`` come one cycle later than in 1.3, which is the
-one cycle added to a non-final pass.
 
 Results
 ~~~~~~~

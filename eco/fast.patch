@@ -19,8 +19,6 @@ Each file with the path of run 57 (SS, extracted parasitics, after the flow's re
                               differences and the equality of neighboring bits in the broadcast register, five
                               rows a tap, no residual total.
                               u_correlator.tag_e6[11] to the accumulators, -5.6 ps: a first-word flag in each tap.
-  rtl/itic_updater.sv         u_updater.group[3] to u_updater.upd_data[12], -1.5 ps: a select stage before the add,
-                              one cycle more in each non-final pass.
 
 diff -ru a/rtl/itic.sv b/rtl/itic.sv
 --- a/rtl/itic.sv
@@ -719,163 +717,6 @@ diff -ru a/rtl/itic_sample_buffer.sv b/rtl/itic_sample_buffer.sv
    logic             capture_clock;
    logic             capture_enable;
  
-diff -ru a/rtl/itic_updater.sv b/rtl/itic_updater.sv
---- a/rtl/itic_updater.sv
-+++ b/rtl/itic_updater.sv
-@@ -32,37 +32,54 @@
-   logic [3:0] shift;
-   logic [1:0] enabled;
-   logic [3:0] write_mask;
-+  logic       select_valid;
-+  logic       select_last;
-+  logic [3:0] select_mask;
-+  logic [3:0] select_group;
- 
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       running <= 1'b0;
--      last_write <= 1'b0;
-       group <= '0;
-       shift <= '0;
-       enabled <= '0;
-+    end else if (acc_done) begin
-+      running <= 1'b1;
-+      group <= '0;
-+      shift <= done_tag.shift;
-+      enabled <= done_tag.nbr_en;
-+    end else if (running) begin
-+      group <= group + 4'd1;
-+      if (group == 4'(GROUPS - 1)) begin
-+        running <= 1'b0;
-+      end
-+    end
-+  end
-+
-+  // Follow the group through the select stage to the writes
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      select_valid <= 1'b0;
-+      select_last <= 1'b0;
-+      select_mask <= '0;
-+      select_group <= '0;
-+      last_write <= 1'b0;
-       upd_wr <= '0;
-       upd_idx <= '0;
-       upd_done <= 1'b0;
-     end else begin
--      if (acc_done) begin
--        running <= 1'b1;
--        group <= '0;
--        shift <= done_tag.shift;
--        enabled <= done_tag.nbr_en;
--      end else if (running) begin
--        group <= group + 4'd1;
--        if (group == 4'(GROUPS - 1)) begin
--          running <= 1'b0;
--        end
--      end
--      upd_wr <= running ? write_mask : 4'b0000;
--      upd_idx <= {group, 2'b00};
--      last_write <= running & (group == 4'(GROUPS - 1));
-+      select_valid <= running;
-+      select_last <= running & (group == 4'(GROUPS - 1));
-+      select_mask <= running ? write_mask : 4'b0000;
-+      select_group <= group;
-+      upd_wr <= select_valid ? select_mask : 4'b0000;
-+      upd_idx <= {select_group, 2'b00};
-+      last_write <= select_last;
-       upd_done <= last_write;
-     end
-   end
- 
--  assign upd_busy = running | last_write;
-+  assign upd_busy = running | select_valid | last_write;
- 
-   // Write only coefficients of enabled neighbors
-   always_comb begin
-@@ -76,6 +93,29 @@
-     end
-   end
- 
-+  // Select stage and data register gates
-+  logic select_clock;
-+  logic data_clock;
-+  logic select_enable;
-+  logic data_enable;
-+
-+  assign select_enable = running | rst;
-+  assign data_enable = select_valid | rst;
-+
-+  itic_clock_gate u_select_gate (
-+    .clk         (clk_coef),
-+    .enable      (select_enable),
-+    .test_enable (scan_en),
-+    .gated_clk   (select_clock)
-+  );
-+
-+  itic_clock_gate u_data_gate (
-+    .clk         (clk_coef),
-+    .enable      (data_enable),
-+    .test_enable (scan_en),
-+    .gated_clk   (data_clock)
-+  );
-+
-   // New coefficient values
-   logic [2:0] extra_shift;
-   logic [3:0][11:0] data_next;
-@@ -89,9 +129,9 @@
-     logic [23:0]        accumulator;
-     logic [16:0]        doubled_sum;
-     // verilator lint_on UNUSEDSIGNAL
--    logic [11:0]        coefficient;
-     logic signed [14:0] scaled;
--    logic signed [14:0] step;
-+    logic signed [14:0] step_select;
-+    logic [11:0]        coefficient_select;
-     logic signed [15:0] updated;
- 
-     // Gather this element's candidates, padded with zeros past the last coefficient
-@@ -106,13 +146,17 @@
-     end
- 
-     assign accumulator = acc_choice[group];
--    assign coefficient = h_choice[group];
-+    assign scaled = accumulator[23:9];
-+
-+    // Register the scaled accumulator and the coefficient of the group
-+    always_ff @(posedge select_clock) begin
-+      step_select <= scaled >>> extra_shift;
-+      coefficient_select <= h_choice[group];
-+    end
- 
-     // Round half up and add
-     // With x = A >>> (s - 1), h + ((A + 2^(s-1)) >>> s) equals (2h + x + 1) >>> 1, so one add does both.
--    assign scaled = accumulator[23:9];
--    assign step = scaled >>> extra_shift;
--    assign doubled_sum = {{4{coefficient[11]}}, coefficient, 1'b1} + {{2{step[14]}}, step};
-+    assign doubled_sum = {{4{coefficient_select[11]}}, coefficient_select, 1'b1} + {{2{step_select[14]}}, step_select};
-     assign updated = doubled_sum[16:1];
- 
-     // Saturate to signed 12 bits
-@@ -128,18 +172,6 @@
-   end
- 
-   // Data register
--  logic data_clock;
--  logic data_enable;
--
--  assign data_enable = running | rst;
--
--  itic_clock_gate u_data_gate (
--    .clk         (clk_coef),
--    .enable      (data_enable),
--    .test_enable (scan_en),
--    .gated_clk   (data_clock)
--  );
--
-   always_ff @(posedge data_clock) begin
-     upd_data <= data_next;
-   end
 diff -ru a/rtl/itic_window.sv b/rtl/itic_window.sv
 --- a/rtl/itic_window.sv
 +++ b/rtl/itic_window.sv
