@@ -404,3 +404,40 @@ repository. Rows with severity "none" are cases that work as planned.
      - none
      - none needed
      - ``test=directed`` (history bits and sector start), ``test=random``, the bound tree-1 checker
+
+The findings were taken into ``eco/fast.patch`` before its first bench run, and the patch was then laid out and
+tested as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Resolution in the patch
+     - Seen in
+   * - F1
+     - The next word and the held word are kept as nets in front of the port register, so ``det_ready`` selects
+       between two words and reaches ``skid_valid``, ``port_valid`` and ``seg_done`` through one gate each. The
+       late capture branch of 18 ps was kept: with 8 ps (run 62) setup rose to +18.3 ps and hold fell to +4.9 ps.
+     - run 61 (sign-off slack check): setup at SS +14.0 ps, hold at FF +8.1 ps
+   * - F2
+     - The sentence gives 89 ps less and about 222 ps left.
+     - *ITIC specification*, section 1.25 GHz speed grade
+   * - F3, F4
+     - The queue's gate enable is storage not empty, a final-pass word at E4, the skid register full or a CLIP
+       count waiting at E5 (``skid_valid`` and ``clip_valid``, both control flops on the free clock). The skid
+       register is full only while the port register holds a word.
+     - every run of the 1.3 testbench at 800 ps, ``test=backpressure`` and ``test=clip`` among them
+   * - F5
+     - A third tracking flop (``written_3``) holds the bank's root gate open for the third ``SH_k`` stage.
+     - ``test=directed``, ``test=apb``, ``test=random``
+   * - F9
+     - The updater's stage was taken out after run 59, where ``test=apb`` failed. Its background CLIP reader was
+       paused by the next timed part before it read the count of a segment that ended one cycle later than with
+       the 1.3 pass length. Without the stage a non-final pass takes 532 cycles, as in 1.3, and the updater's
+       path closed in the flow's repair (run 61).
+     - every bench run at 800 ps (``pass_cycles 532``, ``latency_cycles 5``)
+   * - F11
+     - *ITIC interface* gives the 1.5 period and the queue of 13 words, and notes that a stalled final pass may
+       free its slot a few cycles earlier than in 1.3.
+     - not covered by a test

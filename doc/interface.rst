@@ -29,7 +29,7 @@ edge.
      - 1
      -
      - north
-     - 889 ps period
+     - 889 ps period, 800 ps in the 1.25 GHz grade (release 1.5)
    * - ``pclk``
      - in
      - 1
@@ -483,10 +483,11 @@ order is free.
    * - Fill write and segment read on one SRAM
      - Cannot meet. A slot is either filling or in use.
    * - ``det_ready`` low for a long time across segment ends
-     - No word is lost or reordered. The queue holds 12 words, the sequencer stops issuing final-pass reads when
+     - No word is lost or reordered. The queue holds 12 words (13 in release 1.5), the sequencer stops issuing final-pass reads when
        its credits run out, and the next segment's non-final passes may run meanwhile. Filling stops when both
        slots are loaded or in use. BUSY stays 1, and each segment raises PENDING when its own last word is
-       accepted.
+       accepted. In release 1.5 a credit returns when its word leaves storage, so a stalled final pass can issue
+       its last read, and free its slot, a few cycles earlier than in 1.3.
    * - Reset of the clk domain during a stream transfer
      - The transfer completes if it falls at edge 3 or earlier and is discarded with everything else. No transfer
        completes from edge 4 until edge 5 of the release.
