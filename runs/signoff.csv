@@ -33,6 +33,24 @@ itic-clip,setup_slack_ns,0.010491
 itic-clip,synth_cells,38783
 itic-clip,timed_endpoints,23554
 itic-clip,wire_length_um,284058
+itic-fast,bench_latency_cycles,5
+itic-fast,bench_pass_cycles,532
+itic-fast,bench_window_end_ns,5453
+itic-fast,bench_window_start_ns,4176
+itic-fast,cell_area_um2,6099.25
+itic-fast,core_area_um2,18014.9
+itic-fast,die_area_um2,18755.8
+itic-fast,excepted_endpoints,2440
+itic-fast,exceptions,9
+itic-fast,hold_slack_ns,0.008073
+itic-fast,max_delays_ns,0.8
+itic-fast,period_ns,0.8
+itic-fast,power_mw,68.2534
+itic-fast,setup_slack_ns,0.01403
+itic-fast,standard_cell_power_mw,24.9727
+itic-fast,synth_cells,38646
+itic-fast,timed_endpoints,25178
+itic-fast,wire_length_um,250987
 itic-overrun,bench_latency_cycles,5
 itic-overrun,bench_pass_cycles,532
 itic-overrun,bench_window_end_ns,6016
