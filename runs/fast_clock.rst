@@ -183,8 +183,42 @@ The largest slew of B1 lies on the input of a queue leaf buffer (``clkbuf_leaf_1
 with the tree built without options gave 228.3, 166.8 and 132.1 ps, with 61.0 ps of slew at TT on a det_data
 register.
 
+The grade's layout
+------------------
+
+The grade's layout is run 61, built with the 1.4 tree options and the 1.4 clock buffers, and signed off in run
+63. The project's clock script (``scripts/clock_insertion.tcl``, ideal edge at the clock pin, the views' SPEF, no
+derate) gives these insertions of ``clk`` over all 5,939 clocked pins, against the 1.4 layout of run 56 with its
+views written again in run 60:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - 1.4 mean (ps)
+     - 1.5 mean (ps)
+     - 1.5 earliest (ps)
+     - 1.5 latest (ps)
+   * - SS
+     - 231.5
+     - 228.6
+     - 211.2
+     - 247.2
+   * - FF
+     - 133.9
+     - 131.3
+     - 118.4
+     - 138.5
+
+The sign-off, which drives the clock pin through a ``BUFx2_ASAP7_75t_R``, measured a mean arrival of the port
+registers of 246.1 ps at SS (1.4: 256.4 ps), 176.8 ps at TT and 138.0 ps at FF, a port register skew of 18.6 ps
+at SS against the limit of 40 ps, and a largest clock-pin slew of 38.7 ps at TT against 60 ps.
+
 Open
 ----
+
+The aim of 220 ps at SS by the project's own script is missed by 8.6 ps, after three attempts (C2, C3 and C4/C5).
 
 ``place_gates_at_leaves`` stays 0 and ``clock_gate_cell`` stays empty in the grade's settings, and the grade keeps
 the 1.4 clock buffers and tree options, since no run reached the 220 ps aim. The best routed figure is that of

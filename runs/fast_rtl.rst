@@ -144,8 +144,8 @@ The worst paths inside units, where no class looks:
 The testbench gives ``latency_cycles 5`` and ``pass_cycles 533`` at TAPS 20 on the patched sources, against 5 and
 532 for 1.3.
 
-Open items
-----------
+What runs 58 and 59 left
+------------------------
 
 ``det_ready`` still misses by 0.1 ps in run 59. Its worst path is short now: the port buffer, an inverter, an
 AND gate, one buffer to 44 loads and the AND-OR at the port register. Hold repair at FF, however, has put a
@@ -188,3 +188,79 @@ unchecked until the bench's race is mended:
    ERROR coverage     1 of 2 items passed, 531 s
    ERROR mutants      0 of 1 items passed, 777 s
            error run: with no mutant on, run test=apb,seed=6 of itic_tb does not pass on the RTL as Yosys reads it
+
+Runs 61 to 63
+-------------
+
+The updater's stage was the only change that cost a cycle, and the one that moved the segment ends of
+``test=apb`` against ``pclk``. It was taken out of the patch. On those sources all 13 runs of the bench at 800 ps
+pass in the simulator (the configuration's 12 and the one-neighbor and idle workloads), with ``pass_cycles 532``
+and ``latency_cycles 5``, exactly the 1.3 figures.
+
+Runs 61 and 62 laid these sources out side by side, with the ``det_ready`` capture branch at 18 ps after the mean
+(run 61, the flow's setting) and at 8 ps (run 62, a settings file outside the repository). Both passed the ECO
+stage and reached GDS, and both passed the sign-off's slack and electrical checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure (sign-off ``--only slack,electrical``)
+     - Run 61, 18 ps
+     - Run 62, 8 ps
+   * - Setup WNS at SS, functional mode (ps)
+     - +14.0
+     - +18.3
+   * - Hold WNS at FF (ps)
+     - +8.1
+     - +4.9
+   * - ECO stage, setup WNS func SS (ps)
+     - +11.2 (after repair)
+     - +15.5 (nothing to repair)
+
+Run 61 keeps the flow's setting and leaves more hold margin, so it is the grade's layout. Run 63 is the whole
+sign-off of ``itic-fast`` on it with ``--record``: SIGNOFF PASS, 29 checks passed and 5 not applicable. The worst
+path of each class at SS, from the sign-off's parasitics (``make fast-path-classes``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Path class
+     - Run 57 (1.3)
+     - Run 63
+   * - ``det_ready`` into the output stage
+     - -48.9
+     - +14.0
+   * - ``det_valid`` and ``det_data`` out
+     - +31.1
+     - +51.8
+   * - Sample and neighbor inputs
+     - +102.2
+     - +114.7
+   * - Coefficient broadcast to the lanes
+     - -10.3
+     - +43.3
+   * - Lane trees
+     - +10.4
+     - +43.1
+   * - Residual broadcast to the correlator
+     - -10.8
+     - +99.5
+   * - Updater
+     - -1.5
+     - +57.4
+   * - CLIP count and register
+     - +22.6
+     - +102.4
+   * - APB crossing between clk and pclk
+     - +70.2
+     - +75.2
+
+Run 57's figures come from the ECO stage's own extraction, those of run 63 from the sign-off's. Hold at FF is
++8.1 ps at a scan hop in the output queue, and +9.5 ps on ``det_ready``.
+
+The race of ``test=apb`` stays in the bench: its background CLIP reader can still be paused before it reads a
+count, wherever a segment end falls close enough to the pause. It is listed as a weakness of the 1.3 testbench,
+which the grade may not change.
+

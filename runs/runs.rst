@@ -590,6 +590,26 @@ that decided something is linked in the last column.
      - 0
      - 48,886 components
      - *Release 1.5*
+   * - 58
+     - ``eco/fast.patch`` first layout: skid register, early lane sums, three-stage ``SH_k`` adds, registered window selects, paired residuals, updater stage, registered CLIP count
+     - ECO stage, classes on its extraction
+     - -1.4
+     - -7.7
+     - +7.3
+     -
+     -
+     - 49,416 components
+     - *RTL of the 1.25 GHz speed grade*
+   * - 59
+     - run 58 with the neighboring-bit equality in the correlator's broadcast and the output words kept as nets; GDS reached, ``test=apb`` of the bench failed
+     - ECO stage, classes on its extraction
+     - -0.1
+     - 0
+     - +6.4
+     -
+     - 0
+     - 49,454 components
+     - *RTL of the 1.25 GHz speed grade*
    * - 60
      - 1.4 and 1.3 views written again from run 56's databases, the model timed as the sign-off times the block (``8970946``); views check passed on both
      - views and views check
@@ -600,3 +620,43 @@ that decided something is linked in the last column.
      -
      - 44,746
      - *Hold checks of the 1.4 timing model*
+   * - C1 to C5
+     - clock tree trials on run 57's and the grade's sources: gates copied to their flops (C2), fast clock buffers (C3), ICGx4 gates (C4, C5); none reached 220 ps of mean insertion
+     - ECO stage
+     - -52.5 to +3.6
+     -
+     - -4.9 to +9.1
+     -
+     -
+     -
+     - *Clock tree of the 1.25 GHz grade*
+   * - 61
+     - the updater's stage taken out of ``eco/fast.patch`` (every bench run passes, 532 cycles a pass); the grade's layout
+     - sign-off ``--only slack,electrical``
+     - +14.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 45,601
+     - *RTL of the 1.25 GHz speed grade*
+   * - 62
+     - run 61 with the ``det_ready`` capture branch 8 ps after the mean in place of 18 ps (not kept)
+     - sign-off ``--only slack,electrical``
+     - +18.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     -
+     - *RTL of the 1.25 GHz speed grade*
+   * - 63
+     - whole sign-off of ``itic-fast`` on run 61's layout with ``--record``: SIGNOFF PASS
+     - whole sign-off
+     - +14.03
+     - 0
+     - +8.07
+     - 0
+     - 0
+     - 45,601
+     - *RTL of the 1.25 GHz speed grade*
