@@ -222,8 +222,8 @@ The aim of 220 ps at SS by the project's own script is missed by 8.6 ps, after t
 
 ``place_gates_at_leaves`` stays 0 and ``clock_gate_cell`` stays empty in the grade's settings, and the grade keeps
 the 1.4 clock buffers and tree options, since no run reached the 220 ps aim. Among the trials the best routed
-figure was that of B1, 232.1 ps at SS, and the grade's layout gives 228.6 ps. What limits it is the distribution behind the top gates: the tree builder reaches the 66
-gates behind ``u_work_gate`` through three levels of fanout four to eight, and pads every other branch to match.
-A trunk of the team's own, placed and driven through ``clock_tree_synthesis -clk_nets`` with two levels to the
-lane gates, is untried. Sign-off (``--only slack,electrical``) was not run, since no run reached a final layout,
-and the placed netlists with ICGx4 gates were not run through the equivalence step.
+figure was that of B1, 232.1 ps at SS, and the grade's layout gives 228.6 ps. What limits it is the distribution
+behind the top gates: the tree builder reaches the 66 gates behind ``u_work_gate`` through three levels of fanout
+four to eight, and pads every other branch to match. A trunk of the team's own, placed and driven through
+``clock_tree_synthesis -clk_nets`` with two levels to the lane gates, is untried. No trial run reached a final
+layout, so none was signed off, and the placed netlists with ICGx4 gates were not run through the equivalence step.
