@@ -1183,60 +1183,64 @@ accumulator bits and not 960.
 Results
 ~~~~~~~
 
-The testbench measures ``latency_cycles 5`` and ``pass_cycles 533`` at TAPS 20 on the patched sources, in the
-bench runs on the sources of run 59. The table gives the worst setup slack at SS of each path class, from
-extracted parasitics after the ECO stage. Run 58 has every change above but the ``same`` bits and the kept nets,
-and run 59 has all of them (*RTL of the 1.25 GHz speed grade* has both runs).
+On the patched sources the 1.3 testbench passes every run at 800 ps and measures ``latency_cycles 5`` and
+``pass_cycles 532`` at TAPS 20, the 1.3 figures. Run 59 still had a register stage in the updater, which made a
+non-final pass 533 cycles long. In that run ``test=apb`` failed, because its background CLIP reader was paused by
+the next timed part before it read the count of a segment that now ended later against ``pclk``. The stage was
+taken out, and the updater's path then closed in the flow's repair.
+
+The table gives the worst setup slack at SS of each path class, from extracted parasitics. Run 57 is the 1.3
+sources, runs 58 and 59 the patch with the updater stage, and run 63 the sign-off of the grade's layout (run 61).
+*RTL of the 1.25 GHz speed grade* in ``runs/`` has each run.
 
 .. list-table:: Setup slack at SS in ps
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 46 18 18 18 18
 
    * - Path class
      - Run 57 (1.3)
      - Run 58
      - Run 59
+     - Run 63
    * - ``det_ready`` into the output stage
      - -48.9
      - -2.5
      - -0.1
+     - +14.0
    * - ``det_valid`` and ``det_data`` out
      - +31.1
      - +43.3
      - +55.4
+     - +51.8
    * - Coefficient broadcast to the lanes
      - -10.3
      - +54.9
      - +35.5
+     - +43.3
    * - Lane trees
      - +10.4
      - +60.6
      - +30.2
+     - +43.1
    * - Residual broadcast to the correlator
      - -10.8
      - +94.0
      - +83.4
+     - +99.5
    * - Updater
      - -1.5
      - +95.4
      - +71.7
+     - +57.4
    * - CLIP count and register
      - +22.6
      - +149.2
      - +86.1
-   * - Tree 1, correlator sums, accumulators, coefficient sums (worst of the four)
-     - -27.5
-     - +19.3
-     - +22.3
+     - +102.4
 
-Run 59 passes the flow's ECO stage with no failing endpoint and reaches GDS. Hold at FF is met (+6.4 ps). The
-``det_ready`` path misses by 0.1 ps because hold repair at FF put a 32 ps delay cell before one port register's
-D pin. The capture registers of ``det_ready`` are clocked about 18 ps after the mean (see *Timing budget*), which
-the 1.3 logic needed for setup and which now costs hold on the shorter path.
-
-The testbench passes 15 of its 16 runs on these sources. ``test=apb`` fails because its background CLIP reader
-can be paused by the next timed part before it reads the count of a segment that has just ended, which depends on
-where that end falls against ``pclk``. Coverage and mutants could not be judged while that run fails.
+Hold at FF is +8.1 ps in run 63, at a scan hop in the output queue, and +9.5 ps on ``det_ready``. The
+``det_ready`` capture registers stay on their branch 18 ps after the mean. A branch at 8 ps gave 4 ps more setup
+and 3 ps less hold (run 62).
 
 
 Verification
