@@ -606,10 +606,12 @@ as its minimum and maximum clock tree path (``make lib-ports``):
 
 .. include:: generated/lib_ports.rst
 
-The views check reads the 1.4 views back as a macro in a wrapper. Its class slacks agree with the sign-off within
-10 ps, but the Liberty model is up to 16.7 ps more pessimistic at SS (8.9 ps at FF) than the flat timing of the
-views on the hold of ``smp_data``, ``apb_psel`` and ``apb_penable``. Timed from the Liberty views, these inputs
-therefore show less hold slack than they have, which can make your tree add hold buffers that it does not need.
+The views check reads the 1.4 views back as a macro in a wrapper. As first written (run 56), the Liberty model was
+up to 16.7 ps more pessimistic at SS than the flat timing of the views on the hold of ``smp_data``, ``apb_psel``
+and ``apb_penable``, because the layout tool shortened the early arc of a gate whose inputs share one net and the
+sign-off does not. The views are now written with the model timed as the sign-off times the block (run 60), and
+the model agrees with the flat timing within 1.1 ps on every port. Take the 1.4 views of release 1.5's run, not
+those of run 56.
 
 The spare clusters of 1.2 are placed with the 1.4 design: 38 clusters of 16 spares and two tie cells, with the
 mix, ties, grid and 25 um reach of section Spare cells. The spare check writes their table to
@@ -634,6 +636,109 @@ The standard-cell power of the three workloads, from the own power check at TT (
    * - Idle
      - 1.055
      - 0.990
+
+
+Release 1.5
+-----------
+
+Release 1.5 is the 1.25 GHz speed grade of 1.4: the 1.3 function at 800 ps, with the ports, pins, pin order and
+outline of 1.4, which the sign-off holds to the 1.4 final DEF. The top keeps its floorplan and its routing to the
+block. You must change two things: clock ``clk`` at 800 ps, and balance your tree against the grade's insertion,
+below. Every port budget keeps its picoseconds (section Port budgets), so only the block's own share of each
+``clk`` path shrinks. The registers, the interrupt and the port protocol are those of 1.3. The queue behind
+``det_data`` holds 13 words (12 in 1.4) and a credit returns when its word leaves storage, so under long
+``det_ready`` stalls the block may free a fill slot, and raise ``smp_ready`` or ``nbr_ready``, a few cycles
+earlier than 1.4 does.
+
+The views are in ``build/fast/views`` after ``make fast-views``, written and read back as those of 1.4. The
+picture shows the grade's clock tree (``make fast-pictures``).
+
+.. image:: fast_clock_tree.png
+
+The sign-off measured these mean arrivals of the port registers from the clock pin, each pin driven by a
+``BUFx2_ASAP7_75t_R`` (run 53 for 1.4, run 63 for 1.5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - 1.4 (ps)
+     - 1.5 (ps)
+     - Change (ps)
+   * - ``clk``
+     - SS
+     - 256.4
+     - 246.1
+     - -10.3
+   * - ``clk``
+     - TT
+     - 184.2
+     - 176.8
+     - -7.4
+   * - ``clk``
+     - FF
+     - 143.6
+     - 138.0
+     - -5.6
+   * - ``pclk``
+     - SS
+     - 80.6
+     - 73.4
+     - -7.2
+   * - ``pclk``
+     - TT
+     - 57.5
+     - 52.7
+     - -4.8
+   * - ``pclk``
+     - FF
+     - 44.5
+     - 41.0
+     - -3.5
+
+The Liberty model of 1.5 states a ``clk`` insertion of 204.6 to 319.7 ps at SS over its input transitions (1.4:
+208.7 to 334.5 ps) and 113.7 to 190.7 ps at FF (1.4: 120.8 to 201.4 ps). The port registers lie within 18.6 ps of
+the mean arrival at SS (limit 40 ps), and the largest clock-pin slew is 38.7 ps at TT.
+
+The worst slack of each port group, 1.4 against 1.5, from the sign-off of each (``make fast-port-slacks``). The
+sample, neighbor and interrupt groups lose 80 to 94 ps of setup, about the 89 ps that the period lost. The detector
+group keeps its setup slack, because the ``det_ready`` path was rebuilt, and its hold slack at FF falls from 27.3
+to 9.5 ps:
+
+.. include:: generated/fast_port_slacks.rst
+
+The Liberty views of 1.4 and 1.5 at SS and FF, group by group (``make fast-lib-ports``):
+
+.. include:: generated/fast_lib_ports.rst
+
+The spare clusters are placed with the design as in 1.4: 37 clusters of 16 spares and two tie cells, 1.46% of the
+placed cells, every cell within 25 um of a spare of each type (``build/fast/checks/spare/clusters.rst``). The 16
+scan chains are stitched afresh, 15 of 395 or 396 flops on ``clk`` and one of 69 on ``pclk``.
+
+The standard-cell power of the three workloads, from the own power check at TT (run 56 for 1.4 at 889 ps, run 63's
+layout for 1.5 at 800 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Workload
+     - 1.4 (mW)
+     - 1.5 (mW)
+   * - Full load
+     - 19.691
+     - 21.959
+   * - One neighbor
+     - 11.174
+     - 12.663
+   * - Idle
+     - 0.990
+     - 1.034
+
+The SRAMs' full-rate power in the drop analysis is scaled to 1.25 GHz, 4.45 and 2.23 mW. The sign-off's static
+drop is 1.46% (VDD) and 1.40% (VSS) of the supply.
 
 
 Typical-only SRAM views
