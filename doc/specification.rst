@@ -991,7 +991,7 @@ flops on its clock leaf, so one chain grows by one flop, and SE joins the scan e
 
 Release 1.5 is the 1.3 function at 800 ps (1.25 GHz) at SS, in the outline and at the pins of release 1.4. The
 ports, the port protocol, the registers and the interrupt are those of 1.3, and every port budget keeps its
-picoseconds, so ``det_ready`` has 89 ps less inside the block than at 889 ps, about 222 ps. The change to the
+picoseconds, so ``det_ready`` keeps about 222 ps inside the block, 89 ps less than at 889 ps. The change to the
 RTL is ``eco/fast.patch``, which ``make fast-sources`` applies after the CLIP and OVERRUN patches to a copy under
 ``build/fast/src``. The 1.3 sources and testbench stay as they are.
 
