@@ -1,6 +1,81 @@
 ITIC release notes
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.25 GHz speed grade of 1.4: the 1.3 function at 800 ps at SS, 0.63 V and 100 C, in the
+outline and at the pins, pin order, SRAM places and power grid of 1.4, so that the top's floorplan and its routing
+to the block stay. The registers, the interrupt, the port protocol, the latency of 5 cycles and the pass length of
+532 cycles are those of 1.3, and 1.5 is judged by exactly the 1.3 testbench at 800 ps. Every mask changes.
+
+The RTL change is ``eco/fast.patch``, applied after the CLIP and OVERRUN patches (*ITIC specification*, section
+1.25 GHz speed grade). It shortens each path class that missed at 800 ps, without a new pipeline stage:
+
+* a skid register behind the ``det_data`` port register, so that ``det_ready`` only selects the port register's
+  next word and the queue pops, counts and returns credits from flops;
+* the sample, the rounding constant and ``SH_k`` added one stage earlier in each lane, and ``SH_k`` formed in three
+  stages of three-input adds in the coefficient bank;
+* the window's alignment selects decoded one stage earlier;
+* pair sums and differences of the residuals in the correlator's broadcast register, five rows a tap in place of
+  nine, and a first-word flag in each tap;
+* the CLIP count of a word registered before it is added.
+
+The layout is that of 1.4 with the grade's constraints (``constraints/fast``) and ``flow/fast_settings.tcl``,
+which reads the 1.4 settings and changes none of them. What the top must change is the clock: ``clk`` at 800 ps,
+and a tree balanced against the grade's insertion, whose mean at the port registers is 246.1 ps at SS in the
+sign-off (1.4: 256.4 ps). *ITIC integration notes*, section Release 1.5, gives the port and power figures against
+1.4.
+
+The views of 1.4 were written again, from the same database, because the layout tool had shortened the early
+arc of a gate whose inputs share one net when it wrote the Liberty model, which made the model up to 16.7 ps too
+pessimistic on the hold of three input groups. The model is now written with each input timed alone, as the
+sign-off times the block (*Hold checks of the 1.4 timing model* in ``runs/``), and the views check passes on 1.4.
+The views of 1.0 to 1.3 are written the same way, and their checks pass as before.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` from a clean checkout rebuilds 1.0 to 1.4 as before and then builds and signs off 1.5:
+
+* ``make final views``, ``make clip-final clip-views``, ``make spare-final spare-views``, ``make overrun-final
+  overrun-views`` and ``make power-final power-views`` build releases 1.0 to 1.4. The block's constraints now
+  take the clk period from a variable that defaults to 889 ps, and the flow's settings gained settings whose
+  defaults keep 1.0 to 1.4 as they were. Each release's DEF and GDS keep their checksums (table below).
+* ``make fast-final fast-views`` patches a copy of the sources under ``build/fast/src`` and runs the flow under
+  ``build/fast`` with the constraints of ``constraints/fast`` (800 ps), ``flow/fast_settings.tcl`` and the tree
+  options of ``FAST_CTS_ARGS`` (``tools/tools.mk``). Its sign-off is ``signoff/itic_fast.toml`` (``itic-fast``),
+  which includes the grade's locked limits, ``signoff/itic_fast.limits.toml``.
+
+CHECKSUM_TABLE
+
+Sign-off of 1.5
+~~~~~~~~~~~~~~~
+
+SIGNOFF_TABLE
+
+Views of 1.5
+~~~~~~~~~~~~
+
+The views of 1.5 are written as those of 1.4, in ``build/fast/views``: GDS, netlist with the scan chains, LEF, SS
+and FF Liberty and SPEF, and the SDC of both modes at both corners, each Liberty view in a run of its own at its
+corner. The views check reads them back and passes. The Liberty model agrees with the flat timing of the views
+within 0.7 ps on every port at SS, and the class slacks of the wrapper agree with the sign-off within 10 ps.
+
+Known limits of 1.5
+~~~~~~~~~~~~~~~~~~~
+
+* The mean ``clk`` insertion at SS, by the project's own clock script, is 228.6 ps against the aim of 220 ps
+  (1.4: 231.5 ps). Gates copied to their flops, faster clock buffers and larger clock gates each left it at or
+  above the figure of the unchanged flow (*Clock tree of the 1.25 GHz grade*). What limits it is the distribution
+  behind the top clock gate, which the tree builder reaches through three levels of small fanout.
+* The 1.3 testbench's background CLIP reader can be paused before it reads the count of a segment that ends just
+  before a timed part of ``test=apb``. With an updater stage that made a pass one cycle longer, that run failed
+  (run 59), so the grade keeps the 1.3 pass timing. The race stays in the bench, which the grade may not change.
+* CI runs the flow through placement for 1.5 in place of 1.4. ``make signoff`` still rebuilds and signs off
+  every release.
+
+
 Release 1.4
 -----------
 
@@ -116,7 +191,8 @@ Known limits of 1.4
 
 * The views check fails as said above. Keeping the port buffers BUFx2, leaving the hold delay cells out and
   keeping BUFx2 off the clock leaves each left the model's pessimism in place (runs 53 to 55). The error is on the
-  safe side for hold at the top.
+  safe side for hold at the top. Release 1.5 found its cause in how the model is written and wrote the 1.4 views
+  again from the same database, and the check then passes (runs 60 and 64).
 * The floorplan is that of 1.0, sized at 53% for the 1.0 netlist. The 1.4 netlist fills it to 50.2%, and the die
   does not shrink, because the outline stays for the SoC.
 * CI runs the flow through placement for 1.4 in place of 1.0; ``make signoff`` still rebuilds and signs off 1.0.

@@ -1056,7 +1056,9 @@ head word into the output stage (a push) whenever the skid register is empty and
 storage or at E4 when storage is empty. The push, the read pointer, the count and the credit return are
 therefore decided from flops alone. ``det_ready`` selects, through one multiplexer, whether the port register
 holds or loads, and it feeds ``skid_valid`` and ``seg_done`` through one gate each. No clock gate enable depends
-on it. The next word and the held word are kept as nets in synthesis, which would otherwise merge the port's empty
+on it. The queue's clock gate opens while storage holds a word, a final-pass word is at E4, the skid register is
+full or a CLIP count waits at E5, so that a word in the skid register and the last word's count are never left
+behind a closed gate. The next word and the held word are kept as nets in synthesis, which would otherwise merge the port's empty
 state into the select and put a gate between ``det_ready`` and its fan-out.
 
 In each cycle the port register loads when it is empty or ``det_ready`` is 1, and then takes the skid word if
@@ -1156,7 +1158,8 @@ bit for bit. ``SH_k`` is now read at E3, one edge earlier.
 
 The bank forms ``SH_k`` in three stages after a coefficient write: seven sums of up to three coefficients, three
 sums of those, and the total, each a three-input add. ``SH_k`` is therefore valid three edges after the last
-write (two in 1.3). After an update, whose last write shares its edge with ``upd_done``, the next pass's first
+write (two in 1.3), and the bank's root gate stays open for three cycles after a write (two in 1.3). After an
+update, whose last write shares its edge with ``upd_done``, the next pass's first
 word reaches E3 five edges later. After an APB write the take comes one edge later at the earliest and that word
 reaches E3 six edges later. Both leave one edge or more to spare.
 

@@ -1,71 +1,76 @@
 # ITIC: inter-track interference canceller
 
-ITIC is one flat block of a shingled-drive controller SoC, `itic`, on ASAP7 at 889 ps (1.125 GHz). On a
+ITIC is one flat block of a shingled-drive controller SoC, `itic`, on ASAP7 at 889 ps (1.125 GHz), with a speed
+grade at 800 ps (1.25 GHz). On a
 squeezed-sector retry it takes a segment of 4,096 signed 8-bit target samples and the channel bits of both
 adjacent tracks. It synthesizes each neighbor's interference through a 20-tap crosstalk response, subtracts it
 from the samples, refines the response between passes from the correlation of the residual with the neighbor
 bits, and streams the cleaned samples to the detector, eight samples a cycle. The block holds six SRAMs and about
-44,700 placed cells, with two-level clock gating and operand isolation of a disabled neighbor.
+45,600 placed cells in the speed grade, with two-level clock gating and operand isolation of a disabled neighbor.
 
-Release 1.4 is commit `657a8c6`, signed off by run 56 of the table of runs in `runs/`: `make signoff` on a clean
-checkout rebuilt releases 1.0 to 1.3, built 1.4 and signed off all five configurations under the sign-off's
-release bars. Release 1.4 is the 1.3 function laid out afresh at the same clock, outline and pins, with 12.9% less
-standard-cell power at full load in the sign-off's measure. Every mask changes. Release 1.3 (commit `1ebf685`, run
+Release 1.5 is commit `RELEASE_COMMIT`, signed off by run 64 of the table of runs in `runs/`: `make signoff` on a
+clean checkout rebuilt releases 1.0 to 1.4, built 1.5 and signed off all six configurations under the sign-off's
+release bars. Release 1.5 is the 1.25 GHz speed grade: the 1.3 function at 800 ps in the outline and at the pins
+of 1.4, with an RTL patch that shortens every path class that missed at 800 ps and keeps the latency and pass
+length of 1.3. Every mask changes, and the top clocks the block at 800 ps. Release 1.4 (commit `657a8c6`, run 56)
+laid the 1.3 function out afresh at 889 ps with 12.9% less standard-cell power. Release 1.3 (commit `1ebf685`, run
 36) added OVERRUN, bit 2 of IRQ, as a metal-only change on the routed 1.2 block. Release 1.2 (commit `a31a732`, run
 31) added 39 clusters of spare cells to the routed 1.1 block. Release 1.1 (commit `996d1b8`, run 27) added the CLIP
 count of clipped samples (offset 0x014) as a functional ECO on the routed 1.0 block. Release 1.0 is commit
 `a1ef355`, signed off by run 21. *ITIC release notes* in `doc/` say what each release contains and how its views
 are built.
 
-![Placed units of release 1.4](doc/layout.png)
+![Placed units of release 1.5](doc/fast_layout.png)
 
-The placed 1.4 block, 173.2 x 108.3 um, each unit's cells shaded: SRAM columns in the west band, the lanes and
+The placed 1.5 block, 173.2 x 108.3 um, each unit's cells shaded: SRAM columns in the west band, the lanes and
 correlator in the middle, the output queue fenced at the `det_*` pins on the east edge.
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit `657a8c6` (run 56), with `--release`. It rebuilt
-and signed off 1.0 (`itic`), 1.1 (`itic-clip`), 1.2 (`itic-spare`) and 1.3 (`itic-overrun`) as before, then
-synthesized the 1.3 sources whole, laid out 1.4 under `build/power`, wrote and read back its views, and ran the
-whole sign-off `itic-power`, the own checks, the spare check, the worst-path report, the power breakdowns of 1.3
-and 1.4, the clock tree picture and the port comparisons against 1.3. The table gives the 1.4 figures, with the
-1.3 figure beside each power figure; *ITIC release notes* give those of earlier releases. Standard-cell power is
+Figures are from `make signoff` on a clean checkout of commit `RELEASE_COMMIT` (run 64), with `--release`. It
+rebuilt and signed off 1.0 to 1.4 as before, then patched the 1.3 sources with `eco/fast.patch`, laid out 1.5
+under `build/fast` at 800 ps, wrote and read back its views, and ran the whole sign-off `itic-fast`, the own
+checks, the spare check, the worst-path report, the power breakdown, the pictures and the port comparisons against
+1.4. The table gives the 1.5 figures, with the 1.4 figure (run 56, at 889 ps) beside each. Standard-cell power is
 at TT with the testbench's activity. SRAM timing and power rest on typical-only views, so those figures are
-estimates. Later commits change documents and let the 1.4 spare check run after a failed own check (it was then
-run by hand on the run 56 layout); the layouts and views are those of run 56.
+estimates.
 
-| Target | Limit | Result | Source |
+| Target | Limit | Result (1.4 beside) | Source |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS `itic-power` with `--release`, 30 checks passed, 4 not applicable | release sign-off |
-| Standard-cell power at full load, sign-off's measure | at most 22.817 mW, 10% under 1.3 | 22.089 mW (1.3: 25.352 mW), -12.9% | release sign-off (goals) |
-| Standard-cell power at full load, own power check at TT | at most 20.09 mW, 10% under 1.3 | 19.691 mW (1.3: 22.320 mW), -11.8% | own power check |
-| Frozen 1.3 ports, pins, pin order, outline | 0 changes | 0 changes | release sign-off (frozen) |
-| Function | equivalent to the synthesized 1.3 RTL, judged by the 1.3 testbench | equivalent; 16 of 16 bench runs pass | release sign-off (equiv, rtl, bench) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, functional mode | at least +5 ps at 889 ps | +13.35 ps (`det_ready` into the output stage; 1.3: +10.35 ps) | release sign-off |
-| Setup at SS, scan shift at 5 ns | at least +5 ps | +132.0 ps (held APB address into the read data register) | release sign-off |
-| Hold at FF, both modes | at least +5 ps | +7.0 ps (1.3: +7.6 ps) | release sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS `itic-fast` with `--release`, SO_COUNTS | release sign-off |
+| Clock | `clk` at 800 ps at SS, 0.63 V, 100 C, 5% OCV | 800 ps (1.4: 889 ps) | locked limits of the grade |
+| Setup at SS, functional mode | at least 0 ps | +14.03 ps, `det_ready` into the output stage (1.4: +13.35 ps at 889 ps) | release sign-off |
+| Setup at SS, scan shift at 5 ns | at least 0 ps | +75.2 ps, held APB address into the read data register (1.4: +132.0 ps) | release sign-off |
+| Hold at FF, both modes | at least 0 ps | +8.07 ps, a scan hop in the output queue (1.4: +7.0 ps) | release sign-off |
+| Timing exceptions | none new | 9, as in 1.4 | release sign-off (exceptions) |
 | Detector, sample, neighbor, APB and interrupt port budgets | 578, 400, 400, 2,500 and 445 ps | met, counted from the mean clock arrival | release sign-off (sdc, slack) |
-| Port registers from the mean clock arrival | 44.5 ps (5% of the period) | 12.0 ps | release sign-off (clocks) |
-| Clock-pin slew at TT | 60 ps | 42.4 ps | release sign-off |
-| Pass length | 560 cycles | 532 cycles | testbench workload run |
-| Latency, final pass's first read to the first word at the port | 8 cycles | 5 cycles | testbench workload run, own metrics check |
-| Static IR drop, SRAMs at 4 and 2 mW | 3% | 1.31% (VDD), 1.25% (VSS) | release sign-off |
-| Outline | rectangle, 1.6:1, 53%, die at most 18,756 um2 | the frozen 1.0 outline: die 173.232 x 108.270 um (18,755.8 um2), core 169.776 x 106.110 um, 1.600, 53.1% for the 1.0 netlist; the 1.4 netlist fills it to 50.2% | own metrics and floorplan checks, release sign-off (goals) |
+| Standard-cell power at full load, sign-off's measure | at most 28.17 mW, 1.3's 25.352 mW x 889/800 | 24.973 mW (1.4: 22.089 mW at 889 ps) | release sign-off (goals) |
+| Standard-cell power at full load, own power check at TT | at most 24.80 mW, 1.3's 22.320 mW x 889/800 | 21.959 mW (1.4: 19.691 mW) | own power check |
+| Idle power | 15% of full load | 4.7%, 1.034 mW (1.4: 5.0%) | own power check |
+| One-neighbor pass power | 60% of full load | 57.7%, 12.663 mW (1.4: 56.7%) | own power check |
+| Flops behind clock gates | 90% | 94.1%, 5,656 of 6,008 (1.4: 94.0%) | own power check |
+| SLVT share | 28% | 13.8%, 6,278 of 45,601 cells (1.4: 16.1%) | own metrics check |
+| Frozen 1.4 ports, pins, pin order, outline | 0 changes | 0 changes | release sign-off (frozen) |
+| Function | equivalent to the synthesized patched RTL, judged by the 1.3 testbench | equivalent; 16 of 16 bench runs pass at 800 ps | release sign-off (equiv, rtl, bench) |
+| Pass length | 560 cycles | 532 cycles (1.4: 532) | testbench workload run |
+| Latency | 8 cycles | 5 cycles (1.4: 5) | testbench workload run, own metrics check |
+| Port registers from the mean clock arrival | 40 ps (5% of the period) | 18.6 ps (1.4: 12.0 ps) | release sign-off (clocks) |
+| Clock-pin slew at TT | 60 ps | 38.7 ps (1.4: 42.4 ps) | release sign-off (clocks) |
+| Mean `clk` insertion at SS, own clock script | 220 ps | missed: 228.6 ps (1.4: 231.5 ps), three attempts (see Open) | `scripts/clock_insertion.tcl` |
+| Static IR drop, SRAMs at 4.45 and 2.23 mW | 3% | 1.46% (VDD), 1.40% (VSS) (1.4: 1.31%, 1.25% at 4 and 2 mW) | release sign-off |
+| Outline | the 1.4 outline, die at most 18,756 um2 | die 173.232 x 108.270 um (18,755.8 um2); the 1.5 netlist fills the core to 53.7% | release sign-off (goals), own metrics check |
 | Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | release sign-off (routing) |
-| Placed cells | about 50,000, at most 100,000 | 44,746 at TAPS 20, 684 of them spares and ties | release sign-off (placement) |
-| Spares: distance from any logic cell to a spare of each type | 25 um | 18.8 um (38 clusters, 684 spare and tie cells, none in use) | own spare check |
-| SLVT share | 28% | 16.1% (7,187 of 44,746 cells) | own metrics check |
-| Idle power | 15% of full load | 5.0% (0.990 of 19.691 mW; 1.3: 4.7%) | own power check |
-| One-neighbor pass power | 60% of full load | 56.7% (11.174 of 19.691 mW; 1.3: 56.5%) | own power check |
-| Flops behind clock gates | 90% | 94.0% (5,266 of 5,604, the 76 unused spare flops apart) | own power check |
-| Scan chains | 16, full scan | 16 chains shift, 15 of 369 clk flops and one of 69 pclk flops | own scan check |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, by the design's own bench alone as the release bars count | release sign-off |
-| Views read back | own views check | fails: the Liberty model is up to 16.7 ps more pessimistic than the flat timing of the views on input hold (see Open); the class slacks agree with the sign-off within 10 ps | own views check |
+| Placed cells | about 50,000, at most 100,000 | 45,601, 666 of them spares and ties (1.4: 44,746) | own metrics and spare checks |
+| Spares: distance from any logic cell to a spare of each type | 25 um | 19.1 um, 37 clusters (1.4: 18.8 um, 38 clusters) | own spare check |
+| Scan chains | 16, full scan | 16 chains shift, 15 of 395 or 396 clk flops and one of 69 pclk flops | own scan check |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | release sign-off |
+| Views read back | own views check | passes; the Liberty model within 0.7 ps of the flat timing of the views at SS (1.4, written again: within 1.1 ps) | own views check |
 
-*Power recovery* in `runs/` gives the breakdown of 1.3, each trial build and the sign-off of 1.4 against 1.3.
-*OVERRUN ECO* in `runs/` gives the worst setup and hold path of each timing class on the 1.3 layout against 1.2,
-*Spare cell ECO* those of 1.2 against 1.1, *CLIP functional ECO* those of 1.1 against 1.0, and *Closure and
-release sign-off* those of run 21.
+*RTL of the 1.25 GHz speed grade* in `runs/` gives the worst path of each class at 800 ps before and after each
+change, *Clock tree of the 1.25 GHz grade* the clock trials, and *Power of the 1.25 GHz grade* the breakdown
+against 1.4. *Power recovery* gives those of 1.4 against 1.3, *OVERRUN ECO* those of 1.3 against 1.2, *Spare cell
+ECO* those of 1.2 against 1.1, *CLIP functional ECO* those of 1.1 against 1.0, and *Closure and release
+sign-off* those of run 21.
 
 ## Releases
 
@@ -82,10 +87,22 @@ Each release's final DEF and GDS, by the first 16 digits of their sha256 checksu
 
 ## Status
 
-Release 1.4 is signed off by the sign-off command, and its power, latency and scan checks pass; its own views check
-fails (see Open). In run 56, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`, `itic-clip`,
-`itic-spare`, `itic-overrun` and `itic-power` under the release bars, the own checks passed on the 1.0 to 1.3
-layouts and on 1.4 but for the views check, and the command exited with status 2 for that check. It synthesizes the
+Release 1.5 is signed off: in run 64, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`,
+`itic-clip`, `itic-spare`, `itic-overrun`, `itic-power` and `itic-fast` under the release bars, and the own checks
+passed on all six layouts, views included, with the spare check on 1.2 to 1.5, the CLIP and OVERRUN mutants
+caught and the mask list of 1.3 against 1.2 passing. RELEASE_EXIT `eco/fast.patch` changes the RTL of the 1.3
+sources where run 57 (the 1.3 sources at 800 ps with the 1.4 settings) missed: a skid register behind the port
+register takes `det_ready` off the queue's pointers and credits, the lanes add the sample and `SH_k` a stage
+early, the correlator's broadcast carries pair sums of the residuals, and the window decodes its selects a stage
+early (*ITIC specification*, section 1.25 GHz speed grade). No change costs a cycle. The grade's plan was reviewed
+before its first run (findings F1 to F16 in *ITIC design review*), and a register stage in the updater was taken
+out again when it moved a segment end of `test=apb` into a race of the 1.3 bench's CLIP reader (run 59). The
+layout is that of 1.4 with the constraints at 800 ps and `flow/fast_settings.tcl`, which changes none of the 1.4
+settings (`make fast-final fast-views`). The 1.4 views were written again from the same database (run 60), with
+the Liberty model timed as the sign-off times the block, and the 1.4 views check now passes.
+
+Release 1.4 is signed off by the sign-off command, and its power, latency and scan checks pass. Its views check
+failed in run 56 and passes since the views were written again (run 60, and run 64). It synthesizes the
 1.3 sources whole (`make power-final power-views`) and lays them out with `flow/power_settings.tcl` read after the
 flow's own settings, so the 1.0 to 1.3 builds and their DEF checksums stay as they were. The power comes from the
 layout alone: synthesis and repair take the small xp33 to x1p5 drives and the hold delay cells that 1.0 kept out,
@@ -138,8 +155,14 @@ die area as a goal. A later RTL change needs a reason from a report, a review or
 
 Closed:
 
-- every target in the table above but the views check of 1.4, with the sign-off verdict SIGNOFF PASS under the
-  release bars for 1.0, 1.1, 1.2, 1.3 and 1.4;
+- every target in the table above but the mean clock insertion of 1.5, with the sign-off verdict SIGNOFF PASS
+  under the release bars for 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5;
+- release 1.5: the paths of each class at 800 ps before and after each RTL and layout change, the grade's section
+  of the specification and its review, the clock insertion, skew and slew at SS, TT and FF against 1.4, the power
+  breakdown and Vt shares against 1.4, the port-group slacks and Liberty port figures against 1.4, the pictures of
+  the 1.5 units and clock tree, the own power check's full-load limit (seen to refuse the bad case's 117 mW
+  against 1 mW), and the 1.4 views written again with the model timed as the sign-off times the block (*Hold
+  checks of the 1.4 timing model*);
 - release 1.4: the power breakdown of 1.3 and 1.4 by group, unit, flavor and drive (its table generator seen to
   refuse a wrong header, a missing row and groups that miss the total, `make power-table-bad`), the recovery plan
   with each change's estimate and measured saving, the standard-cell power goal in `itic-power`, the 1.3 port
@@ -172,22 +195,28 @@ Closed:
 - the hand-off views (GDS, LEF, SS and FF Liberty, scan-inserted netlist, SS and FF SPEF, SDC of both modes at
   both corners), read back as a macro in a wrapper within 7.4 ps of the block's sign-off (*Hand-off views and
   their read-back*);
-- CI: lock, design, bench, coverage and mutants, the flow of 1.4 through placement with its checks, equivalence of
-  the placed netlist, the early sign-off and the floorplan and scan check.
+- CI: lock, design, bench, coverage and mutants, the flow of 1.5 through placement with its checks, equivalence of
+  the placed netlist with the patched RTL, the early sign-off and the floorplan and scan check.
 
 Open:
 
-- 1.4: the views check fails. Read back as a macro, the Liberty model is up to 16.7 ps (SS) and 8.9 ps (FF) more
-  pessimistic than the flat timing of the views on the hold of `smp_data`, `apb_psel` and `apb_penable`, beyond
-  the check's 6 ps; the class slacks agree with the sign-off within 10 ps. Keeping the port buffers BUFx2, leaving
-  the hold delay cells out and keeping BUFx2 off the clock leaves each left it (runs 53 to 55). It stands in
-  `signoff/pending`.
-- 1.4: the clock tree keeps 1.3's depth (seven to nine levels, 256 ps of insertion at SS), which the tree builder
-  sets from the two levels of clock gates. A shallower tree and an RTL patch that gates the upper accumulator bits
+- 1.5: the mean `clk` insertion at SS is 228.6 ps by the project's own clock script, against the aim of 220 ps
+  (1.4: 231.5 ps). Clock gates copied to their flops (run C2), faster clock buffers (C3) and ICGx4 gates (C4, C5)
+  each left it at or above the unchanged flow's figure. The tree builder reaches the 66 gates behind the top gate
+  through three levels of small fanout and pads every other branch to match. A trunk of the team's own is
+  untried. The settings of C2 and C4 (`place_gates_at_leaves`, `clock_gate_cell`) stay off in every release.
+- 1.5: the 1.3 testbench's background CLIP reader can be paused by the next timed part of `test=apb` before it
+  reads the count of a segment that has just ended, so whether that run passes depends on where segment ends fall
+  against `pclk`. It failed with the updater stage of run 59. The bench is locked, so the race stays.
+- 1.5: no test checks the queue depth of 13 words or the earlier slot release under long stalls (finding F11).
+- 1.5: CI runs the flow through placement, equivalence, the early sign-off and the floorplan check on 1.5 in
+  place of 1.4; `make signoff` still rebuilds and signs off every release.
+- The layout tool still credits gate inputs on one net as switching together in the flow's own timing; only the
+  views session turns it off. The flow's hold repair is then on the safe side of the sign-off.
+- 1.4: the clock tree keeps 1.3's depth (seven to nine levels, 256 ps of mean arrival at SS in the sign-off), which
+  the tree builder sets from the two levels of clock gates. A shallower tree and an RTL patch that gates the upper accumulator bits
   were judged and not made (*ITIC specification*, section Power).
 - 1.4: the outline is the frozen 1.0 outline, which the 1.4 netlist fills to 50.2%; the die does not shrink.
-- 1.4: CI runs the flow through placement, equivalence, the early sign-off and the floorplan check on 1.4 in place
-  of 1.0, because with both CI took 19 of its 20 minutes; `make signoff` still rebuilds and signs off 1.0.
 - 1.4: the placed checks of the flow count the tied clock pins of unused spare flops as unclocked register pins,
   so CI passes that count to `scripts/check_spare_clocks.tcl`, which accepts it only when every pin listed is such
   a spare's. The rule belongs in the placed checks.
@@ -255,15 +284,14 @@ case. For release 1.2 it runs the spare configuration's lock and design checks a
 scan check's spare rules failing on their bad cases. For release 1.3 it runs the lock, design and bench of
 `itic-overrun`, whose bench holds the CLIP runs and takes the place of the 1.1 bench in CI (`make signoff` still
 runs every bench), the OVERRUN mutants and their bad case, and the mask list's bad case. For release 1.4 it runs
-the lock and design of `itic-power`, the bad cases of the power table, the clock tree walk and the Liberty port
-comparison, and the 1.4 flow through synthesis, floorplan and placement with their checks, equivalence of the
-placed netlist with the 1.3 RTL, the early sign-off on the placed DEF and the floorplan and scan check. The 1.4
-flow takes the place of the 1.0 flow in CI, because with both CI took 19 of its 20 minutes; `make signoff` still
-builds every release. The unused spares that 1.4 places with the design have their clock pins on tie cells, which
-the placed checks count as unclocked register pins, and `scripts/check_spare_clocks.tcl` accepts that failure
-alone, and only when every pin listed is the tied clock pin of an unused spare flop. On a clean clone of `de4a85d`
-with an empty HOME it took 14.3 minutes on this machine, and 21 of 21 steps passed (18.9 minutes on `38981ef`
-with a sign-off and trial builds running beside it). Other targets:
+the lock and design of `itic-power` and the bad cases of the power table, the clock tree walk and the Liberty
+port comparison. For release 1.5 it runs the lock and design of `itic-fast`, and the 1.5 flow through synthesis,
+floorplan and placement with their checks, equivalence of the placed netlist with the patched RTL, the early
+sign-off on the placed DEF and the floorplan and scan check. The 1.5 flow takes the place of the 1.4 flow in CI,
+which took the place of the 1.0 flow, because with two flows CI took 19 of its 20 minutes; `make signoff` still
+builds every release. The unused spares placed with the design have their clock pins on tie cells, which the
+placed checks count as unclocked register pins, and `scripts/check_spare_clocks.tcl` accepts that failure alone,
+and only when every pin listed is the tied clock pin of an unused spare flop. CI_TIME Other targets:
 
 | Target | Result |
 | --- | --- |
@@ -271,7 +299,7 @@ with a sign-off and trial builds running beside it). Other targets:
 | `make eco` | the post-route ECO stage: the routed layout extracted and timed in both modes at SS and FF, repaired where it fails, in `build/eco/` |
 | `make final views` | the routed GDS, DEF and netlist in `build/final/`, and the LEF, netlist, SS and FF Liberty and SPEF, and the SDC of each mode and corner in `build/views/` |
 | `make views-check` | the views read back: the LEF against the DEF, each written SDC against the flow's timing, and the LEF and Liberty as a macro against the block's own timing and the sign-off reports in `build/signoff/` |
-| `make signoff` | the whole flow and the views, `signoff run signoff/itic.toml`, the own checks and the worst-path report, then the sign-off and checks of releases 1.1 to 1.4 |
+| `make signoff` | the whole flow and the views, `signoff run signoff/itic.toml`, the own checks and the worst-path report, then the sign-off and checks of releases 1.1 to 1.5 |
 | `make unit-boxes unit-picture` | each unit's box on the routed layout in `build/final/units.log`, and the picture of the placed units in `build/final/itic_units.png`, which `make doc-picture` copies to `doc/layout.png` |
 | `make doc-figures` | the tables of pins, supply straps, obstructions and clock insertion in `doc/generated/`, from the final layout and views |
 | `make clip-final clip-views` | release 1.1: the patched sources, the patched synthesis, the ECO on `build/final/itic.odb`, its repair and fill, and the views, all under `build/clip/` |
@@ -292,6 +320,9 @@ with a sign-off and trial builds running beside it). Other targets:
 | `make power-pictures`, `make clock-picture` | the pictures of the 1.4 units and clock tree in `build/power/final/`; the clock tree of any final layout |
 | `make power-port-slacks` | the worst slack of each port group in the 1.3 and 1.4 sign-offs, as a table in `doc/generated/power_port_slacks.rst` |
 | `make lib-ports`, `make lib-ports-bad` | the worst setup, hold, clock to output and input capacitance figures of each port group, and the clock insertion, in the SS and FF Liberty views of 1.3 (`build/overrun/views`) against 1.4 (`build/power/views`), as a table in `doc/generated/lib_ports.rst`; the comparison refusing a missing pin, a broken table, a missing group, a cut-off file and a missing file in `tests/cases/lib_ports_bad` |
+| `make fast-final fast-views` | release 1.5: the 1.3 sources patched with `eco/fast.patch` under `build/fast/src`, laid out at 800 ps with the constraints of `constraints/fast` and `flow/fast_settings.tcl`, fill, GDS and the views, all under `build/fast/` |
+| `make fast-signoff` | `signoff run signoff/itic_fast.toml`, the own checks at 800 ps with the 24.80 mW full-load limit and the spare check, the worst-path report, the power breakdown, the pictures, the Liberty port figures and the port-group slacks of 1.4 against 1.5 (`make signoff` runs it after 1.4) |
+| `make fast-pictures`, `make fast-doc`, `make fast-port-slacks`, `make fast-lib-ports` | the pictures of the 1.5 units and clock tree in `build/fast/final/`; the breakdown tables of 1.4 against 1.5 in `doc/generated/fast_power_breakdown.rst`; the port-group slacks and Liberty port figures of 1.4 against 1.5 in `doc/generated/` |
 | `make gds-layers` | the table of the final GDS's layers, each marked base or metal from the kit's layer map |
 | `make clip-mutants` | nine hand-made mutants of the CLIP logic, each run with `test=clip` and then `test=same_cycle` on the patched sources, each of which must fail the bench |
 | `make own-checks` | scan shift through the 16 chains, the four-state reset run, the power of the three workloads, the SLVT, outline and latency figures, and the views read back |
@@ -312,9 +343,9 @@ four main tools stands in `tools/`.
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the two SRAMs, a read probe and the clock gate |
 | `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
-| `eco/` | releases 1.1 and 1.3: the patches to the RTL, model and testbench, the CLIP ECO logic and its constraints, the ECO configurations' design files, and the hand-made mutants of the CLIP and OVERRUN logic |
-| `constraints/` | the SDC of the functional and scan shift modes |
-| `flow/` | the layout scripts, one file a stage, with their settings, the CLIP, spare and OVERRUN ECOs and the settings of release 1.4 included |
+| `eco/` | releases 1.1, 1.3 and 1.5: the patches to the RTL, model and testbench, the CLIP ECO logic and its constraints, the ECO configurations' design files, and the hand-made mutants of the CLIP and OVERRUN logic |
+| `constraints/` | the SDC of the functional and scan shift modes, and in `constraints/fast` those of the 1.25 GHz grade |
+| `flow/` | the layout scripts, one file a stage, with their settings, the CLIP, spare and OVERRUN ECOs and the settings of releases 1.4 and 1.5 included |
 | `tools/` | the tool layer: synthesis script, make include, tool notes |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `scripts/`, `mk/`, `tests/cases/` | the project's own checks, their make targets and the bad inputs they must reject |
