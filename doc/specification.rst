@@ -1047,6 +1047,37 @@ the flow's repair once the other paths no longer competed for it (see Results).
 No change costs a cycle. The latency stays at 5 cycles, the credit loop at 7 and a non-final pass at 532 cycles
 (TAPS 20), as in section Pass timing.
 
+``det_ready`` budget at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table replaces that of section Timing budget for the grade. Its terms are those of the worst ``det_ready``
+path in the sign-off of run 63, at SS with the derates applied.
+
+.. list-table:: ``det_ready`` to ``u_output_queue.det_data[21]`` at SS, run 63
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ps
+   * - Period
+     - 800
+   * - Input delay outside the block
+     - -578.0
+   * - Reference register's late arrival (266.8 ps) less the port register's early arrival (239.8 ps)
+     - -27.0
+   * - Setup uncertainty
+     - -27.0
+   * - Setup of the port register
+     - -23.3
+   * - Left inside the block
+     - 144.7
+   * - Input pin and buffer, two inverters to 19 loads, the AND-OR in front of the D pin
+     - -90.8
+   * - Hold delay cell that the repair at FF placed before the D pin
+     - -39.9
+   * - Slack
+     - +14.0
+
 Output stage
 ~~~~~~~~~~~~
 
