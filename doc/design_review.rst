@@ -421,8 +421,9 @@ tested as follows.
        late capture branch of 18 ps was kept: with 8 ps (run 62) setup rose to +18.3 ps and hold fell to +4.9 ps.
      - run 61 (sign-off slack check): setup at SS +14.0 ps, hold at FF +8.1 ps
    * - F2
-     - The sentence gives 89 ps less and about 222 ps left.
-     - *ITIC specification*, section 1.25 GHz speed grade
+     - The sentence gives 89 ps less and about 222 ps left, and a table gives the budget at 800 ps term by term
+       from the path of run 63.
+     - *ITIC specification*, section ``det_ready`` budget at 800 ps
    * - F3, F4
      - The queue's gate enable is storage not empty, a final-pass word at E4, the skid register full or a CLIP
        count waiting at E5 (``skid_valid`` and ``clip_valid``, both control flops on the free clock). The skid
