@@ -656,7 +656,7 @@ picture shows the grade's clock tree (``make fast-pictures``).
 .. image:: fast_clock_tree.png
 
 The sign-off measured these mean arrivals of the port registers from the clock pin, each pin driven by a
-``BUFx2_ASAP7_75t_R`` (run 53 for 1.4, run 63 for 1.5):
+``BUFx2_ASAP7_75t_R`` (run 53 for 1.4, runs 63 and 64 for 1.5, which gave the same figures):
 
 .. list-table::
    :header-rows: 1

@@ -47,12 +47,97 @@ Rebuilding
   options of ``FAST_CTS_ARGS`` (``tools/tools.mk``). Its sign-off is ``signoff/itic_fast.toml`` (``itic-fast``),
   which includes the grade's locked limits, ``signoff/itic_fast.limits.toml``.
 
-CHECKSUM_TABLE
+.. list-table:: Final DEF and GDS of each release in run 64 (sha256, first 16 digits)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Release
+     - Final DEF
+     - Final GDS
+   * - 1.0
+     - ``58b81f8f98b1116b``
+     - ``27952d7a6ffc9200``
+   * - 1.1
+     - ``2ddb4dc2374fd6dd``
+     - ``5cc537f3818312db``
+   * - 1.2
+     - ``2d7ed7abdb8aa5a2``
+     - ``f594b7993eb3dcbd``
+   * - 1.3
+     - ``ab6ba4210d955746``
+     - ``26222bb537deab34``
+   * - 1.4
+     - ``f43f20678dcb5184``
+     - ``9ed751e39b4dbcba``
+   * - 1.5
+     - ``46dc6ccc6976c2c5``
+     - ``906472cb9701dab5``
+
+The 1.0 to 1.4 checksums equal those of run 56, and the 1.5 checksums those of run 61, where the grade's layout
+was first built.
 
 Sign-off of 1.5
 ~~~~~~~~~~~~~~~
 
-SIGNOFF_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - Release commit
+     - ``e54ae7c``
+   * - Release run
+     - run 64, ``make signoff`` from a clean checkout, 179 minutes for the six configurations, exit status 0
+   * - Verdict
+     - SIGNOFF PASS ``itic``, ``itic-clip``, ``itic-spare``, ``itic-overrun``, ``itic-power`` and ``itic-fast``
+       (30 passed, 4 not applicable), all with ``--release``; own checks 5 of 5, views included, on each of the
+       six layouts; the spare check passed on 1.2 to 1.5; 9 of 9 CLIP and 13 of 13 OVERRUN mutants caught; the
+       mask list passed
+   * - Clock
+     - ``clk`` 800 ps; mean arrival of the port registers 246.1 ps at SS, 176.8 ps at TT, 138.0 ps at FF; port
+       register skew 18.6 ps (limit 40 ps); clock-pin slew 38.7 ps at TT
+   * - Setup WNS at SS, functional and scan shift
+     - +14.03 ps (``det_ready`` into the output stage) and +75.2 ps (held APB address into the read data register)
+   * - Hold WNS at FF, both modes
+     - +8.07 ps (scan hop in the output queue)
+   * - Timing exceptions
+     - 9, as in 1.4
+   * - Standard-cell power at full load, TT
+     - 24.973 mW in the sign-off (goal at most 28.17 mW; 1.4: 22.089 mW at 889 ps); 21.959 mW in the own power
+       check (at most 24.80 mW; 1.4: 19.691 mW)
+   * - One neighbor and idle, own power check
+     - 57.7% (12.663 mW) and 4.7% (1.034 mW) of 1.5's full load
+   * - Frozen against the 1.4 final DEF
+     - ports, pins, pin order and outline unchanged
+   * - Latency and pass length
+     - 5 cycles and 532 cycles
+   * - Static IR drop, SRAMs at 4.45 and 2.23 mW
+     - 1.46% (VDD), 1.40% (VSS)
+   * - Placed cells
+     - 45,601 (666 spares and ties), cell area 6,099 um2 (1.4: 5,975 um2), 53.7% of the core
+
+Excerpts of run 64's log for 1.5, the sign-off's summary and the own power check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 192 s
+   PASS  frozen       4 of 4 items passed, 206 s
+   PASS  equiv        6 of 6 items passed, 240 s
+   PASS  bench        16 of 16 items passed, 254 s
+   PASS  clocks       16 of 16 items passed, 746 s
+   PASS  drc          3 of 3 items passed, 803 s
+   PASS  mutants      2 of 2 items passed, 852 s
+   PASS  power        4 of 4 items passed, 898 s
+   PASS  ir           2 of 2 items passed, 1000 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS itic-fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   power: PASS one 12.663 mW is 57.7% of full load 21.959 mW (at most 60%)
+   power: PASS idle 1.034 mW is 4.7% of full load 21.959 mW (at most 15%)
+   power: PASS full load 21.959 mW (at most 24.80 mW)
+   power: PASS 5656 of 6008 flops behind clock gates, 94.1% (at least 90%)
 
 Views of 1.5
 ~~~~~~~~~~~~

@@ -264,3 +264,12 @@ The race of ``test=apb`` stays in the bench: its background CLIP reader can stil
 count, wherever a segment end falls close enough to the pause. It is listed as a weakness of the 1.3 testbench,
 which the grade may not change.
 
+Run 64
+------
+
+Run 64 is ``make signoff`` from a clean checkout of ``e54ae7c``, 179 minutes, exit status 0. It rebuilt 1.0 to
+1.4 with the DEF and GDS checksums of run 56 and built 1.5 with those of run 61 (DEF ``46dc6ccc6976c2c5``, GDS
+``906472cb9701dab5``). Every sign-off figure of ``itic-fast`` equals the one that run 63 recorded, and its record
+check passed. Own checks passed 5 of 5 on all six layouts, the 1.4 views check among them, and the spare check on
+1.2 to 1.5. The control mutants counted by the design's own bench alone were 19 of 20 (run 63: 20 of 20 with the
+bound bench counted as well).

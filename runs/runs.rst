@@ -660,3 +660,13 @@ that decided something is linked in the last column.
      - 0
      - 45,601
      - *RTL of the 1.25 GHz speed grade*
+   * - 64
+     - ``make signoff`` from a clean checkout of ``e54ae7c`` (release 1.5): 1.0 to 1.4 rebuilt with their checksums, 1.5 built and all six configurations signed off; own checks 5 of 5 on every layout
+     - whole sign-off (``itic``, ``itic-clip``, ``itic-spare``, ``itic-overrun``, ``itic-power``, ``itic-fast``, ``--release``)
+     - +14.03
+     - 0
+     - +8.07
+     - 0
+     - 0
+     - 45,601, 666 spares and ties
+     - *RTL of the 1.25 GHz speed grade*

@@ -8,7 +8,7 @@ from the samples, refines the response between passes from the correlation of th
 bits, and streams the cleaned samples to the detector, eight samples a cycle. The block holds six SRAMs and about
 45,600 placed cells in the speed grade, with two-level clock gating and operand isolation of a disabled neighbor.
 
-Release 1.5 is commit `RELEASE_COMMIT`, signed off by run 64 of the table of runs in `runs/`: `make signoff` on a
+Release 1.5 is commit `e54ae7c`, signed off by run 64 of the table of runs in `runs/`: `make signoff` on a
 clean checkout rebuilt releases 1.0 to 1.4, built 1.5 and signed off all six configurations under the sign-off's
 release bars. Release 1.5 is the 1.25 GHz speed grade: the 1.3 function at 800 ps in the outline and at the pins
 of 1.4, with an RTL patch that shortens every path class that missed at 800 ps and keeps the latency and pass
@@ -27,7 +27,7 @@ correlator in the middle, the output queue fenced at the `det_*` pins on the eas
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit `RELEASE_COMMIT` (run 64), with `--release`. It
+Figures are from `make signoff` on a clean checkout of commit `e54ae7c` (run 64), with `--release`. It
 rebuilt and signed off 1.0 to 1.4 as before, then patched the 1.3 sources with `eco/fast.patch`, laid out 1.5
 under `build/fast` at 800 ps, wrote and read back its views, and ran the whole sign-off `itic-fast`, the own
 checks, the spare check, the worst-path report, the power breakdown, the pictures and the port comparisons against
@@ -37,7 +37,7 @@ estimates.
 
 | Target | Limit | Result (1.4 beside) | Source |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS `itic-fast` with `--release`, SO_COUNTS | release sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS `itic-fast` with `--release`, 30 checks passed, 4 not applicable | release sign-off |
 | Clock | `clk` at 800 ps at SS, 0.63 V, 100 C, 5% OCV | 800 ps (1.4: 889 ps) | locked limits of the grade |
 | Setup at SS, functional mode | at least 0 ps | +14.03 ps, `det_ready` into the output stage (1.4: +13.35 ps at 889 ps) | release sign-off |
 | Setup at SS, scan shift at 5 ns | at least 0 ps | +75.2 ps, held APB address into the read data register (1.4: +132.0 ps) | release sign-off |
@@ -63,7 +63,7 @@ estimates.
 | Placed cells | about 50,000, at most 100,000 | 45,601, 666 of them spares and ties (1.4: 44,746) | own metrics and spare checks |
 | Spares: distance from any logic cell to a spare of each type | 25 um | 19.1 um, 37 clusters (1.4: 18.8 um, 38 clusters) | own spare check |
 | Scan chains | 16, full scan | 16 chains shift, 15 of 395 or 396 clk flops and one of 69 pclk flops | own scan check |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | release sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control, by the design's own bench alone as the release bars count | release sign-off |
 | Views read back | own views check | passes; the Liberty model within 0.7 ps of the flat timing of the views at SS (1.4, written again: within 1.1 ps) | own views check |
 
 *RTL of the 1.25 GHz speed grade* in `runs/` gives the worst path of each class at 800 ps before and after each
@@ -74,8 +74,8 @@ sign-off* those of run 21.
 
 ## Releases
 
-Each release's final DEF and GDS, by the first 16 digits of their sha256 checksums, as the release run of 1.4
-(run 56) rebuilt them. The GDS is written without the build time, so a rebuild of one DEF gives the same bytes.
+Each release's final DEF and GDS, by the first 16 digits of their sha256 checksums, as the release run of 1.5
+(run 64) rebuilt them. The GDS is written without the build time, so a rebuild of one DEF gives the same bytes.
 
 | Release | Commit | Release run | Final DEF | Final GDS |
 | --- | --- | --- | --- | --- |
@@ -84,13 +84,14 @@ Each release's final DEF and GDS, by the first 16 digits of their sha256 checksu
 | 1.2 | `a31a732` | 31 | `2d7ed7abdb8aa5a2` | `f594b7993eb3dcbd` |
 | 1.3 | `1ebf685` | 36 | `ab6ba4210d955746` | `26222bb537deab34` |
 | 1.4 | `657a8c6` | 56 | `f43f20678dcb5184` | `9ed751e39b4dbcba` |
+| 1.5 | `e54ae7c` | 64 | `46dc6ccc6976c2c5` | `906472cb9701dab5` |
 
 ## Status
 
 Release 1.5 is signed off: in run 64, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`,
 `itic-clip`, `itic-spare`, `itic-overrun`, `itic-power` and `itic-fast` under the release bars, and the own checks
 passed on all six layouts, views included, with the spare check on 1.2 to 1.5, the CLIP and OVERRUN mutants
-caught and the mask list of 1.3 against 1.2 passing. RELEASE_EXIT `eco/fast.patch` changes the RTL of the 1.3
+caught and the mask list of 1.3 against 1.2 passing. The command exited with status 0 after 179 minutes. `eco/fast.patch` changes the RTL of the 1.3
 sources where run 57 (the 1.3 sources at 800 ps with the 1.4 settings) missed: a skid register behind the port
 register takes `det_ready` off the queue's pointers and credits, the lanes add the sample and `SH_k` a stage
 early, the correlator's broadcast carries pair sums of the residuals, and the window decodes its selects a stage
