@@ -88,27 +88,27 @@ Each release's final DEF and GDS, by the first 16 digits of their sha256 checksu
 
 ## Status
 
-Release 1.5 is signed off: in run 64, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`,
-`itic-clip`, `itic-spare`, `itic-overrun`, `itic-power` and `itic-fast` under the release bars, and the own checks
-passed on all six layouts, views included, with the spare check on 1.2 to 1.5, the CLIP and OVERRUN mutants
-caught and the mask list of 1.3 against 1.2 passing. The command exited with status 0 after 179 minutes. `eco/fast.patch` changes the RTL of the 1.3
-sources where run 57 (the 1.3 sources at 800 ps with the 1.4 settings) missed: a skid register behind the port
-register takes `det_ready` off the queue's pointers and credits, the lanes add the sample and `SH_k` a stage
-early, the correlator's broadcast carries pair sums of the residuals, and the window decodes its selects a stage
-early (*ITIC specification*, section 1.25 GHz speed grade). No change costs a cycle. The grade's plan was reviewed
-before its first run (findings F1 to F16 in *ITIC design review*), and a register stage in the updater was taken
-out again when it moved a segment end of `test=apb` into a race of the 1.3 bench's CLIP reader (run 59). The
-layout is that of 1.4 with the constraints at 800 ps and `flow/fast_settings.tcl`, which changes none of the 1.4
-settings (`make fast-final fast-views`). The 1.4 views were written again from the same database (run 60), with
-the Liberty model timed as the sign-off times the block, and the 1.4 views check now passes.
+Release 1.5 is signed off: in run 64, `make signoff` on a clean checkout gave SIGNOFF PASS for `itic`, `itic-clip`,
+`itic-spare`, `itic-overrun`, `itic-power` and `itic-fast` under the release bars, and the own checks passed on all
+six layouts, views included, with the spare check on 1.2 to 1.5, the CLIP and OVERRUN mutants caught and the mask
+list of 1.3 against 1.2 passing. The command exited with status 0 after 179 minutes. `eco/fast.patch` changes the
+RTL of the 1.3 sources where run 57 (the 1.3 sources at 800 ps with the 1.4 settings) missed: a skid register
+behind the port register takes `det_ready` off the queue's pointers and credits, the lanes add the sample and
+`SH_k` a stage early, the correlator's broadcast carries pair sums of the residuals, and the window decodes its
+selects a stage early (*ITIC specification*, section 1.25 GHz speed grade). No change costs a cycle. The grade's
+plan was reviewed before its first run (findings F1 to F16 in *ITIC design review*), and a register stage in the
+updater was taken out again when it moved a segment end of `test=apb` into a race of the 1.3 bench's CLIP reader
+(run 59). The layout is that of 1.4 with the constraints at 800 ps and `flow/fast_settings.tcl`, which changes none
+of the 1.4 settings (`make fast-final fast-views`). The 1.4 views were written again from the same database (run
+60), with the Liberty model timed as the sign-off times the block, and the 1.4 views check now passes.
 
 Release 1.4 is signed off by the sign-off command, and its power, latency and scan checks pass. Its views check
-failed in run 56 and passes since the views were written again (run 60, and run 64). It synthesizes the
-1.3 sources whole (`make power-final power-views`) and lays them out with `flow/power_settings.tcl` read after the
-flow's own settings, so the 1.0 to 1.3 builds and their DEF checksums stay as they were. The power comes from the
-layout alone: synthesis and repair take the small xp33 to x1p5 drives and the hold delay cells that 1.0 kept out,
-the clock leaves aim at a slower slew with BUFx2 among them, the placement is denser and the spares are placed with
-the design. *ITIC specification*, section Power, gives the breakdown of 1.3 and 1.4 (`make power-breakdown`, `make
+failed in run 56 and passes since the views were written again (run 60, and run 64). It synthesizes the 1.3 sources
+whole (`make power-final power-views`) and lays them out with `flow/power_settings.tcl` read after the flow's own
+settings, so the 1.0 to 1.3 builds and their DEF checksums stay as they were. The power comes from the layout
+alone: synthesis and repair take the small xp33 to x1p5 drives and the hold delay cells that 1.0 kept out, the
+clock leaves aim at a slower slew with BUFx2 among them, the placement is denser and the spares are placed with the
+design. *ITIC specification*, section Power, gives the breakdown of 1.3 and 1.4 (`make power-breakdown`, `make
 power-doc`) and the plan, each change with its estimate and what the trial builds measured. Three changes that the
 trials found worth less than 2% (a power recovery pass, the layout tool's power pricing, synthesis that prices
 switching) were left out. No RTL patch was made, so 1.4 is judged by exactly the 1.3 testbench and equivalence
@@ -215,8 +215,8 @@ Open:
 - The layout tool still credits gate inputs on one net as switching together in the flow's own timing; only the
   views session turns it off. The flow's hold repair is then on the safe side of the sign-off.
 - 1.4: the clock tree keeps 1.3's depth (seven to nine levels, 256 ps of mean arrival at SS in the sign-off), which
-  the tree builder sets from the two levels of clock gates. A shallower tree and an RTL patch that gates the upper accumulator bits
-  were judged and not made (*ITIC specification*, section Power).
+  the tree builder sets from the two levels of clock gates. A shallower tree and an RTL patch that gates the upper
+  accumulator bits were judged and not made (*ITIC specification*, section Power).
 - 1.4: the outline is the frozen 1.0 outline, which the 1.4 netlist fills to 50.2%; the die does not shrink.
 - 1.4: the placed checks of the flow count the tied clock pins of unused spare flops as unclocked register pins,
   so CI passes that count to `scripts/check_spare_clocks.tcl`, which accepts it only when every pin listed is such
@@ -231,6 +231,8 @@ Open:
 - The testbench's `random_coefs` task has no `begin` and `end` around its loop body, so each call draws the
   index repeatedly but writes one coefficient. It stands in the frozen 1.0 bench and the patched copies; fixing it
   would change the stimulus of every run, so it is left as is.
+- 1.5: `mk/fast.mk` repeats the shape of the recipes of `mk/power.mk` and the sources recipe of `mk/clip.mk` and
+  `mk/overrun.mk` (boilerplate shapes that the duplicate search lists).
 - 1.4: `scripts/power_breakdown.tcl` repeats the search for spares in use of `scripts/power.tcl`,
   `scripts/clock_picture.py` ten lines of the legend drawing of `scripts/unit_picture.py`, `scripts/lib_ports.py`
   the file checksum of `scripts/mask_list.py`, and `scripts/power_table.py`, `mk/power.mk` and the 1.4 steps of
