@@ -212,8 +212,9 @@ views written again in run 60:
      - 138.5
 
 The sign-off, which drives the clock pin through a ``BUFx2_ASAP7_75t_R``, measured a mean arrival of the port
-registers of 246.1 ps at SS (1.4: 256.4 ps), 176.8 ps at TT and 138.0 ps at FF, a port register skew of 18.6 ps
-at SS against the limit of 40 ps, and a largest clock-pin slew of 38.7 ps at TT against 60 ps.
+registers of 246.1 ps at SS (1.4: 256.4 ps), 176.8 ps at TT and 138.0 ps at FF, a port register skew of 18.6,
+10.4 and 8.7 ps at SS, TT and FF against the limit of 40 ps, and a largest clock-pin slew of 38.7 ps at TT
+against 60 ps. Run 64 gave the same figures.
 
 Open
 ----

@@ -41,8 +41,8 @@ Where it goes:
   ``SH_k`` stage and the CLIP count at E5, less the residual total), and every flop clocks 11% more often.
 * The correlator's logic falls from 4.24 to 4.16 mW in spite of the faster clock, because the paired residuals
   take out four of its nine rows a tap and the residual total.
-* The lanes rise from 3.27 to 3.65 mW and setup repair buffers from 1.19 to 1.51 mW, the cost of the shorter
-  period.
+* The lanes rise from 3.27 to 3.65 mW and setup repair buffers from 1.19 to 1.51 mW (2,764 cells against
+  2,447), the cost of the shorter period. Hold buffers grow from 2,509 to 2,847 cells but stay at 0.29 mW.
 * The output queue rises from 0.02 to 0.11 mW, because the skid register and the head selection now switch with
   every word of a final pass.
 
