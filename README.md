@@ -284,18 +284,18 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks of 1.0. It patches the sources for
 release 1.1, runs the ECO configuration's lock and design, and runs the hand-made CLIP mutants and their bad case.
 For release 1.2 it runs the spare configuration's lock and design checks and shows the spare check and the scan
-check's spare rules failing on their bad cases. For release 1.3 it runs the lock, design and bench of `itic-
-overrun`, whose bench holds the CLIP runs and takes the place of the 1.1 bench in CI (`make signoff` still runs
-every bench), the OVERRUN mutants and their bad case, and the mask list's bad case. For release 1.4 it runs the
-lock and design of `itic-power` and the bad cases of the power table, the clock tree walk and the Liberty port
+check's spare rules failing on their bad cases. For release 1.3 it runs the lock, design and bench of
+`itic-overrun`, whose bench holds the CLIP runs and takes the place of the 1.1 bench in CI (`make signoff` still
+runs every bench), the OVERRUN mutants and their bad case, and the mask list's bad case. For release 1.4 it runs
+the lock and design of `itic-power` and the bad cases of the power table, the clock tree walk and the Liberty port
 comparison. For release 1.5 it runs the lock and design of `itic-fast`, and the 1.5 flow through synthesis,
-floorplan and placement with their checks, equivalence of the placed netlist with the patched RTL, the early sign-
-off on the placed DEF and the floorplan and scan check. The 1.5 flow takes the place of the 1.4 flow in CI, which
-took the place of the 1.0 flow, because with two flows CI took 19 of its 20 minutes; `make signoff` still builds
-every release. The unused spares placed with the design have their clock pins on tie cells, which the placed checks
-count as unclocked register pins, and `scripts/check_spare_clocks.tcl` accepts that failure alone, and only when
-every pin listed is the tied clock pin of an unused spare flop. On a clean clone of `0906da0` with an empty HOME it
-took 16.2 minutes on this machine, and 22 of 22 steps passed. Other targets:
+floorplan and placement with their checks, equivalence of the placed netlist with the patched RTL, the early
+sign-off on the placed DEF and the floorplan and scan check. The 1.5 flow takes the place of the 1.4 flow in CI,
+which took the place of the 1.0 flow, because with two flows CI took 19 of its 20 minutes; `make signoff` still
+builds every release. The unused spares placed with the design have their clock pins on tie cells, which the placed
+checks count as unclocked register pins, and `scripts/check_spare_clocks.tcl` accepts that failure alone, and only
+when every pin listed is the tied clock pin of an unused spare flop. On a clean clone of `0906da0` with an empty
+HOME it took 16.2 minutes on this machine, and 22 of 22 steps passed. Other targets:
 
 | Target | Result |
 | --- | --- |
