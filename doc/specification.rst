@@ -1277,6 +1277,206 @@ Hold at FF is +8.1 ps in run 63, at a scan hop in the output queue, and +9.5 ps 
 and 3 ps less hold (run 62).
 
 
+Compact floorplan (release 1.6)
+-------------------------------
+
+Release 1.6 lays out the 1.3 function, from the sources and synthesis of release 1.4, in an outline about 18%
+smaller for the SoC's cost-reduced variant. The clock stays at 889 ps. The ports, the edge that each one sits on
+and their order along it are those of 1.4. The pin places, the SRAM places, the power grid and the clock tree are
+designed again for the new outline.
+
+Core size
+~~~~~~~~~
+
+The core is sized so that the routed cells of 1.4, their taps and the SRAMs fill 65% of it, as a 1.6:1 rectangle
+with the die margins of 1.0. The areas were measured on the final layout of 1.4 (run 56).
+
+.. list-table:: Core size of release 1.6
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - Routed cells of 1.4, without taps and fill
+     - 44,746 cells, 5,975.1 um2
+   * - Taps of 1.4
+     - 2,308 cells, 67.3 um2
+   * - SRAM area ``A_sram``
+     - 3,511.2 um2
+   * - Core area ``A_core = 9,553.6 / 0.65``
+     - 14,698 um2
+   * - Height ``H = sqrt(A_core / 1.6)``, rounded to 0.27 um rows
+     - 95.850 um, 355 rows
+   * - Width ``W = 1.6 x H``, rounded to 0.054 um sites
+     - 153.360 um, 2,840 sites
+   * - Die, with margins of 1.08 um (top, bottom) and 1.728 um (sides)
+     - 156.816 x 98.010 um, 15,369.5 um2, aspect 1.600
+   * - Saving against the 1.4 die of 18,756 um2
+     - 3,386.5 um2, 18.1%
+
+The shorter rows take about 1,800 taps (52 um2) instead of 2,308, so the 1.4 cells, taps and SRAMs fill 64.9% of
+the core. Repair in a denser layout adds some buffers, and the routed layout is expected at 65% to 67%. The
+floorplan check holds the aspect to 1.6 within 1% and the placed and the routed utilization (every cell but fill,
+with taps and SRAMs) to 65% within 3 points.
+
+SRAM band
+~~~~~~~~~
+
+The SRAMs keep the three columns of 1.4, at the same distances from the west edge, because the data flow from the
+west pins to the window has not changed. Column A holds sample SRAMs 0 and 1 with their pins east (MY), a channel
+of 15.12 um follows with the sample capture and write registers, column B holds sample SRAMs 2 and 3 with their
+pins west (R0), and column C holds the neighbor SRAMs with their pins east (MY). Every SRAM keeps a 2 um halo.
+
+.. list-table:: SRAM places
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Column
+     - x (um)
+     - y (um), lower and upper SRAM
+   * - A, samples 0 and 1, MY
+     - 1.728 to 18.448
+     - 6.480 to 48.480, 49.560 to 91.560
+   * - B, samples 2 and 3, R0
+     - 33.568 to 50.288
+     - as column A
+   * - C, neighbors 0 and 1, MY
+     - 54.188 to 62.548
+     - as column A
+
+Two stacked SRAMs with the 1.08 um gap of 1.4 take 85.08 um of the 95.85 um core, which leaves 5.40 um below the
+band and 5.37 um above it. After the halos these are strips of 12 rows (3.24 um), which hold cells of the
+sequencer and the fill control and carry horizontal routes on M2 and M4 around the band. In 1.4 the strips were
+10 um.
+
+The SRAM pins are on M4 at the pin edge of each macro. Columns A and B face the channel, whose rows are 11.12 um wide
+between the halos, so the capture and write registers sit within about 6 um of the pins they drive. Column C faces
+east into the window. B and C stand 3.9 um apart with no row between them, and neither has pins on that side.
+
+Routes between the band and the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west pins sit at mid height, at y 49.0 um, and their M6 wires pass over column A, whose obstruction ends at M4,
+into the channel. The read data of the four sample SRAMs (256 bits) leaves the channel eastward over columns B and C
+on M6, the only horizontal layer above the SRAMs' obstruction, and on M2 and M4 through the strips above and below
+the band. Over its 85 um the band has about 1,200 free M6 tracks after the straps, against some 300 nets that cross
+it. The neighbor SRAMs' read data leaves column C eastward straight into the window. The window and the
+coefficient bank sit east of column C, from x 64.5 um, as in 1.4.
+
+Logic region and density
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+East of the band the core is 90.5 um wide and 95.85 um tall (8,678 um2, against 11,354 um2 in 1.4). It takes the
+window, coefficient bank, lanes, correlator, updater, register file, APB bridge, sequencer and output queue, about
+5,800 um2 of the 1.4 cells with their share of the taps, so its cells fill about 67% of it (51% in 1.4). The
+channel (1,066 um2) and the strips take the sample and neighbor buffers and the fill control, about 200 um2.
+
+The lanes and the correlator (4,135 um2 in 1.4) are the densest region. The same cells now share about 6,100 um2
+west of the fence instead of about 7,800 um2, so their share of M2 to M7 goes up by about a quarter. Global
+placement runs at a target density of 0.78 (0.72 in 1.4), which the placed cells with their padding need, and the
+congestion map of global routing decides whether the lanes need cell padding or a lower density at their centers.
+
+Output queue fence
+~~~~~~~~~~~~~~~~~~
+
+The output queue is fenced into an east strip at the ``det_*`` pins as in 1.4, 2 um off the core's east edge so
+that the port buffers fit between it and the pins. The strip is 16.2 um wide and 54 um tall (875 um2), centered on
+the pins, at about x 136.9 to 153.1 um and y 22 to 76 um. The queue's 434.5 um2 of 1.4 at the floorplan fill it to
+50%, against 40% of the 1,079 um2 strip of 1.4. The strip is smaller because every um2 of an exclusive fence is lost
+to the other units, and the east region has no slack left to give. Its height still covers the 66 pins many times,
+and the farthest port register bit of 1.4 stood 41 um from its pin, mostly along y.
+
+Pins
+~~~~
+
+Each interface keeps the edge and order of 1.4 and is grouped about the point where its data enters or leaves.
+Pins take every second track of their layer and skip the tracks that a strap of that layer covers.
+
+.. list-table:: Pins of release 1.6
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pitch (um)
+     - Place
+   * - ``smp_*``, ``nbr_*`` (100 pins)
+     - west
+     - M6
+     - 0.128
+     - centered at y 49.0 um, the channel's mid height, about 14 um of edge
+   * - ``det_*`` (66 pins)
+     - east
+     - M4
+     - 0.096
+     - centered on the fence at y 49.0 um, about 6.5 um of edge
+   * - APB, ``irq``, scan, clocks and resets (119 pins)
+     - north
+     - M5
+     - 0.096
+     - centered at x 108.8 um over the logic east of the band, about 13 um of edge
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of 1.4, whose static drop was 1.31% on VDD (run 56). The compact
+block draws the same current from 82% of the area, but a cell's distance to the nearest strap is unchanged, so the
+drop is expected to grow by a few tenths of a point, within the 3% limit. The straps are laid out again for the new
+outline: each layer's pattern is centered on the core, so the M8 and M9 supply pins that the top lands on stand
+symmetrically.
+
+.. list-table:: Power grid of release 1.6
+   :header-rows: 1
+   :widths: 12 16 14 14 44
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.27
+     - standard-cell rows
+   * - M5
+     - vertical
+     - 0.120
+     - 5.4
+     - straps, crossing the SRAMs' horizontal M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - five VDD and five VSS supply pins
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - seven VDD and seven VSS supply pins
+
+The SRAMs take their supply from their M4 pins where the M5 straps cross them, every 5.4 um along each SRAM. Near
+the band the cells of the channel and the strips are fed from the same M5 and M6 straps as everywhere else.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the tree builder from its loads in the new outline, with the options of 1.4, from the ``clk``
+pin on the north edge. Where the clock gates are placed and the insertion that results are recorded for the
+integrator, and the mean ``clk`` insertion at SS must not exceed the 231.5 ps of 1.4.
+
+
 Verification
 ------------
 
