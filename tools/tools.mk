@@ -31,6 +31,9 @@ export VIEWS_TIMER_HOOK
 # Clock tree options of release 1.5
 FAST_CTS_ARGS := $(POWER_CTS_ARGS)
 
+# Clock tree options of release 1.6
+COMPACT_CTS_ARGS := $(POWER_CTS_ARGS)
+
 # Constraints that match nothing, in layout logs
 # The timer warns of a name that it cannot find and of an exception left empty,
 # and goes on.
