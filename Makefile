@@ -52,14 +52,18 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.stamp
 	@grep -h -i "cells\|area" $(BUILD)/synth/area.rpt | head -5
 
 # Floorplan: macros, pins, grid, taps, scan flop swap
+# A build with an outline of its own names its floorplan script and the scripts that it reads.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_FILES ?= flow/itic_macros.tcl flow/itic_pins.tcl flow/itic_regions.tcl flow/pdn.tcl flow/scan_swap.tcl
+
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 $(BUILD)/floorplan/inputs.stamp: $(BUILD)/synth/$(DESIGN).v $(SDC_ALL) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/itic_macros.tcl flow/itic_pins.tcl flow/itic_regions.tcl flow/pdn.tcl flow/scan_swap.tcl FORCE
+    $(FLOORPLAN_SCRIPT) $(FLOORPLAN_FILES) FORCE
 	$(call stamp,floorplan)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.stamp
-	$(call layout_run,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+	$(call layout_run,$(FLOORPLAN_SCRIPT),$(BUILD)/floorplan/floorplan.log)
 
 # Placement: global, scan stitch, repair, detailed
 place: $(BUILD)/place/$(DESIGN).odb
@@ -202,11 +206,13 @@ signoff: $(BUILD)/final/$(DESIGN).gds views
 	$(MAKE) --no-print-directory overrun-signoff || status=1; \
 	$(MAKE) --no-print-directory power-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
-	  $(BUILD)/views $(BUILD)/equivalence $(BUILD)/clip $(BUILD)/spare $(BUILD)/overrun $(BUILD)/power $(BUILD)/fast
+	  $(BUILD)/views $(BUILD)/equivalence $(BUILD)/clip $(BUILD)/spare $(BUILD)/overrun $(BUILD)/power $(BUILD)/fast \
+	  $(BUILD)/compact
 
 FORCE:
 

@@ -4,10 +4,17 @@ set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/
 set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
 set netlist_file [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "build/synth/itic.v"}]
 
+# Outline targets
+# A derivative with an outline of its own gives its targets in the environment. Its utilization may be judged on
+# every placed cell (basis "placed") where its outline was sized on a routed layout.
+proc target {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
 set target_aspect 1.6
-set aspect_tolerance 0.02
-set target_utilization 53.0
-set utilization_tolerance 1.0
+set aspect_tolerance [target CHECK_ASPECT_TOLERANCE 0.02]
+set target_utilization [target CHECK_UTILIZATION 53.0]
+set utilization_tolerance [target CHECK_UTILIZATION_TOLERANCE 1.0]
+set utilization_basis [target CHECK_UTILIZATION_BASIS synthesized]
 set chain_count 16
 set pclk_chain 15
 set top_signal_layer 7
@@ -109,7 +116,14 @@ foreach inst [$block getInsts] {
 }
 set core_um2 [expr {$core_width * $core_height}]
 set utilization [expr {100.0 * $sized_area / $core_um2}]
-if {[$settings eval {info exists outline_inherited}] && [$settings eval {set outline_inherited}]} {
+set placed_utilization [expr {100.0 * ($sized_area + $added_area) / $core_um2}]
+if {$utilization_basis eq "placed"} {
+    result [expr {abs($placed_utilization - $target_utilization) <= $utilization_tolerance}] outline/utilization \
+        [format "%.1f%% of the core for every placed cell, taps and macros (target %.0f%% within %.0f points)" \
+        $placed_utilization $target_utilization $utilization_tolerance]
+} elseif {$utilization_basis ne "synthesized"} {
+    result 0 outline/utilization "unknown utilization basis $utilization_basis"
+} elseif {[$settings eval {info exists outline_inherited}] && [$settings eval {set outline_inherited}]} {
     # Judge an inherited outline by its size
     # A build that keeps the frozen outline for another netlist fills it to another share, which is reported.
     set site [[lindex [$block getRows] 0] getSite]

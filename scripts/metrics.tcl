@@ -19,10 +19,16 @@ if {$scope ni {all outline layout}} {
 }
 set judged 0
 set slvt_limit 28.0
-set target_utilization 53.0
-set utilization_tolerance 1.0
 set target_aspect 1.6
-set aspect_tolerance 0.02
+
+# Outline targets of a derivative
+# A derivative sized on a routed layout is judged on its own routed layout, and gives its targets here.
+proc target {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set target_utilization [target METRICS_UTILIZATION 53.0]
+set utilization_tolerance [target METRICS_UTILIZATION_TOLERANCE 1.0]
+set aspect_tolerance [target METRICS_ASPECT_TOLERANCE 0.02]
 set latency_limit 8
 set failures 0
 

@@ -1,0 +1,21 @@
+# Compact derivative settings
+
+# Start from release 1.4
+source [file join [file dirname [info script]] power_settings.tcl]
+
+# Outline
+# The core takes the routed cells, taps and SRAMs of 1.4 at 65%, as a 1.6:1 rectangle: 355 rows of 2,840 sites,
+# 153.360 x 95.850 um, and a die of 156.816 x 98.010 um.
+set core_utilization 0.65
+set outline_rows 355
+set outline_sites 2840
+set outline_inherited 0
+set outline_reference_area 9553.6
+
+# Output queue strip at the det_* pins
+set queue_strip_width 16.2
+set queue_strip_height 54.0
+
+# Placement
+# The cells with their padding fill about three quarters of the rows outside the SRAM band.
+set place_density 0.78

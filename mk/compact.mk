@@ -1,0 +1,90 @@
+# Release 1.6: the compact derivative of 1.4
+
+# The 1.3 sources are synthesized whole, as in 1.4, and laid out in an outline of their own with the floorplan,
+# grid and pin scripts of the derivative. The builds of 1.0 to 1.5 and their checksums stay as they are.
+COMPACT := $(BUILD)/compact
+COMPACT_SETTINGS := flow/compact_settings.tcl
+COMPACT_CONFIG := signoff/itic_compact.toml
+COMPACT_NAME := itic-compact
+COMPACT_RTL = $(OVERRUN_RTL)
+COMPACT_FLOORPLAN := flow/itic_macros.tcl flow/compact_grid.tcl flow/compact_pins.tcl flow/itic_regions.tcl \
+  flow/scan_swap.tcl
+COMPACT_OUTLINE = CHECK_UTILIZATION=65 CHECK_UTILIZATION_TOLERANCE=3 CHECK_ASPECT_TOLERANCE=0.01 \
+  CHECK_UTILIZATION_BASIS=placed
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL_FILES="$(COMPACT_RTL)" FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+  CTS_ARGS="$(COMPACT_CTS_ARGS)" FLOORPLAN_SCRIPT=flow/compact_floorplan.tcl FLOORPLAN_FILES="$(COMPACT_FLOORPLAN)" \
+  $(COMPACT_OUTLINE)
+
+.PHONY: compact-synth compact-floorplan compact-place compact-final compact-views compact-pictures
+
+compact-synth: overrun-sources
+	$(COMPACT_MAKE) synth
+
+compact-floorplan: overrun-sources
+	$(COMPACT_MAKE) floorplan
+
+compact-place: overrun-sources
+	$(COMPACT_MAKE) place
+
+compact-final: overrun-sources
+	$(COMPACT_MAKE) final
+
+compact-views: compact-final
+	$(COMPACT_MAKE) views
+
+# Pictures of the placed units and of the clock tree
+compact-pictures: compact-final
+	$(COMPACT_MAKE) unit-picture clock-picture
+
+# Sign-off of the derivative and its own checks
+# The outline is sized on the routed cells of 1.4, so the routed layout is judged for utilization.
+COMPACT_CHECKS = BUILD=$(COMPACT) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(COMPACT)/synth/$(DESIGN).v \
+  OUTLINE_DEF=$(COMPACT)/final/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(COMPACT_NAME)/timing \
+  PATHS_SPEF_DIR=$(BUILD)/signoff/$(COMPACT_NAME)/parasitics PATHS_ECO=clip FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+  METRICS_UTILIZATION=65 METRICS_UTILIZATION_TOLERANCE=3 METRICS_ASPECT_TOLERANCE=0.01
+
+.PHONY: compact-signoff compact-own-checks compact-path-classes compact-port-slacks compact-lib-ports \
+        compact-floorplan-check
+
+compact-signoff: compact-views
+	status=0; \
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory compact-path-classes || status=1; \
+	$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(COMPACT) || status=1; \
+	$(MAKE) --no-print-directory compact-pictures || status=1; \
+	$(MAKE) --no-print-directory compact-lib-ports || status=1; \
+	$(MAKE) --no-print-directory compact-port-slacks || status=1; \
+	exit $$status
+
+# The spare check runs whatever the other checks give.
+compact-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory spare-check $(COMPACT_CHECKS) || status=1; \
+	exit $$status
+
+compact-path-classes:
+	$(MAKE) --no-print-directory path-classes $(COMPACT_CHECKS)
+
+# Floorplan check on the placed and on the routed layout
+compact-floorplan-check: compact-final
+	$(COMPACT_MAKE) floorplan-check
+	$(COMPACT_MAKE) floorplan-check PLACED_INPUTS="CHECK_DEF=$(COMPACT)/final/$(DESIGN).def \
+	  CHECK_NETLIST=$(COMPACT)/synth/$(DESIGN).v CHECK_SETTINGS=flow/settings.tcl"
+
+# Worst slack of each port group and the Liberty port figures, 1.4 against the derivative
+compact-port-slacks:
+	python3 scripts/port_slacks.py $(BUILD)/signoff/$(POWER_NAME)/timing $(BUILD)/signoff/$(COMPACT_NAME)/timing --groups \
+	  --table doc/generated/compact_port_slacks.rst
+
+compact-lib-ports:
+	$(MAKE) --no-print-directory lib-ports LIB_PORTS_BEFORE=$(POWER)/views LIB_PORTS_AFTER=$(COMPACT)/views \
+	  LIB_PORTS_BEFORE_LABEL=1.4 LIB_PORTS_AFTER_LABEL=1.6 LIB_PORTS_DOC=doc/generated/compact_lib_ports.rst
+
+# Breakdown tables of the specification: 1.4 against the derivative
+.PHONY: compact-doc
+compact-doc:
+	python3 scripts/power_table.py doc/generated/compact_power_breakdown.rst 1.4=$(POWER)/checks/breakdown/full.tsv \
+	  1.6=$(COMPACT)/checks/breakdown/full.tsv
