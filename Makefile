@@ -33,10 +33,10 @@ all: final views
 # Content stamps
 # A stamp is rewritten only when the contents of its inputs or the settings change,
 # so a stage reruns on a real change and not on a newer date.
+# Sign-offs that run side by side may look at one stamp together, so each writes its own next file.
 define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "inputs changed: $@"; fi
+	@mkdir -p $(@D); next=$@.next.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $$next; \
+	  if cmp -s $$next $@; then rm -f $$next; else mv $$next $@; echo "inputs changed: $@"; fi
 endef
 
 # Synthesis
@@ -192,21 +192,74 @@ sim:
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
-# Sign-off and the project's own checks of 1.0, of the CLIP, spare and OVERRUN ECOs and of releases 1.4 and 1.5,
-# each run whatever the others give
+# Sign-off and the project's own checks of every release
+# The layouts are built first, the line of 1.0 to 1.3 in order beside 1.4, 1.5 and 1.6, each at its own pinned
+# thread count. The sign-off of each release then runs with its own checks, SIGNOFF_LANES at a time, and each
+# records its status whatever the others give. The comparisons between releases come last, because a sign-off
+# empties its report folder as it starts. A sign-off takes up to some 18 GB, so three lanes fit in the memory.
 # The sign-off applies the release bars, under which nothing may be open; give SIGNOFF_RELEASE= for a working run.
 SIGNOFF_RELEASE ?= --release
-signoff: $(BUILD)/final/$(DESIGN).gds views
+SIGNOFF_CORES ?=
+SIGNOFF_FLAGS = $(SIGNOFF_RELEASE) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+SIGNOFF_LANES ?= 3
+SIGNOFF_STATUS = $(BUILD)/signoff-status
+SIGNOFF_PARTS := itic clip spare overrun power fast compact
+SERIAL_MAKE = $(MAKE) --no-print-directory -j1
+
+.PHONY: signoff-sources signoff-builds signoff-build-line signoff-build-power signoff-build-fast signoff-build-compact \
+        signoff-comparisons $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	$(SERIAL_MAKE) signoff-sources
+	$(MAKE) --no-print-directory -j4 signoff-builds
+	-$(MAKE) --no-print-directory -j$(SIGNOFF_LANES) $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+	-$(SERIAL_MAKE) signoff-comparisons && echo pass > $(SIGNOFF_STATUS)/comparisons
+	@status=0; for part in $(SIGNOFF_PARTS) comparisons; do \
+	  if [ "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" = pass ]; then echo "signoff: $$part passed"; \
+	  else echo "signoff: $$part FAILED"; status=1; fi; \
+	done; exit $$status
+
+# Patched sources, which several builds read
+signoff-sources:
+	$(SERIAL_MAKE) clip-sources overrun-sources fast-sources
+
+# Layouts and views
+signoff-builds: signoff-build-line signoff-build-power signoff-build-fast signoff-build-compact
+
+signoff-build-line:
+	$(SERIAL_MAKE) views
+	$(SERIAL_MAKE) clip-views
+	$(SERIAL_MAKE) spare-views
+	$(SERIAL_MAKE) overrun-views
+
+signoff-build-power:
+	$(SERIAL_MAKE) power-views
+
+signoff-build-fast:
+	$(SERIAL_MAKE) fast-views
+
+signoff-build-compact:
+	$(SERIAL_MAKE) compact-views
+
+# One sign-off and its checks
+signoff-part-itic:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory path-classes || status=1; \
-	$(MAKE) --no-print-directory clip-signoff || status=1; \
-	$(MAKE) --no-print-directory spare-signoff || status=1; \
-	$(MAKE) --no-print-directory overrun-signoff || status=1; \
-	$(MAKE) --no-print-directory power-signoff || status=1; \
-	$(MAKE) --no-print-directory fast-signoff || status=1; \
-	$(MAKE) --no-print-directory compact-signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SERIAL_MAKE) own-checks || status=1; \
+	$(SERIAL_MAKE) path-classes || status=1; \
+	if [ $$status -eq 0 ]; then echo pass > $(SIGNOFF_STATUS)/itic; fi
+
+$(addprefix signoff-part-,$(filter-out itic,$(SIGNOFF_PARTS))): signoff-part-%:
+	if $(SERIAL_MAKE) $*-signoff; then echo pass > $(SIGNOFF_STATUS)/$*; fi
+
+# Comparisons between releases
+signoff-comparisons:
+	status=0; \
+	$(SERIAL_MAKE) power-breakdown BREAKDOWN_BUILD=$(OVERRUN) || status=1; \
+	$(SERIAL_MAKE) power-port-slacks || status=1; \
+	$(SERIAL_MAKE) fast-port-slacks || status=1; \
+	$(SERIAL_MAKE) compact-port-slacks || status=1; \
 	exit $$status
 
 clean:

@@ -48,14 +48,13 @@ COMPACT_CHECKS = BUILD=$(COMPACT) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(
 
 compact-signoff: compact-views
 	status=0; \
-	signoff run $(COMPACT_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	$(MAKE) --no-print-directory compact-floorplan-check || status=1; \
 	$(MAKE) --no-print-directory compact-path-classes || status=1; \
 	$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(COMPACT) || status=1; \
 	$(MAKE) --no-print-directory compact-pictures || status=1; \
 	$(MAKE) --no-print-directory compact-lib-ports || status=1; \
-	$(MAKE) --no-print-directory compact-port-slacks || status=1; \
 	exit $$status
 
 # The spare check runs whatever the other checks give.

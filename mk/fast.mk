@@ -58,13 +58,12 @@ FAST_CHECKS = BUILD=$(FAST) SOURCE_DIR=$(FAST_SOURCES) SYNTH_NETLIST=$(FAST)/syn
 
 fast-signoff: fast-views
 	status=0; \
-	signoff run $(FAST_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
+	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
 	$(MAKE) --no-print-directory fast-path-classes || status=1; \
 	$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(FAST) || status=1; \
 	$(MAKE) --no-print-directory fast-pictures || status=1; \
 	$(MAKE) --no-print-directory fast-lib-ports || status=1; \
-	$(MAKE) --no-print-directory fast-port-slacks || status=1; \
 	exit $$status
 
 # The spare check runs whatever the other checks give.

@@ -37,14 +37,12 @@ POWER_CHECKS = BUILD=$(POWER) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(POWE
 
 power-signoff: power-views
 	status=0; \
-	signoff run $(POWER_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
+	signoff run $(POWER_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory power-own-checks || status=1; \
 	$(MAKE) --no-print-directory power-path-classes || status=1; \
-	$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(OVERRUN) || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(MAKE) --no-print-directory power-pictures || status=1; \
 	$(MAKE) --no-print-directory lib-ports || status=1; \
-	$(MAKE) --no-print-directory power-port-slacks || status=1; \
 	exit $$status
 
 # The spare check runs whatever the other checks give.
