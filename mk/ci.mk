@@ -5,12 +5,13 @@ CHECK_RUN = openroad -no_init -no_splash -threads $(SIGNOFF_JOBS) -exit
 BAD_LAYOUT := tests/cases/floorplan_bad
 
 # Steps
-# The flow through placement runs on the 1.5 grade alone, in place of those of 1.0 and 1.4 (ci-flow, equivalence,
-# ci-early and floorplan-check): with two of them, CI took 19 of its 20 minutes. make signoff still rebuilds and
-# judges every release.
+# The flow through placement runs on the 1.6 derivative alone, in place of those of 1.0, 1.4 and 1.5 (ci-flow,
+# equivalence, ci-early and floorplan-check): with two of them, CI took 19 of its 20 minutes. make signoff still
+# rebuilds and judges every release.
 CI_STEPS := ci-bench ci-overrun-bench ci-clip-design ci-spare-design ci-power-design spare-check-bad scan-spare-check-bad \
   clip-mutants-bad clip-mutants overrun-mutants-bad overrun-mutants mask-list-bad floorplan-check-bad spare-clocks-check-bad \
-  power-table-bad clock-picture-bad lib-ports-bad ci-fast-design ci-fast-flow ci-fast-equivalence ci-fast-early ci-fast-floorplan-check
+  power-table-bad clock-picture-bad lib-ports-bad ci-fast-design ci-compact-design ci-compact-flow ci-compact-equivalence ci-compact-early \
+  ci-compact-floorplan-check compact-outline-checks-bad
 
 .PHONY: ci ci-bench ci-early floorplan-check floorplan-check-bad ci-power-design ci-power-flow ci-power-equivalence \
         ci-power-early ci-power-floorplan-check spare-clocks-check-bad placed-checks ci-fast-design ci-fast-flow \

@@ -87,3 +87,30 @@ compact-lib-ports:
 compact-doc:
 	python3 scripts/power_table.py doc/generated/compact_power_breakdown.rst 1.4=$(POWER)/checks/breakdown/full.tsv \
 	  1.6=$(COMPACT)/checks/breakdown/full.tsv
+
+# CI: lock and design, then the flow through placement with its checks, equivalence with the 1.3 RTL, early
+# sign-off and the floorplan check
+.PHONY: ci-compact-design ci-compact-flow ci-compact-equivalence ci-compact-early ci-compact-floorplan-check \
+        compact-outline-checks-bad
+
+ci-compact-design: overrun-sources
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci-compact-design
+
+ci-compact-flow: overrun-sources
+	$(COMPACT_MAKE) placed-checks
+
+ci-compact-equivalence: overrun-sources
+	$(COMPACT_MAKE) equivalence
+
+ci-compact-early: compact-place
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --early $(COMPACT)/place/$(DESIGN).def \
+	  --out $(BUILD)/signoff/ci-compact-early
+
+ci-compact-floorplan-check: overrun-sources
+	$(COMPACT_MAKE) floorplan-check
+
+# The outline targets of the derivative must reject the faulty layouts of the floorplan and metrics cases
+compact-outline-checks-bad:
+	$(MAKE) --no-print-directory floorplan-check-bad $(COMPACT_OUTLINE)
+	$(MAKE) --no-print-directory metrics-check-bad METRICS_UTILIZATION=65 METRICS_UTILIZATION_TOLERANCE=3 \
+	  METRICS_ASPECT_TOLERANCE=0.01
