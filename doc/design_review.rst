@@ -442,3 +442,168 @@ tested as follows.
      - *ITIC interface* gives the 1.5 period and the queue of 13 words, and notes that a stalled final pass may
        free its slot a few cycles earlier than in 1.3.
      - not covered by a test
+
+
+Release 1.6 floorplan review
+----------------------------
+
+The compact outline of release 1.6 was reviewed as planned at commit ``8f8c284``, in *ITIC specification*, section
+"Compact floorplan (release 1.6)", against the section Floorplan and the floorplan, macro, pin, region, grid, placement and spare
+scripts of 1.4. The crossing counts, wire usage, cell densities and fence fill below were computed from the routed
+1.4 layout of run 56 (its DEF, unit log, floorplan, placement and routing logs), the SRAM abstracts and the
+technology LEF, with short scripts that are not kept in the repository. Nothing was placed or routed in the new
+outline, so every 1.6 figure is an estimate scaled from 1.4. Rows with severity "none" are cases that work as
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Core and die. The sizing was recomputed: 9,553.6 / 0.65 = 14,698 um2, 355 rows and 2,840 sites, a core of
+       153.360 x 95.850 um and a die of 156.816 x 98.010 um = 15,369.5 um2, aspect 1.600. This is 30.5 um2 under
+       the 15,400 um2 limit. One more row (356 rows, 2,848 sites) gives 157.248 x 98.280 um = 15,454 um2 and fails,
+       so the outline must stay pinned by row and site count and never be sized by the script from the 65%. The
+       SRAM placement snaps each macro so that its pins lie on M4 tracks (1.4 placed 11.34 um at 11.376 um, a gap
+       of 1.056 um). In 1.6 the lower SRAM lands exactly at 6.480 um and the upper one at 49.536 or 49.584 um, so
+       the gap is 1.056 or 1.104 um and both strips keep 12 rows. The tap estimate of about 1,800 is low. The 1.4
+       taps per row (5.87) give about 1,950 (57 um2), which changes the fill by less than 0.1 point.
+     - none
+     - Keep 355 rows and 2,840 sites as fixed settings and report the die area in the floorplan log.
+     - Floorplan check: die area at most 15,400 um2, aspect 1.6 within 1%.
+   * - G2
+     - Utilization by stage. The 65% band holds the routed netlist. At the floorplan the synthesized netlist
+       (5,470.4 um2 with scan twins) with taps and SRAMs fills (5,470.4 + 55 + 3,511.2) / 14,699.6 = 61.5%, and
+       after placement repair (1.4 placed 5,742 um2 of cells) about 62.9%. A check that reads the floorplan
+       database, as the 1.4 outline check does, fails the 62% to 68% band, and the placed figure passes by only
+       0.9 point.
+     - low
+     - Give the expected figure per stage (floorplan 61.5%, placed 63%, routed 65% to 67%) and let the check
+       apply the 65% band to the routed layout only, with the other stages held to their own figure.
+     - Floorplan check on the floorplan, placed and routed databases.
+   * - G3
+     - SRAM pin channel. Each sample SRAM has 139 signal pins on M4, all on its pin edge at a pitch of 0.288 um
+       from 0.06 to 41.68 um (64 read data, 64 write data, 8 address, write and chip enable, clock). Each neighbor
+       SRAM has 75 at 0.528 um. Columns A and B put 556 pins on the two sides of the channel, column C puts 150
+       facing the window. The channel, the columns and the halos are those of 1.4. On 1.4 at mid height the
+       channel carried 151 M3, 130 M5 and 64 M7 vertical wires against about 420, 290 and 210 free tracks, and its
+       rows held 214 um2 of cells in about 990 um2. The pins are reached straight out on M4 through the 2 um halo,
+       and the 1.4 router left no violation. It works unchanged.
+     - none
+     - None.
+     - First detailed route: violations at the SRAM pin edges.
+   * - G4
+     - Routes over columns B and C. The plan counts some 300 crossing nets and routes through the strips. On 1.4,
+       168 nets cross column B and 160 cross column C: 143 on M6 over the band, 17 on M2 and M4 through the
+       1.056 um stack gap, and only 8 through the two strips, which held nothing but taps (4.2 and 7.1 um2). The
+       supply of about 1,130 free M6 tracks is ample in total, but 110 of the 143 M6 crossings lie between y 43
+       and 65 um (1.4) around the west pins and the gap, with up to 22 in one 2.16 um band of about 29 free
+       tracks. The tightest spot of the 1.4 global route (85%) was over column C at 54.7 to 57.0 um by 55.9 to
+       58.1 um. The band keeps its shape in 1.6 while the window and coefficient bank lose 10% of their height, so
+       this spot is expected to get somewhat denser. The strips of 12 rows neither help nor hurt.
+     - low
+     - Correct the crossing count and drop the claim that the strips carry routes. Keep the stack gap free of
+       cells and straps. If the first global route shows overflow over B and C, let the M6 straps skip columns B
+       and C, since the SRAMs take their supply from M5.
+     - First global route: congestion map over columns B and C at the west pin height.
+   * - G5
+     - Density of the region east of the band. Its rows outside the fence are about 7,800 um2. At global
+       placement 1.4 moved 6,082 um2 of cells with their padding, and its timing repair added 250 um2. Less the
+       band's own cells this is about 6,070 um2, or 78% of the region, equal to the target density of 0.78, so
+       placement has no spare room there and routability spreading cannot act. After repair, the clock tree and
+       hold buffers (505 um2 more on 1.4) the region holds about 82% with padding and 68% without. On 1.4 the
+       densest 10.8 um bin east of the band was 80% with padding (65% without) and the median 70%. The rows west of
+       the window hold about 1,180 um2 that 1.4 left nearly empty (strips 407 um2, channel about 780 um2), and
+       they are 30 um or more from the lanes, so any overflow there lengthens the window and tree paths. The
+       padding of one site on each side is 1,305 um2 on 1.4, 22% of the cell area (mean cell 9.2 sites).
+     - medium
+     - Drop the padding outside the fence, or keep it only on the lanes' tree cells, and place at 0.75, which
+       leaves about 10 points of room. Abut columns B and C (neither has pins on the sides that face each other), which returns
+       3.9 x 95.85 = 374 um2 of rows to the region. Set the target from the region's utilization reported by the
+       first placement plus at least 5 points.
+     - First placement: utilization and final overflow of the top region, cell density map. First global route:
+       congestion map.
+   * - G6
+     - Wire demand against M2 to M7 in the lanes and correlator. On 1.4 the routed wire of the lane area (x 70 to
+       108 um) used, of the free tracks per 5.4 um bin, a mean of 16% (M2), 29% (M3), 21% (M4), 28% (M5), 16% (M6)
+       and 13% (M7), and at most 33% to 49% in any bin. The correlator used less. With the same nets in 78% of the
+       area the usage grows by a factor of 1.13 (wires shrink with the outline) to 1.28 (wires keep their length),
+       to a mean of about 33% to 37% on M3 and M5 and at most about 55% to 63% in a bin. The routing supply is
+       sufficient. The limit is cell density and pin access (G5), not tracks.
+     - none
+     - None beyond G5.
+     - First global route: usage per layer and the tightest area.
+   * - G7
+     - Output queue fence. The fence is 16.2 x 54 um = 874.8 um2 at 136.89 to 153.09 um by 22.14 to 76.14 um.
+       On 1.4 the routed fence members were 2,738 cells of 466.9 um2 with 111 taps, which fill 53.7% of the
+       smaller strip, about 63% with padding. At global placement the region takes 503.2 um2 with padding, 57.5%.
+       The 66 ``det_*`` pins span 6.3 um about 49.0 um, so the farthest port register bit can stand up to
+       27 um along y and 18 um along x from its pin, about 45 um against 41.2 um on 1.4. The 2 um gap to the core
+       edge (192 um2) takes the port buffers and end caps as on 1.4 (550 cells, 22.4 um2). The fence size works.
+       ``det_ready`` into the output stage remains the closest class (setup +13.3 ps, hold +27.3 ps on 1.4)
+       against the limit of +5 ps.
+     - low
+     - None for the fence. Report the ``det_ready`` class and the farthest port register bit on the first routed
+       layout, before the clock tree settings are changed.
+     - Sign-off setup at SS and hold at FF of the ``det_ready`` paths, unit placement of the port register.
+   * - G8
+     - Residual and coefficient broadcasts. From the 1.4 unit boxes, the residual broadcast runs from the lanes'
+       center (about 88, 54 um) to the far corner of the correlator (154, 4.5 um), 115 um, and the coefficient
+       broadcast from the bank to the lane corners about 70 um. The region west of the fence shrinks from 87 to
+       72.4 um in width and from 106.1 to 95.85 um in height, so these become about 100 um and 58 um. Both get
+       shorter and the split of the correlator into a north and a south half is kept.
+     - none
+     - None.
+     - Sign-off setup at SS of the lane to correlator and bank to lane paths.
+   * - G9
+     - IR drop. Of the 64.3 mW of the 1.4 analysis, 39.0 mW is SRAM power, drawn in the band whose geometry and
+       grid do not change. Only the logic current density rises, by 1 / 0.82 = 1.22, so the drop is bounded by
+       1.31% x 1.22 = 1.60% on ``VDD``. The channel rows cross two M5 pairs and every strip row crosses M5 every
+       5.4 um. With the M5 offset of 1.4 kept, column C is crossed by two M5 pairs (56.03 and 61.43 um), as in
+       1.4. The drop stays within 3%, but the share left to the top falls from 1.66% to about 1.4%, and the
+       integration notes give the 1.4 figure.
+     - low
+     - Keep the pitches. Give the block's drop and the share left to the top for 1.6 in the integration notes.
+     - Sign-off static IR drop.
+   * - G10
+     - Centered supply pins. A centered pattern of VDD and VSS pairs is symmetric in position only. If an
+       instance is mirrored, every VDD pin of M8 or M9 lands where a VSS pin was, 3.2 um away. The plan also
+       says that every layer is centered, while the grid script centers M7 to M9 and keeps the M5 and M6 offsets of
+       1.4. The M8 pattern has five pairs with 2.3 um to spare at each end and the M9 pattern seven pairs.
+     - low
+     - State that the pins are symmetric in position and give the net order for a mirrored instance, or order
+       the pairs VDD, VSS on one half and VSS, VDD on the other. Say which layers are centered.
+     - Abstract view check: supply pin table against the routed layout.
+   * - G11
+     - Pin span and straps. On M6 the straps leave 35 usable pins per 5.4 um, so the 100 west pins take about
+       15.4 um (41.3 to 56.7 um), as on 1.4 (46.35 to 61.84 um), not 14 um. The group straddles the stack gap at
+       48.48 to 49.56 um, as the 1.4 group straddled its gap. This does not matter, because the pins and their
+       wires are on M6 above the SRAMs' M1 to M4 obstruction and the gap carries only M2 and M4 (G4). The 66 east
+       pins take 6.3 um on M4, which has no core straps, and the 119 north pins about 12.6 um on M5 (1.4:
+       12.3 um). All three groups clear the straps.
+     - none
+     - Correct the west span to about 15.4 um.
+     - Floorplan check: pin sides and layers, pin log.
+   * - G12
+     - Spare clusters and taps. The staggered 18 um grid gives about 31 clusters (38 on 1.4) over the smaller
+       core. Points over columns B and C move to the channel or to a strip, whose 12 rows hold a cluster of three rows. Three
+       points fall within 3 um of the fence (about 145.7 um at 37.1 and 73.1 um, 146.4 um at 55.1 um) and join it
+       with 2.3 um2 each. A fourth at 146.4, 19.08 um stands 0.06 um outside the pull-in margin and stays south of
+       the fence. The strips and the channel keep full rows with taps, as on 1.4. The risk is the 7 um spread
+       check, since clusters are legalized into a layout that is about 82% full with padding (G5).
+     - low
+     - None beyond G5. If the spread check fails, place the clusters before the last legalization.
+     - First placement: spare log, farthest spare from its cluster point.
+   * - G13
+     - Clock. The limit of 231.5 ps is the mean insertion over all sinks by the project's own clock script. The
+       sign-off's mean port register arrival of 1.4 was 256.4 ps. The plan does not say which is measured, nor
+       state the port register skew limit of 44.5 ps. The smaller outline shortens the trunk from the north pin to
+       the SRAM clock pins (about 140 um against 154 um), so the tree is expected to meet both.
+     - low
+     - Name the clock script's mean over all sinks for the 231.5 ps and add the port register skew limit.
+     - Clock tree log of the first routed layout, sign-off port register skew.

@@ -1314,10 +1314,14 @@ with the die margins of 1.0. The areas were measured on the final layout of 1.4 
    * - Saving against the 1.4 die of 18,756 um2
      - 3,386.5 um2, 18.1%
 
-The shorter rows take about 1,800 taps (52 um2) instead of 2,308, so the 1.4 cells, taps and SRAMs fill 64.9% of
-the core. Repair in a denser layout adds some buffers, and the routed layout is expected at 65% to 67%. The
-floorplan check holds the aspect to 1.6 within 1% and the placed and the routed utilization (every cell but fill,
-with taps and SRAMs) to 65% within 3 points.
+The shorter rows take about 1,950 taps (57 um2) instead of 2,308, so the 1.4 cells, taps and SRAMs fill 65.0% of
+the core. The outline is fixed by its row and site counts, because one more row (356 rows of 2,848 sites) gives a
+die of 15,454 um2, over the limit.
+
+Utilization (every cell but fill, with taps and SRAMs) grows through the flow. The synthesized netlist with its
+scan flops, taps and SRAMs fills 61.5% at the floorplan, placement adds port buffers, repair and spares to about
+63%, and the clock tree, hold repair and the ECO bring the routed layout to 65% to 67%. The floorplan check holds the
+aspect to 1.6 within 1%, the placed layout to 63% within 2 points and the routed layout to 65% within 3 points.
 
 SRAM band
 ~~~~~~~~~
@@ -1341,40 +1345,45 @@ pins west (R0), and column C holds the neighbor SRAMs with their pins east (MY).
      - 33.568 to 50.288
      - as column A
    * - C, neighbors 0 and 1, MY
-     - 54.188 to 62.548
+     - 50.288 to 58.648
      - as column A
 
-Two stacked SRAMs with the 1.08 um gap of 1.4 take 85.08 um of the 95.85 um core, which leaves 5.40 um below the
-band and 5.37 um above it. After the halos these are strips of 12 rows (3.24 um), which hold cells of the
-sequencer and the fill control and carry horizontal routes on M2 and M4 around the band. In 1.4 the strips were
-10 um.
+Two stacked SRAMs with a gap of about 1.1 um take 85.1 um of the 95.85 um core. The upper SRAM is snapped so that
+its pins lie on M4 tracks, which makes the gap 1.104 um. That leaves 5.40 um below the band and 5.35 um above it,
+and after the halos strips of 12 rows (3.24 um). In 1.4 they held only taps, and the stack gap stays free of cells
+and straps.
 
-The SRAM pins are on M4 at the pin edge of each macro. Columns A and B face the channel, whose rows are 11.12 um wide
-between the halos, so the capture and write registers sit within about 6 um of the pins they drive. Column C faces
-east into the window. B and C stand 3.9 um apart with no row between them, and neither has pins on that side.
+The SRAM pins are on M4 at the pin edge of each macro, 139 on a sample SRAM and 75 on a neighbor SRAM. Columns A
+and B face the channel, whose rows are 11.12 um wide between the halos, so the capture and write registers sit
+within about 6 um of the pins they drive. Column C faces east into the window. Column C abuts column B, because
+neither has pins on the sides that meet. In 1.4 they stood 3.9 um apart, narrower than two halos, with no row
+between them, so abutting them gives 374 um2 of rows back to the logic east of the band.
 
 Routes between the band and the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The west pins sit at mid height, at y 49.0 um, and their M6 wires pass over column A, whose obstruction ends at M4,
-into the channel. The read data of the four sample SRAMs (256 bits) leaves the channel eastward over columns B and C
-on M6, the only horizontal layer above the SRAMs' obstruction, and on M2 and M4 through the strips above and below
-the band. Over its 85 um the band has about 1,200 free M6 tracks after the straps, against some 300 nets that cross
-it. The neighbor SRAMs' read data leaves column C eastward straight into the window. The window and the
-coefficient bank sit east of column C, from x 64.5 um, as in 1.4.
+into the channel. The sample read data leaves the channel eastward over columns B and C on M6, the only horizontal
+layer above the SRAMs' obstruction. In 1.4, 168 nets crossed column B, 143 of them on M6, 17 on M2 and M4 through
+the stack gap and 8 through the strips. The band has about 1,130 free M6 tracks, but most crossings bunch between
+y 43 and 65 um around the west pins, where the densest spot of the 1.4 global route (85%) lay over column C. The
+neighbor SRAMs' read data leaves column C eastward straight into the window, which sits east of the band from
+x 60.6 um.
 
 Logic region and density
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-East of the band the core is 90.5 um wide and 95.85 um tall (8,678 um2, against 11,354 um2 in 1.4). It takes the
+East of the band the core is 94.4 um wide and 95.85 um tall (9,052 um2, against 11,354 um2 in 1.4). It takes the
 window, coefficient bank, lanes, correlator, updater, register file, APB bridge, sequencer and output queue, about
-5,800 um2 of the 1.4 cells with their share of the taps, so its cells fill about 67% of it (51% in 1.4). The
-channel (1,066 um2) and the strips take the sample and neighbor buffers and the fill control, about 200 um2.
+5,800 um2 of the 1.4 cells with their share of the taps, so its cells fill about 64% of it (51% in 1.4). The
+channel (1,066 um2) takes the sample and neighbor buffers and the fill control, about 200 um2.
 
-The lanes and the correlator (4,135 um2 in 1.4) are the densest region. The same cells now share about 6,100 um2
-west of the fence instead of about 7,800 um2, so their share of M2 to M7 goes up by about a quarter. Global
-placement runs at a target density of 0.78 (0.72 in 1.4), which the placed cells with their padding need, and the
-congestion map of global routing decides whether the lanes need cell padding or a lower density at their centers.
+The lanes and the correlator (4,135 um2 in 1.4) are the densest region. In 1.4 their wires used 13% to 29% of the
+free tracks of each layer from M2 to M7 on average, and at most 49% in any 5.4 um bin. With the same nets in about
+78% of the area that grows to a mean of about 35% on M3 and M5, so the routing supply is sufficient and cell density
+is the limit. The padding of one site on each side of every cell, 22% of the cell area in 1.4, would take the
+region's rows to the 78% at which global placement has no room left to spread. Placement runs without padding at a
+target density of 0.75 (0.72 with padding in 1.4).
 
 Output queue fence
 ~~~~~~~~~~~~~~~~~~
@@ -1405,7 +1414,7 @@ Pins take every second track of their layer and skip the tracks that a strap of 
      - west
      - M6
      - 0.128
-     - centered at y 49.0 um, the channel's mid height, about 14 um of edge
+     - centered at y 49.0 um, the channel's mid height, about 15.4 um of edge
    * - ``det_*`` (66 pins)
      - east
      - M4
@@ -1422,9 +1431,11 @@ Power grid
 
 The grid keeps the layers, widths and pitches of 1.4, whose static drop was 1.31% on VDD (run 56). The compact
 block draws the same current from 82% of the area, but a cell's distance to the nearest strap is unchanged, so the
-drop is expected to grow by a few tenths of a point, within the 3% limit. The straps are laid out again for the new
-outline: each layer's pattern is centered on the core, so the M8 and M9 supply pins that the top lands on stand
-symmetrically.
+drop is expected to grow to at most 1.6% (1.31% x 1 / 0.82), within the 3% limit, which leaves the top a smaller
+share. The M5 and M6 straps keep the offsets of 1.4, which line them up with the rows and tracks. The M7, M8 and M9
+patterns are centered on the core, so the supply pins that the top lands on stand at equal distances from the
+edges. Each pair is VDD then VSS from the west or south, so in a mirrored instance every pin lies where the other
+net's pin was.
 
 .. list-table:: Power grid of release 1.6
    :header-rows: 1
@@ -1474,7 +1485,8 @@ Clock tree
 
 The tree is built by the tree builder from its loads in the new outline, with the options of 1.4, from the ``clk``
 pin on the north edge. Where the clock gates are placed and the insertion that results are recorded for the
-integrator, and the mean ``clk`` insertion at SS must not exceed the 231.5 ps of 1.4.
+integrator. The mean ``clk`` insertion at SS over every sink, by the project's clock script, must not exceed the
+231.5 ps of 1.4, and the port register skew must stay within 44.5 ps.
 
 
 Verification

@@ -41,7 +41,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the SRAMs
-source [file join [file dirname [info script]] itic_macros.tcl]
+source [file join [file dirname [info script]] compact_macros.tcl]
 
 # Insert taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

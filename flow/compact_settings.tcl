@@ -17,5 +17,7 @@ set queue_strip_width 16.2
 set queue_strip_height 54.0
 
 # Placement
-# The cells with their padding fill about three quarters of the rows outside the SRAM band.
-set place_density 0.78
+# The region east of the band holds about 68% of cells, and a site of padding on each side of every cell would take
+# it to the 78% that a target of 0.78 leaves no room beside. The padding goes, and the target leaves 7 points.
+set place_density 0.75
+set place_padding 0

@@ -7,10 +7,10 @@ COMPACT_SETTINGS := flow/compact_settings.tcl
 COMPACT_CONFIG := signoff/itic_compact.toml
 COMPACT_NAME := itic-compact
 COMPACT_RTL = $(OVERRUN_RTL)
-COMPACT_FLOORPLAN := flow/itic_macros.tcl flow/compact_grid.tcl flow/compact_pins.tcl flow/itic_regions.tcl \
+COMPACT_FLOORPLAN := flow/compact_macros.tcl flow/compact_grid.tcl flow/compact_pins.tcl flow/itic_regions.tcl \
   flow/scan_swap.tcl
-COMPACT_OUTLINE = CHECK_UTILIZATION=65 CHECK_UTILIZATION_TOLERANCE=3 CHECK_ASPECT_TOLERANCE=0.01 \
-  CHECK_UTILIZATION_BASIS=placed
+COMPACT_OUTLINE = CHECK_UTILIZATION=63 CHECK_UTILIZATION_TOLERANCE=2 CHECK_ASPECT_TOLERANCE=0.01 \
+  CHECK_UTILIZATION_BASIS=placed CHECK_CORE_UTILIZATION=65
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL_FILES="$(COMPACT_RTL)" FLOW_SETTINGS=$(COMPACT_SETTINGS) \
   CTS_ARGS="$(COMPACT_CTS_ARGS)" FLOORPLAN_SCRIPT=flow/compact_floorplan.tcl FLOORPLAN_FILES="$(COMPACT_FLOORPLAN)" \
   $(COMPACT_OUTLINE)
@@ -67,11 +67,12 @@ compact-own-checks:
 compact-path-classes:
 	$(MAKE) --no-print-directory path-classes $(COMPACT_CHECKS)
 
-# Floorplan check on the placed and on the routed layout
+# Floorplan check on the placed layout, at about 63%, and on the routed layout, at 65%
 compact-floorplan-check: compact-final
 	$(COMPACT_MAKE) floorplan-check
-	$(COMPACT_MAKE) floorplan-check PLACED_INPUTS="CHECK_DEF=$(COMPACT)/final/$(DESIGN).def \
-	  CHECK_NETLIST=$(COMPACT)/synth/$(DESIGN).v CHECK_SETTINGS=flow/settings.tcl"
+	$(COMPACT_MAKE) floorplan-check CHECK_UTILIZATION=65 CHECK_UTILIZATION_TOLERANCE=3 \
+	  PLACED_INPUTS="CHECK_DEF=$(COMPACT)/final/$(DESIGN).def CHECK_NETLIST=$(COMPACT)/synth/$(DESIGN).v \
+	  CHECK_SETTINGS=flow/settings.tcl"
 
 # Worst slack of each port group and the Liberty port figures, 1.4 against the derivative
 compact-port-slacks:

@@ -139,7 +139,9 @@ if {$utilization_basis eq "placed"} {
 puts [format "info placed utilization %.1f%%, of which %d cells added after synthesis take %.1f points" \
     [expr {100.0 * ($sized_area + $added_area) / $core_um2}] $added [expr {100.0 * $added_area / $core_um2}]]
 set utilization_setting [setting core_utilization]
-result [expr {abs($utilization_setting * 100 - $target_utilization) < 0.01}] settings/core_utilization "core_utilization $utilization_setting"
+set sizing_utilization [target CHECK_CORE_UTILIZATION $target_utilization]
+result [expr {abs($utilization_setting * 100 - $sizing_utilization) < 0.01}] settings/core_utilization \
+    "core_utilization $utilization_setting (sized at $sizing_utilization%)"
 
 # Check SRAM places and orientations
 set wanted_orient {sample0 MY sample1 MY sample2 R0 sample3 R0 neighbor0 MY neighbor1 MY}
