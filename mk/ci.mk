@@ -10,7 +10,8 @@ BAD_LAYOUT := tests/cases/floorplan_bad
 # judges every release.
 CI_STEPS := ci-bench ci-overrun-bench ci-clip-design ci-spare-design ci-power-design spare-check-bad scan-spare-check-bad \
   clip-mutants-bad clip-mutants overrun-mutants-bad overrun-mutants mask-list-bad floorplan-check-bad spare-clocks-check-bad \
-  power-table-bad clock-picture-bad lib-ports-bad ci-fast-design ci-fast-flow ci-fast-equivalence ci-fast-early ci-fast-floorplan-check
+  power-table-bad clock-picture-bad lib-ports-bad ci-fast-design ci-fast-flow ci-fast-equivalence ci-fast-early ci-fast-floorplan-check \
+  queue-test queue-test-bad
 
 .PHONY: ci ci-bench ci-early floorplan-check floorplan-check-bad ci-power-design ci-power-flow ci-power-equivalence \
         ci-power-early ci-power-floorplan-check spare-clocks-check-bad placed-checks ci-fast-design ci-fast-flow \

@@ -60,6 +60,7 @@ fast-signoff: fast-views
 	status=0; \
 	signoff run $(FAST_CONFIG) $(SIGNOFF_RELEASE) || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
+	$(MAKE) --no-print-directory queue-test || status=1; \
 	$(MAKE) --no-print-directory fast-path-classes || status=1; \
 	$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(FAST) || status=1; \
 	$(MAKE) --no-print-directory fast-pictures || status=1; \
