@@ -358,7 +358,8 @@ repository. Rows with severity "none" are cases that work as planned.
      - low
      - Give the 1.5 figures in *ITIC interface* (period, 13 words, 531 and 533 cycles) and amend the
        spare-stage sentence.
-     - not covered: the bench checks the protocol and each word, not the queue depth or the cycle of a take
+     - ``make queue-test``, run Q1: 13 words held, slot freed two edges after the pulse that takes word 498,
+       passes on 1.5, fails on a 12-word queue and on a credit returned at the port register
    * - F12
      - ``rst_n`` alone in mid-segment. (a) A push into the skid register at edge 3 of the reset: ``skid_valid``
        is set from ``port_valid`` at 1, and ``det_valid`` and ``port_valid`` clear at the same edge. In the next
@@ -441,4 +442,4 @@ tested as follows.
    * - F11
      - *ITIC interface* gives the 1.5 period and the queue of 13 words, and notes that a stalled final pass may
        free its slot a few cycles earlier than in 1.3.
-     - not covered by a test
+     - ``make queue-test``, run Q1: 13 words held, passes on 1.5, fails on a 12-word queue

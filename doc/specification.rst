@@ -1154,6 +1154,18 @@ the queue holds 13 words with the port and skid registers. During a long stall t
 first cycle, storage fills to 11 words, and issue stops with the credits at 0. Credits come back from the second
 cycle with ``det_ready`` at 1.
 
+``make queue-test`` checks this on the patched sources with a testbench of its own in ``tests/queue``. With
+``det_ready`` held low from before a final pass, exactly 13 words must be read before issue stops, and the port
+must hold word 0. After a release at edge D the next read must reach the SRAM at D + 3. When you release one word
+at a time, each pulse that takes a word at edge P must let exactly one read follow at P + 3. The pulse that takes
+word 498 therefore frees the slot at P + 2, so SLOT0_LOADED falls and both input readies rise at that edge, and the
+next segment's first read comes at P + 4. A second run toggles ``det_ready`` and holds it low near every segment
+end. Both runs compare ``det_valid``, ``det_data`` and ``credit_return`` in every cycle with a model of the rules
+above, and every word with the reference model. The testbench reads ``credit_return``, the sequencer's credit count
+and the slot state inside the block, because no port shows them in the cycle that they change. ``make
+queue-test-bad`` runs the same test on a copy with 10 storage entries and 10 credits (a 12-word queue) and on one
+whose credit returns when a word is loaded into the port register, and passes only if both fail.
+
 Segment end
 ~~~~~~~~~~~
 
