@@ -358,7 +358,8 @@ repository. Rows with severity "none" are cases that work as planned.
      - low
      - Give the 1.5 figures in *ITIC interface* (period, 13 words, 531 and 533 cycles) and amend the
        spare-stage sentence.
-     - not covered: the bench checks the protocol and each word, not the queue depth or the cycle of a take
+     - ``make queue-test``, run Q1: 13 words held, slot freed two edges after the pulse that takes word 498,
+       passes on 1.5, fails on a 12-word queue and on a credit returned at the port register
    * - F12
      - ``rst_n`` alone in mid-segment. (a) A push into the skid register at edge 3 of the reset: ``skid_valid``
        is set from ``port_valid`` at 1, and ``det_valid`` and ``port_valid`` clear at the same edge. In the next
@@ -441,19 +442,19 @@ tested as follows.
    * - F11
      - *ITIC interface* gives the 1.5 period and the queue of 13 words, and notes that a stalled final pass may
        free its slot a few cycles earlier than in 1.3.
-     - not covered by a test
+     - ``make queue-test``, run Q1: 13 words held, passes on 1.5, fails on a 12-word queue
 
 
 Release 1.6 floorplan review
 ----------------------------
 
 The compact outline of release 1.6 was reviewed as planned at commit ``8f8c284``, in *ITIC specification*, section
-"Compact floorplan (release 1.6)", against the section Floorplan and the floorplan, macro, pin, region, grid, placement and spare
-scripts of 1.4. The crossing counts, wire usage, cell densities and fence fill below were computed from the routed
-1.4 layout of run 56 (its DEF, unit log, floorplan, placement and routing logs), the SRAM abstracts and the
-technology LEF, with short scripts that are not kept in the repository. Nothing was placed or routed in the new
-outline, so every 1.6 figure is an estimate scaled from 1.4. Rows with severity "none" are cases that work as
-planned.
+"Compact floorplan (release 1.6)", against the section Floorplan and the floorplan, macro, pin, region, grid,
+placement and spare scripts of 1.4. The crossing counts, wire usage, cell densities and fence fill below were
+computed from the routed 1.4 layout of run 56 (its DEF, unit log, floorplan, placement and routing logs), the SRAM
+abstracts and the technology LEF, with short scripts that are not kept in the repository. Nothing was placed or
+routed in the new outline, so every 1.6 figure is an estimate scaled from 1.4. Rows with severity "none" are cases
+that work as planned.
 
 .. list-table::
    :header-rows: 1
