@@ -1,9 +1,9 @@
 # Pin placement of the compact derivative
 
 # Place a group of pins on one edge around a point along it
-# Pins take every second track of the layer and skip the tracks that a strap of that layer covers, with two
+# Pins take every step-th free track of the layer and skip the tracks that a strap of that layer covers, with two
 # pitches of clearance.
-proc place_edge_group {pins edge layer_name center} {
+proc place_edge_group {pins edge layer_name center step} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -30,7 +30,7 @@ proc place_edge_group {pins edge layer_name center} {
     }
   }
 
-  # Keep every second free track
+  # Keep every step-th free track
   set low [expr {($horizontal ? [$die yMin] : [$die xMin]) + 4 * $clearance}]
   set high [expr {($horizontal ? [$die yMax] : [$die xMax]) - 4 * $clearance}]
   set free {}
@@ -46,7 +46,7 @@ proc place_edge_group {pins edge layer_name center} {
         break
       }
     }
-    if {!$covered && [incr count] % 2} {
+    if {!$covered && [incr count] % $step == 1 % $step} {
       lappend free $track
     }
   }
@@ -111,14 +111,14 @@ set logic_mid_x [expr {($band_east + [$pin_core xMax]) / 2.0 / $pin_dbu}]
 # Samples and neighbor bits at the channel's mid height
 # M6 passes over column A, whose obstruction ends at M4, into the channel.
 place_edge_group [interface_ports {smp_valid smp_ready smp_data* nbr_valid nbr_ready nbr_data*}] west \
-  $pin_layer_west $core_mid_y
+  $pin_layer_west $core_mid_y $pin_step_west
 
 # Detector at the middle of the east edge, where the queue's fence is centered
-place_edge_group [interface_ports {det_valid det_ready det_data*}] east $pin_layer_east $core_mid_y
+place_edge_group [interface_ports {det_valid det_ready det_data*}] east $pin_layer_east $core_mid_y $pin_step_east
 
 # APB, interrupt, scan, clocks and resets over the logic east of the band
 place_edge_group [interface_ports {scan_in* scan_en apb_* clk rst_n pclk presetn irq scan_out*}] north \
-  $pin_layer_north $logic_mid_x
+  $pin_layer_north $logic_mid_x $pin_step_north
 
 # Check that every pin is placed
 foreach bterm [$pin_block getBTerms] {

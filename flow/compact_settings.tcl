@@ -16,6 +16,13 @@ set outline_reference_area 9553.6
 set queue_strip_width 16.2
 set queue_strip_height 54.0
 
+# Pins
+# The west pins take every fourth free M6 track, so that their wires cross columns B and C over 31 um of height
+# and not 15 um, where the first global route (run K1) found its tightest spot. The others take every second track.
+set pin_step_west 4
+set pin_step_east 2
+set pin_step_north 2
+
 # Placement
 # The region east of the band holds about 68% of cells, and a site of padding on each side of every cell would take
 # it to the 78% that a target of 0.78 leaves no room beside. The padding goes, and the target leaves 7 points.
