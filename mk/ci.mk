@@ -11,7 +11,7 @@ BAD_LAYOUT := tests/cases/floorplan_bad
 CI_STEPS := ci-bench ci-overrun-bench ci-clip-design ci-spare-design ci-power-design spare-check-bad scan-spare-check-bad \
   clip-mutants-bad clip-mutants overrun-mutants-bad overrun-mutants mask-list-bad floorplan-check-bad spare-clocks-check-bad \
   power-table-bad clock-picture-bad lib-ports-bad ci-fast-design ci-compact-design ci-compact-flow ci-compact-equivalence \
-  ci-compact-early ci-compact-floorplan-check compact-outline-checks-bad queue-test queue-test-bad
+  ci-compact-early ci-compact-floorplan-check compact-outline-checks-bad queue-test queue-test-bad pin-table-bad
 
 .PHONY: ci ci-bench ci-early floorplan-check floorplan-check-bad ci-power-design ci-power-flow ci-power-equivalence \
         ci-power-early ci-power-floorplan-check spare-clocks-check-bad placed-checks ci-fast-design ci-fast-flow \
