@@ -28,3 +28,7 @@ set pin_step_north 2
 # it to the 78% that a target of 0.78 leaves no room beside. The padding goes, and the target leaves 7 points.
 set place_density 0.75
 set place_padding 0
+
+# Clock tree
+# One leaf of K2 clocked only det_ready capture registers, and its buffer was left driving nothing.
+set remove_empty_leaves 1

@@ -167,6 +167,24 @@ dict for {leaf pins} $ready_clock_pins {
     [llength $pins] $leaf [$branch getName] $best $best_miss]
 }
 
+# Remove leaf buffers that the branches left without a load
+# A leaf whose every register captures det_ready keeps its buffer, which then drives only its own wire.
+if {[info exists remove_empty_leaves] && $remove_empty_leaves} {
+  dict for {leaf pins} $ready_clock_pins {
+    set net [[ord::get_db_block] findNet $leaf]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    puts "cts: removed [[$driver getInst] getName], whose leaf $leaf kept no register"
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
 # Read the constraints again on the finished tree
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
