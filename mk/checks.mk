@@ -166,3 +166,37 @@ power-check-bad:
 
 metrics-check-bad:
 	$(call expect_failure,metrics-check,$(BAD_CASES)/metrics_bad,CHECK_DEF=$(BAD_CASES)/metrics_bad/itic.def OUTLINE_DEF=$(BAD_CASES)/metrics_bad/itic.def LATENCY_LOG=$(BAD_CASES)/metrics_bad/workload.log)
+
+# Clock insertion, port register skew and clock pin slew at each corner, from the views' parasitics
+# The insertion is judged at SS, where CLOCK_INSERTION_LIMIT_PS gives its limit.
+CLOCK_CHECK_DIR = $(CHECKS_DIR)/clock
+CLOCK_INSERTION_LIMIT_PS ?=
+CLOCK_SKEW_LIMIT_PS ?= 44.5
+CLOCK_SLEW_LIMIT_PS ?= 60
+clock_check_run = CLOCK_CORNER=$(1) CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF=$(BUILD)/views/$(DESIGN)_$(2).spef \
+  CLOCK_INSERTION_LIMIT_PS=$(3) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+  $(OPENROAD_CHECK) scripts/clock_check.tcl > $(CLOCK_CHECK_DIR)/$(1).log 2>&1; \
+  status=$$?; grep "^clock:" $(CLOCK_CHECK_DIR)/$(1).log; test $$status -eq 0 || failed=1
+
+.PHONY: clock-check clock-check-bad
+
+clock-check:
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	@failed=0; \
+	$(call clock_check_run,ss,ss,$(CLOCK_INSERTION_LIMIT_PS)); \
+	$(call clock_check_run,tt,ss,); \
+	$(call clock_check_run,ff,ff,); \
+	test $$failed -eq 0
+
+# The check must fail on the same layout under limits that it cannot meet
+clock-check-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(CHECKS_MAKE) clock-check CHECKS_DIR=$(abspath $(CHECKS_DIR))/bad/clock CLOCK_INSERTION_LIMIT_PS=150 \
+	    CLOCK_SKEW_LIMIT_PS=0.5 CLOCK_SLEW_LIMIT_PS=20 > $(CHECKS_DIR)/bad/clock.log 2>&1; then \
+	  echo "clock check: FAIL impossible limits passed"; exit 1; \
+	fi
+	@missing=0; for fault in "FAIL ss clk insertion" "FAIL ss clk port register skew" "FAIL ff pclk port register skew" \
+	    "FAIL tt largest clock pin slew"; do \
+	  if grep -qF -- "$$fault" $(CHECKS_DIR)/bad/clock.log; then echo "rejected as expected: $$fault"; \
+	  else echo "not rejected: $$fault"; missing=1; fi; \
+	done; test $$missing -eq 0

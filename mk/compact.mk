@@ -37,11 +37,12 @@ compact-pictures: compact-final
 	$(COMPACT_MAKE) unit-picture clock-picture
 
 # Sign-off of the derivative and its own checks
-# The outline is sized on the routed cells of 1.4, so the routed layout is judged for utilization.
+# The outline is sized on the routed cells of 1.4, so the routed layout is judged for utilization. The mean clk
+# insertion at SS may not exceed 1.4's 231.5 ps (run 56, own clock script).
 COMPACT_CHECKS = BUILD=$(COMPACT) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(COMPACT)/synth/$(DESIGN).v \
   OUTLINE_DEF=$(COMPACT)/final/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(COMPACT_NAME)/timing \
   PATHS_SPEF_DIR=$(BUILD)/signoff/$(COMPACT_NAME)/parasitics PATHS_ECO=clip FLOW_SETTINGS=$(COMPACT_SETTINGS) \
-  METRICS_UTILIZATION=65 METRICS_UTILIZATION_TOLERANCE=3 METRICS_ASPECT_TOLERANCE=0.01
+  METRICS_UTILIZATION=65 METRICS_UTILIZATION_TOLERANCE=3 METRICS_ASPECT_TOLERANCE=0.01 CLOCK_INSERTION_LIMIT_PS=231.5
 
 .PHONY: compact-signoff compact-own-checks compact-path-classes compact-port-slacks compact-lib-ports \
         compact-floorplan-check
@@ -62,6 +63,7 @@ compact-own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory spare-check $(COMPACT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory clock-check clock-check-bad $(COMPACT_CHECKS) || status=1; \
 	exit $$status
 
 compact-path-classes:
