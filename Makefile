@@ -196,7 +196,8 @@ early: $(BUILD)/place/$(DESIGN).odb
 # The layouts are built first, the line of 1.0 to 1.3 in order beside 1.4, 1.5 and 1.6, each at its own pinned
 # thread count. The sign-off of each release then runs with its own checks, SIGNOFF_LANES at a time, and each
 # records its status whatever the others give. The comparisons between releases come last, because a sign-off
-# empties its report folder as it starts. A sign-off takes up to some 18 GB, so three lanes fit in the memory.
+# empties its report folder as it starts. A whole sign-off of the compact layout peaked at 6.7 GB (run K1), so three
+# lanes fit in the memory with room to spare.
 # The sign-off applies the release bars, under which nothing may be open; give SIGNOFF_RELEASE= for a working run.
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_CORES ?=
