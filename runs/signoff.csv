@@ -33,6 +33,24 @@ itic-clip,setup_slack_ns,0.010491
 itic-clip,synth_cells,38783
 itic-clip,timed_endpoints,23554
 itic-clip,wire_length_um,284058
+itic-compact,bench_latency_cycles,5
+itic-compact,bench_pass_cycles,532
+itic-compact,bench_window_end_ns,6016
+itic-compact,bench_window_start_ns,4597
+itic-compact,cell_area_um2,5907.38
+itic-compact,core_area_um2,14699.6
+itic-compact,die_area_um2,15369.5
+itic-compact,excepted_endpoints,2440
+itic-compact,exceptions,9
+itic-compact,hold_slack_ns,0.006501
+itic-compact,max_delays_ns,0.889
+itic-compact,period_ns,0.889
+itic-compact,power_mw,60.794
+itic-compact,setup_slack_ns,0.012175
+itic-compact,standard_cell_power_mw,21.789
+itic-compact,synth_cells,38553
+itic-compact,timed_endpoints,23558
+itic-compact,wire_length_um,219337
 itic-fast,bench_latency_cycles,5
 itic-fast,bench_pass_cycles,532
 itic-fast,bench_window_end_ns,5453
