@@ -261,6 +261,7 @@ signoff-comparisons:
 	$(SERIAL_MAKE) power-port-slacks || status=1; \
 	$(SERIAL_MAKE) fast-port-slacks || status=1; \
 	$(SERIAL_MAKE) compact-port-slacks || status=1; \
+	$(SERIAL_MAKE) compact-doc || status=1; \
 	exit $$status
 
 clean:

@@ -56,6 +56,7 @@ compact-signoff: compact-views
 	$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(COMPACT) || status=1; \
 	$(MAKE) --no-print-directory compact-pictures || status=1; \
 	$(MAKE) --no-print-directory compact-lib-ports || status=1; \
+	$(MAKE) --no-print-directory compact-pin-table || status=1; \
 	exit $$status
 
 # The spare check runs whatever the other checks give.
