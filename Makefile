@@ -194,15 +194,19 @@ early: $(BUILD)/place/$(DESIGN).odb
 
 # Sign-off and the project's own checks of every release
 # The layouts are built first, the line of 1.0 to 1.3 in order beside 1.4, 1.5 and 1.6, each at its own pinned
-# thread count. The sign-off of each release then runs with its own checks, SIGNOFF_LANES at a time, and each
-# records its status whatever the others give. The comparisons between releases come last, because a sign-off
-# empties its report folder as it starts. A whole sign-off of the compact layout peaked at 6.7 GB (run K1), so three
-# lanes fit in the memory with room to spare.
+# thread count, with the synthesized netlists that the sign-offs of 1.1 to 1.3 compare against. Each release's
+# sign-off then runs with its own checks, SIGNOFF_LANES at a time, and each records its status whatever the others
+# give. The sign-off command itself takes a lock, so that one runs at a time while the own checks of another run
+# beside it: in run 65 three sign-offs at once filled the 47 GB of memory and the kernel killed one. The spare
+# and OVERRUN checks compare their scan chains with those of the release before, so they wait for its part. The
+# comparisons between releases come last, because a sign-off empties its report folder as it starts.
 # The sign-off applies the release bars, under which nothing may be open; give SIGNOFF_RELEASE= for a working run.
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_CORES ?=
 SIGNOFF_FLAGS = $(SIGNOFF_RELEASE) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
-SIGNOFF_LANES ?= 3
+SIGNOFF_LANES ?= 2
+SIGNOFF_LOCK ?=
+SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run
 SIGNOFF_STATUS = $(BUILD)/signoff-status
 SIGNOFF_PARTS := itic clip spare overrun power fast compact
 SERIAL_MAKE = $(MAKE) --no-print-directory -j1
@@ -214,7 +218,8 @@ signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	$(SERIAL_MAKE) signoff-sources
 	$(MAKE) --no-print-directory -j4 signoff-builds
-	-$(MAKE) --no-print-directory -j$(SIGNOFF_LANES) $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+	-$(MAKE) --no-print-directory -j$(SIGNOFF_LANES) $(addprefix signoff-part-,$(SIGNOFF_PARTS)) \
+	  SIGNOFF_LOCK=$(abspath $(BUILD))/signoff.lock
 	-$(SERIAL_MAKE) signoff-comparisons && echo pass > $(SIGNOFF_STATUS)/comparisons
 	@status=0; for part in $(SIGNOFF_PARTS) comparisons; do \
 	  if [ "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" = pass ]; then echo "signoff: $$part passed"; \
@@ -233,6 +238,7 @@ signoff-build-line:
 	$(SERIAL_MAKE) clip-views
 	$(SERIAL_MAKE) spare-views
 	$(SERIAL_MAKE) overrun-views
+	$(SERIAL_MAKE) clip-synth overrun-synth
 
 signoff-build-power:
 	$(SERIAL_MAKE) power-views
@@ -246,13 +252,16 @@ signoff-build-compact:
 # One sign-off and its checks
 signoff-part-itic:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SERIAL_MAKE) own-checks || status=1; \
 	$(SERIAL_MAKE) path-classes || status=1; \
 	if [ $$status -eq 0 ]; then echo pass > $(SIGNOFF_STATUS)/itic; fi
 
 $(addprefix signoff-part-,$(filter-out itic,$(SIGNOFF_PARTS))): signoff-part-%:
 	if $(SERIAL_MAKE) $*-signoff; then echo pass > $(SIGNOFF_STATUS)/$*; fi
+
+signoff-part-spare: | signoff-part-clip
+signoff-part-overrun: | signoff-part-spare
 
 # Comparisons between releases
 signoff-comparisons:

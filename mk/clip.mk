@@ -64,7 +64,7 @@ clip-views: clip-final
 # Sign-off of the ECO'd layout and its own checks
 clip-signoff: clip-synth clip-views
 	status=0; \
-	signoff run $(CLIP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(CLIP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clip-own-checks || status=1; \
 	$(MAKE) --no-print-directory clip-path-classes || status=1; \
 	$(MAKE) --no-print-directory clip-mutants || status=1; \

@@ -49,7 +49,7 @@ COMPACT_CHECKS = BUILD=$(COMPACT) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(
 
 compact-signoff: compact-views
 	status=0; \
-	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	$(MAKE) --no-print-directory compact-floorplan-check || status=1; \
 	$(MAKE) --no-print-directory compact-path-classes || status=1; \

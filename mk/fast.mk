@@ -58,7 +58,7 @@ FAST_CHECKS = BUILD=$(FAST) SOURCE_DIR=$(FAST_SOURCES) SYNTH_NETLIST=$(FAST)/syn
 
 fast-signoff: fast-views
 	status=0; \
-	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(FAST_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
 	$(MAKE) --no-print-directory queue-test || status=1; \
 	$(MAKE) --no-print-directory fast-path-classes || status=1; \

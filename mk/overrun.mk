@@ -65,7 +65,7 @@ OVERRUN_CHECKS = BUILD=$(OVERRUN) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(
 
 overrun-signoff: overrun-synth overrun-views
 	status=0; \
-	signoff run $(OVERRUN_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(OVERRUN_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory overrun-own-checks || status=1; \
 	$(MAKE) --no-print-directory overrun-path-classes || status=1; \
 	$(MAKE) --no-print-directory overrun-mutants || status=1; \

@@ -37,7 +37,7 @@ POWER_CHECKS = BUILD=$(POWER) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(POWE
 
 power-signoff: power-views
 	status=0; \
-	signoff run $(POWER_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(POWER_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory power-own-checks || status=1; \
 	$(MAKE) --no-print-directory power-path-classes || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \

@@ -34,7 +34,7 @@ spare-views: spare-final
 # Sign-off of the spare layout and its own checks
 spare-signoff: clip-synth spare-views
 	status=0; \
-	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(SPARE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory spare-own-checks || status=1; \
 	$(MAKE) --no-print-directory spare-path-classes || status=1; \
 	exit $$status
