@@ -38,11 +38,13 @@ compact-pictures: compact-final
 
 # Sign-off of the derivative and its own checks
 # The outline is sized on the routed cells of 1.4, so the routed layout is judged for utilization. The mean clk
-# insertion at SS may not exceed 1.4's 231.5 ps (run 56, own clock script).
+# insertion at SS may not exceed 1.4's 231.5 ps (run 56, own clock script), and the full load at TT 1.4's limit of
+# 20.09 mW.
 COMPACT_CHECKS = BUILD=$(COMPACT) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(COMPACT)/synth/$(DESIGN).v \
   OUTLINE_DEF=$(COMPACT)/final/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(COMPACT_NAME)/timing \
   PATHS_SPEF_DIR=$(BUILD)/signoff/$(COMPACT_NAME)/parasitics PATHS_ECO=clip FLOW_SETTINGS=$(COMPACT_SETTINGS) \
-  METRICS_UTILIZATION=65 METRICS_UTILIZATION_TOLERANCE=3 METRICS_ASPECT_TOLERANCE=0.01 CLOCK_INSERTION_LIMIT_PS=231.5
+  METRICS_UTILIZATION=65 METRICS_UTILIZATION_TOLERANCE=3 METRICS_ASPECT_TOLERANCE=0.01 CLOCK_INSERTION_LIMIT_PS=231.5 \
+  POWER_FULL_LIMIT_MW=20.09
 
 .PHONY: compact-signoff compact-own-checks compact-path-classes compact-port-slacks compact-lib-ports \
         compact-floorplan-check

@@ -30,10 +30,10 @@ power-views: power-final
 power-pictures: power-final
 	$(POWER_MAKE) unit-picture clock-picture
 
-# Sign-off of 1.4 and its own checks
+# Sign-off of 1.4 and its own checks, with the full load at TT held to 20.09 mW (90% of 1.3's 22.320 mW)
 POWER_CHECKS = BUILD=$(POWER) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(POWER)/synth/$(DESIGN).v \
   OUTLINE_DEF=$(BUILD)/floorplan/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(POWER_NAME)/timing \
-  PATHS_SPEF_DIR=$(BUILD)/signoff/$(POWER_NAME)/parasitics PATHS_ECO=clip
+  PATHS_SPEF_DIR=$(BUILD)/signoff/$(POWER_NAME)/parasitics PATHS_ECO=clip POWER_FULL_LIMIT_MW=20.09
 
 power-signoff: power-views
 	status=0; \
