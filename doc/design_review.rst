@@ -608,3 +608,67 @@ that work as planned.
      - low
      - Name the clock script's mean over all sinks for the 231.5 ps and add the port register skew limit.
      - Clock tree log of the first routed layout, sign-off port register skew.
+
+The findings were taken into the plan and the layout scripts before the first layout run (commit ``1a2c5f0``),
+and the layouts of runs K1 to K3 and the release run 67 showed the following (*Compact derivative layout* in
+``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Resolution
+     - Seen in
+   * - G1
+     - ``outline_rows 355`` and ``outline_sites 2840`` in ``flow/compact_settings.tcl`` fix the outline, and the
+       floorplan log gives the die area. The upper SRAMs stand at y 49.584 um (gap 1.104 um).
+     - every K run and run 67: die 156.816 x 98.010 um, 15,369.5 um2, aspect 1.600; floorplan check passes
+   * - G2
+     - The specification gives 61.5% at the floorplan, about 63% placed and 65% to 67% routed. The floorplan
+       check holds the placed layout to 63% within 2 points and the routed layout to 65% within 3 points.
+     - runs K1 to K3: 61.5%, 63.2%, 64.4% to 64.5%; ``make compact-floorplan-check``
+   * - G3
+     - None needed.
+     - runs K1 to K3 and 65: DRC clean in the sign-off, no violation at the SRAM pin edges
+   * - G4
+     - The crossing count was corrected in the plan. The first global route (K1) left one M2 edge over its
+       capacity by one track at the seam of columns B and C, at the west pins' height, as the finding foresaw.
+       The west pins were spread over every fourth M6 track (31 um of height in place of 15 um); the M6 straps
+       were left over the band.
+     - run K1: one edge over, 92% at the seam; runs K2 and K3: no overflow, the tightest edge at 91% in the
+       channel (K2) and 93% in the lanes (K3)
+   * - G5
+     - No padding, a target density of 0.75, and columns B and C abutted.
+     - runs K1 to K3: placement converged, no overflow in global routing from K2 on
+   * - G6
+     - None beyond G5.
+     - runs K2 and K3: no overflow
+   * - G7
+     - None for the fence. The ``det_ready`` class stays the closest.
+     - run K3 and run 67: setup +12.2 ps from ``det_ready`` into the queue's read pointer; the farthest port
+       register bit stood 36.8 um from its pin on K2 (1.4: 41.2 um)
+   * - G8
+     - None needed. Against the finding's estimate, the residual broadcast lost 18.4 ps of setup; it keeps
+       +31.0 ps.
+     - run 67: setup at SS +78.6 ps on the coefficient broadcast (1.4: +62.1 ps) and +31.0 ps on the residual
+       broadcast (1.4: +49.4 ps) (*Compact derivative layout*)
+   * - G9
+     - The integration notes give the block's drop and the share left to the top.
+     - run K3 and run 67: 1.146% on VDD, 1.169% on VSS (1.4: 1.31%, 1.25%)
+   * - G10
+     - The specification states which layers are centered and the order of each pair, and the integration notes
+       say that a mirrored instance swaps the nets of its supply pins.
+     - *ITIC integration notes*, section Release 1.6; the supply pin table generated from the final layout
+   * - G11
+     - The plan was corrected to about 15.4 um, and after K1 the west pins took every fourth track, 30.9 um
+       from 33.5 to 64.4 um.
+     - the pin table of the final layout (``doc/generated/compact_pins.rst``)
+   * - G12
+     - None beyond G5. The spread check passed without a change to the cluster placement.
+     - run K2: 33 clusters with 1.36% of the cells; run 67: 33 clusters, 1.35%, every cell within 19.0 um of
+       each type, the farthest spare 2.52 um from its cluster's center
+   * - G13
+     - The specification names the own clock script's mean over all sinks for the 231.5 ps and the port register
+       skew limit of 44.5 ps, and ``make clock-check`` measures both at SS, TT and FF.
+     - run K1: 233.7 ps, a miss; runs K2 and K3: 222.4 ps and 223.6 ps, port register skew 16.3 ps at SS

@@ -1352,7 +1352,7 @@ pins west (R0), and column C holds the neighbor SRAMs with their pins east (MY).
      - y (um), lower and upper SRAM
    * - A, samples 0 and 1, MY
      - 1.728 to 18.448
-     - 6.480 to 48.480, 49.560 to 91.560
+     - 6.480 to 48.480, 49.584 to 91.584
    * - B, samples 2 and 3, R0
      - 33.568 to 50.288
      - as column A
@@ -1411,7 +1411,10 @@ Pins
 ~~~~
 
 Each interface keeps the edge and order of 1.4 and is grouped about the point where its data enters or leaves.
-Pins take every second track of their layer and skip the tracks that a strap of that layer covers.
+Pins skip the tracks that a strap of their layer covers. The east and north pins take every second free track. The
+west pins take every fourth free M6 track, so that their wires cross columns B and C over 31 um of height: on every
+second track (run K1, *Compact derivative layout*) they took 15.4 um, and the first global route left one edge over
+its capacity at the seam of columns B and C.
 
 .. list-table:: Pins of release 1.6
    :header-rows: 1
@@ -1425,18 +1428,18 @@ Pins take every second track of their layer and skip the tracks that a strap of 
    * - ``smp_*``, ``nbr_*`` (100 pins)
      - west
      - M6
-     - 0.128
-     - centered at y 49.0 um, the channel's mid height, about 15.4 um of edge
+     - 0.256
+     - centered at y 49.0 um, the channel's mid height, 30.9 um of edge (33.5 to 64.4 um)
    * - ``det_*`` (66 pins)
      - east
      - M4
      - 0.096
-     - centered on the fence at y 49.0 um, about 6.5 um of edge
+     - centered on the fence at y 49.0 um, 6.24 um of edge (45.90 to 52.14 um)
    * - APB, ``irq``, scan, clocks and resets (119 pins)
      - north
      - M5
      - 0.096
-     - centered at x 108.8 um over the logic east of the band, about 13 um of edge
+     - centered at x 106.9 um, the middle of the logic east of the band: x 100.7 to 113.1 um
 
 Power grid
 ~~~~~~~~~~
@@ -1445,9 +1448,12 @@ The grid keeps the layers, widths and pitches of 1.4, whose static drop was 1.31
 block draws the same current from 82% of the area, but a cell's distance to the nearest strap is unchanged, so the
 drop is expected to grow to at most 1.6% (1.31% x 1 / 0.82), within the 3% limit, which leaves the top a smaller
 share. The M5 and M6 straps keep the offsets of 1.4, which line them up with the rows and tracks. The M7, M8 and M9
-patterns are centered on the core, so the supply pins that the top lands on stand at equal distances from the
-edges. Each pair is VDD then VSS from the west or south, so in a mirrored instance every pin lies where the other
-net's pin was.
+patterns are meant to be centered on the core, so that the supply pins stand at equal distances from the edges.
+``flow/compact_grid.tcl`` computes the offset as the room before the first pair's edge, but the grid command takes
+it as the first strap's center, so each pattern stands half a strap width (0.8 um on M8 and M9, 0.272 um on M7)
+south or west of center. Each pair is VSS then VDD from the west or south, 3.2 um apart on M8 and M9, so a
+mirrored instance puts neither net's pins where either net's pins were, and the top's grid must follow the pin
+table of the orientation that it uses (*ITIC integration notes*, section Release 1.6).
 
 .. list-table:: Power grid of release 1.6
    :header-rows: 1
@@ -1499,6 +1505,55 @@ The tree is built by the tree builder from its loads in the new outline, with th
 pin on the north edge. Where the clock gates are placed and the insertion that results are recorded for the
 integrator. The mean ``clk`` insertion at SS over every sink, by the project's clock script, must not exceed the
 231.5 ps of 1.4, and the port register skew must stay within 44.5 ps.
+
+Results of the compact layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's figures against the release layout (run 67, which repeats the DEF and GDS of run K3; *Compact
+derivative layout* in ``runs/`` gives runs K1 to K3):
+
+.. list-table:: Plan and layout of release 1.6
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Plan
+     - Run 67
+   * - Die
+     - 156.816 x 98.010 um, 15,369.5 um2
+     - as planned
+   * - Utilization at the floorplan, placed, routed
+     - 61.5%, about 63%, 65% to 67%
+     - 61.5%, 63.2%, 64.5%
+   * - Cells of 1.4 (placed cells, cell area)
+     - 44,746, 5,975.1 um2
+     - 43,895, 5,907.4 um2
+   * - Global routing overflow
+     - none
+     - none; the tightest edge at 93% (run K3)
+   * - West pin span
+     - about 15.4 um
+     - 30.9 um, every fourth track after run K1
+   * - Output queue fence
+     - 16.2 x 54 um, 50% full at the floorplan
+     - 16.2 x 54 um, 822 queue registers inside
+   * - Static IR drop, VDD
+     - at most about 1.6%
+     - 1.146% (VSS 1.169%)
+   * - Mean ``clk`` insertion at SS, own script
+     - at most 231.5 ps
+     - 223.6 ps
+   * - Port register skew at SS, own script
+     - at most 44.5 ps
+     - 16.3 ps
+   * - Routed wire length
+     - shorter than 1.4
+     - 219,337 um (1.4: 232,335 um)
+
+The utilization stays under the plan's routed 65% to 67% because the placement and hold repair added fewer cells
+than in 1.4 (1,962 hold buffers against 2,509, and 2,219 setup repair buffers against 2,447). The drop fell where
+the plan expected a rise. Its worst spots lie at the sample SRAMs in both layouts, whose current the plan did not
+scale.
 
 
 Verification
