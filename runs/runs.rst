@@ -670,3 +670,63 @@ that decided something is linked in the last column.
      - 0
      - 45,601, 666 spares and ties
      - *RTL of the 1.25 GHz speed grade*
+   * - K1
+     - release 1.6: the compact outline (156.816 x 98.010 um), columns B and C abutted, no padding at 0.75, pins on every second track; one global routing edge over by one track at the B-C seam; mean clk insertion 233.7 ps (miss)
+     - whole sign-off (``itic-compact``)
+     - +23.4
+     - 0
+     - +7.7
+     - 1 edge
+     - 0
+     - 63.2% placed, 64.4% routed
+     - *Compact derivative layout*
+   * - K2
+     - K1 with the west pins on every fourth M6 track (33.5 to 64.4 um); mean clk insertion 222.4 ps; a leaf buffer left driving no sink
+     - whole sign-off (``itic-compact``)
+     - +15.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 64.5% routed
+     - *Compact derivative layout*
+   * - K3
+     - K2 with a clock leaf buffer that drives no sink removed; SIGNOFF PASS with ``--record``
+     - whole sign-off (``itic-compact``)
+     - +12.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 43,895, 64.5% routed
+     - *Compact derivative layout*
+   * - 65
+     - ``make signoff`` from a clean checkout of ``a65ba4c``: every layout rebuilt with its checksums, six configurations SIGNOFF PASS, but three sign-offs at once ran out of memory and the kernel killed the CLIP sign-off (not kept)
+     - whole sign-off of seven configurations, three at a time
+     - +12.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 43,895
+     - *Compact derivative layout*
+   * - 66
+     - ``make signoff`` from a clean checkout of ``77fea42``, one sign-off at a time: every layout rebuilt with its checksums, six configurations SIGNOFF PASS within 62 minutes; stopped before the OVERRUN part, since the own power check was found to apply no full-load limit on 1.4 and 1.6 (not kept)
+     - whole sign-off, one at a time
+     - +12.18
+     - 0
+     - +6.50
+     - 0
+     - 0
+     - 43,895
+     - *Compact derivative layout*
+   * - 67
+     - ``make signoff`` from a clean checkout of ``1e282bf`` (release 1.6): 1.0 to 1.5 rebuilt with their checksums, 1.6 built and all seven configurations signed off, one sign-off at a time; own checks 5 of 5 on every layout
+     - whole sign-off (``itic``, ``itic-clip``, ``itic-spare``, ``itic-overrun``, ``itic-power``, ``itic-fast``, ``itic-compact``, ``--release``)
+     - +12.18
+     - 0
+     - +6.50
+     - 0
+     - 0
+     - 43,895, 594 spares and ties
+     - *Compact derivative layout*
