@@ -638,6 +638,151 @@ The standard-cell power of the three workloads, from the own power check at TT (
      - 0.990
 
 
+Release 1.6
+-----------
+
+Release 1.6 is a compact derivative of 1.4 for the SoC's cost-reduced variant: the 1.3 function at 889 ps,
+synthesized from the 1.3 sources as 1.4 is, in an outline 18.1% smaller. The top's floorplan changes for it. You must change four things:
+the outline of the instance, the places of the pins, the supply pins that your grid lands on, and the clock tree
+that you balance against the block's insertion. The ports, the edge that each one sits on and their order along
+it are those of 1.4, which the sign-off holds to the 1.4 final DEF, so the channels and the order of your routes
+to the block stay. Every port budget, the registers, the interrupt and the port protocol are those of 1.4.
+
+The views are in ``build/compact/views`` after ``make compact-views``, written and read back as those of 1.4. The
+pictures show the routed units and the clock tree (``make compact-pictures``).
+
+.. image:: compact_layout.png
+
+.. image:: compact_clock_tree.png
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die measures 156.816 x 98.010 um (15,369.5 um2, aspect 1.600; 1.4: 173.232 x 108.270 um, 18,755.8 um2). The
+core is 153.360 x 95.850 um, 1.728 um inside the west and east edges and 1.080 um inside the north and south
+edges, as in 1.4. The LEF abstract has the die's size and obstructs every layer, as in 1.4.
+
+The 100 sample and neighbor pins are on the west edge on M6, on every fourth free track from y 33.5 to 64.4 um.
+The 66 detector pins are on the east edge on M4, from y 45.9 to 52.1 um. The 119 APB, interrupt, scan, clock and
+reset pins are on the north edge on M5, from x 100.7 to 113.1 um. The pin table below is generated from the final
+layout and its LEF by ``scripts/pin_table.py`` (``make compact-pin-table``), which also checks every port's edge and
+order against the 1.4 final DEF.
+
+.. include:: generated/compact_pins.rst
+
+Supply pins
+~~~~~~~~~~~
+
+The supply pins are the M8 and M9 straps of the table above: five VDD and five VSS straps on M8, seven of each on
+M9, 1.6 um wide at a pitch of 21.6 um, each pair VSS then VDD from the south or west, 3.2 um apart. The patterns
+stand 0.8 um south and west of the core's center (the room before the first strap is 1.6 um smaller than after the
+last). A mirrored instance therefore puts each pin at the die width (or height) less its x (or y), which neither
+lands on the other net's pin nor on its own: place your grid from the pin places of the orientation you use.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The sign-off's static drop, fed at the block's M9 pins with ideal supplies and the SRAMs at the locked 4 and 2 mW,
+is 1.146% on VDD (8.02 mV, at sample SRAM 0) and 1.169% on VSS (8.18 mV, at sample SRAM 2), against 1.31% and
+1.25% in 1.4 (run 67 and run 56). If the chip holds the whole drop to 3% at a cell, your grid may take 1.83% to
+the block's M9 pins (1.4: 1.69%).
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The sign-off measured these mean arrivals of the port registers from the clock pin, each pin driven by a
+``BUFx2_ASAP7_75t_R`` (run 56 for 1.4, run 67 for 1.6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - 1.4 (ps)
+     - 1.6 (ps)
+     - Change (ps)
+   * - ``clk``
+     - SS
+     - 256.4
+     - 246.8
+     - -9.6
+   * - ``clk``
+     - TT
+     - 184.2
+     - 177.1
+     - -7.1
+   * - ``clk``
+     - FF
+     - 143.6
+     - 138.0
+     - -5.6
+   * - ``pclk``
+     - SS
+     - 80.6
+     - 72.3
+     - -8.3
+   * - ``pclk``
+     - TT
+     - 57.5
+     - 52.1
+     - -5.4
+   * - ``pclk``
+     - FF
+     - 44.5
+     - 40.7
+     - -3.8
+
+Over every ``clk`` sink the mean insertion is 223.6 ps at SS, 163.4 ps at TT and 129.3 ps at FF, from 199.1 to
+237.9 ps at SS (own clock check, run 67; 1.4: 231.5 ps at SS). The port registers lie within 16.3 ps of their
+mean at SS (limit 44.5 ps), and the largest clock-pin slew is 58.3 ps at SS, 40.1 ps at TT and 33.0 ps at FF. The
+Liberty model of 1.6 states a ``clk`` insertion of 191.0 to 314.2 ps at SS over its input transitions (1.4: 208.7
+to 334.5 ps) and 113.8 to 191.2 ps at FF (1.4: 120.8 to 201.4 ps).
+
+The tree is built from its loads from the ``clk`` pin at x 111.1 um on the north edge. Its root buffer stands at
+x 110.8, y 63.9 um. The 121 clock gates keep their two levels. The top gate ``u_work_gate`` stands at x 83.4,
+y 48.2 um, in the lanes, and as in 1.4 most gates gather in a column beside it: 76 of the 121 stand between x 78
+and 90 um.
+Counting the pin as stage 0, 92 gates sit at stage 6 and none deeper (1.4: 52 at stage 6 and 42 at stage 7). The tree has 368 clock buffers (1.4: 362) (``build/compact/final/itic_clock_tree.txt``).
+
+Port timing
+~~~~~~~~~~~
+
+The worst slack of each port group in the sign-off of each release, 1.4 before and 1.6 after
+(``make compact-port-slacks``). The sample inputs gain 23 ps of setup and the neighbor inputs lose 17 ps:
+
+.. include:: generated/compact_port_slacks.rst
+
+The Liberty views of 1.4 and 1.6 at SS and FF, group by group (``make compact-lib-ports``):
+
+.. include:: generated/compact_lib_ports.rst
+
+Spares, scan and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters are placed with the design: 33 clusters of 16 spares and two tie cells, 1.35% of the placed
+cells, every cell within 19.0 um of a spare of each type (limit 25 um). The 16 scan chains are stitched afresh,
+15 of 369 flops on ``clk`` and one of 69 on ``pclk``, and the 66 spare flops are in none.
+
+The standard-cell power of the three workloads, from the own power check at TT (run 56 for 1.4, run 67 for 1.6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Workload
+     - 1.4 (mW)
+     - 1.6 (mW)
+   * - Full load
+     - 19.691
+     - 19.392
+   * - One neighbor
+     - 11.174
+     - 10.982
+   * - Idle
+     - 0.990
+     - 0.961
+
 Release 1.5
 -----------
 
