@@ -1,6 +1,362 @@
 ITIC release notes
 ==================
 
+Release 1.6
+-----------
+
+Release 1.6 is a compact derivative of 1.4 for the SoC's cost-reduced variant: the 1.3 function at 889 ps at SS,
+0.63 V and 100 C, from the 1.3 sources synthesized whole as in 1.4 with no RTL change, in a 1.6:1 outline 18.1%
+smaller than that of 1.4. It is judged by exactly the 1.3 testbench and proven equivalent to the synthesized 1.3
+RTL. Every mask changes.
+
+What changed in the layout (*ITIC specification*, section Compact floorplan (release 1.6)):
+
+* The core is 153.360 x 95.850 um (355 rows of 2,840 sites), sized so that the routed cells of 1.4, their taps and
+  the SRAMs fill 65% of it, and the die 156.816 x 98.010 um = 15,369.5 um2 (1.4: 18,755.8 um2). Each instance
+  saves 3,386.3 um2.
+* The SRAMs keep the three columns of 1.4 at their distances from the west edge. Columns B and C now abut, which
+  gives 374 um2 of rows back to the logic east of the band, and the two SRAMs of each column stand 1.104 um apart.
+* The 100 west pins take every fourth free M6 track, 30.9 um about the channel's mid height; the detector pins
+  stay on M4 at the output queue's fence, which shrinks to 16.2 x 54 um; the north pins take every second M5
+  track from x 100.7 to 113.1 um.
+* The grid keeps the layers, widths and pitches of 1.4, with the M7, M8 and M9 patterns about the core's center.
+* Placement runs without cell padding at a target density of 0.75, since the region east of the band is about 68%
+  full.
+* The clock tree is built from its loads in the new outline with the options of 1.4, and a leaf buffer left with
+  no load is removed. Spares are placed with the design, scan is stitched afresh into 16 chains, and the post-route
+  ECO stage and fill run as in 1.4.
+
+The floorplan plan was reviewed before the first layout (findings G1 to G13 in *ITIC design review*), and three
+layouts were judged at placement and global routing before each went on (runs K1 to K3, *Compact derivative
+layout* in ``runs/``). K1 left one edge of global routing over by one track at the seam of columns B and C and
+missed the insertion target (233.7 ps); K2 spread the west pins over every fourth track; K3 removed a leaf buffer
+that drove nothing. K3 is the release layout.
+
+What the top must change (*ITIC integration notes*, section Release 1.6):
+
+* the outline of the instance, 156.816 x 98.010 um, from the LEF of ``build/compact/views``;
+* the pin places, which ``doc/generated/compact_pins.rst`` gives with their coordinates; every port keeps its edge
+  and its order along it;
+* the supply pins: five VDD and five VSS straps on M8 and seven of each on M9, 1.6 um wide at 21.6 um, at the
+  places of the same table;
+* the clock: balance against a mean port register arrival of 246.8 ps at SS (1.4: 256.4 ps).
+
+The port budgets, the registers, the interrupt and the port protocol are those of 1.4, and so are the latency of
+5 cycles and the pass length of 532 cycles.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` from a clean checkout rebuilds 1.0 to 1.5 as before and then builds and signs off 1.6. It now
+runs in phases. The patched sources come first. The layouts follow, four at a time, each at its own pinned thread
+count: 1.0 to 1.3 in order (``make final views``, ``make clip-final clip-views``, ``make spare-final
+spare-views``, ``make overrun-final overrun-views``, then the 1.1 and 1.3 synthesized netlists), beside ``make
+power-final power-views``, ``make fast-final fast-views`` and ``make compact-final compact-views``. Then each
+release's sign-off with its own checks runs, two releases at a time, with the sign-off command itself under a
+lock so that one runs at a time while the own checks of another run beside it. The comparisons between releases
+come last. Each release's DEF and GDS keep their checksums:
+
+.. list-table:: Final DEF and GDS of each release in run 67 (sha256, first 16 digits)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Release
+     - Final DEF
+     - Final GDS
+   * - 1.0
+     - ``58b81f8f98b1116b``
+     - ``27952d7a6ffc9200``
+   * - 1.1
+     - ``2ddb4dc2374fd6dd``
+     - ``5cc537f3818312db``
+   * - 1.2
+     - ``2d7ed7abdb8aa5a2``
+     - ``f594b7993eb3dcbd``
+   * - 1.3
+     - ``ab6ba4210d955746``
+     - ``26222bb537deab34``
+   * - 1.4
+     - ``f43f20678dcb5184``
+     - ``9ed751e39b4dbcba``
+   * - 1.5
+     - ``46dc6ccc6976c2c5``
+     - ``906472cb9701dab5``
+   * - 1.6
+     - ``493aa45329305519``
+     - ``44d7b84b945337d3``
+
+The 1.0 to 1.5 checksums equal those of run 64, and the 1.6 checksums those of run K3.
+
+``make compact-final compact-views`` builds the derivative under ``build/compact`` from the 1.3 sources with the
+constraints of 1.4, ``flow/compact_settings.tcl`` (which starts from ``flow/power_settings.tcl``), the floorplan,
+macro, grid and pin scripts ``flow/compact_floorplan.tcl``, ``compact_macros.tcl``, ``compact_grid.tcl`` and
+``compact_pins.tcl``, and the tree options of ``COMPACT_CTS_ARGS`` (``tools/tools.mk``). Its sign-off is
+``signoff/itic_compact.toml`` (``itic-compact``), which includes the derivative's locked limits,
+``signoff/itic_compact.limits.toml``, holds the ports, edges and pin order to the 1.4 final DEF, and sets the
+standard-cell power goal of 22.53 mW.
+
+Sign-off of 1.6
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - Release commit
+     - ``1e282bf``
+   * - Release run
+     - run 67, ``make signoff`` from a clean checkout, 91 minutes for the seven configurations, exit status 0
+   * - Verdict
+     - SIGNOFF PASS ``itic``, ``itic-clip``, ``itic-spare``, ``itic-overrun``, ``itic-power``, ``itic-fast`` and
+       ``itic-compact``, all with ``--release``; own checks 5 of 5, views included, on each of the seven layouts;
+       the spare check passed on 1.2 to 1.6; 9 of 9 CLIP and 13 of 13 OVERRUN mutants caught; the mask list
+       passed; the own clock check passed on 1.6 and failed as it must under impossible limits; the own power
+       check held the full load of 1.4 and 1.6 to 20.09 mW
+   * - Clock
+     - ``clk`` 889 ps; mean ``clk`` insertion over every sink 223.6 ps at SS (own clock check; 1.4: 231.5 ps),
+       163.4 ps at TT, 129.3 ps at FF; mean port register arrival 246.8 ps at SS in the sign-off (1.4:
+       256.4 ps); port register skew 16.3 ps at SS, 11.5 ps at TT, 9.2 ps at FF (limit 44.5 ps); clock-pin slew
+       58.3 ps at SS, 40.1 ps at TT, 33.0 ps at FF (limit 60 ps)
+   * - Setup WNS at SS, functional and scan shift
+     - +12.18 ps (``det_ready`` into the output queue's read pointer) and +104.0 ps (held APB address into the
+       read data register)
+   * - Hold WNS at FF, both modes
+     - +6.50 ps (a scan hop in the output queue)
+   * - Timing exceptions
+     - 9, as in 1.4
+   * - Standard-cell power at full load, TT
+     - 21.789 mW in the sign-off (goal at most 22.53 mW; 1.4: 22.089 mW); 19.392 mW in the own power check (at
+       most 20.09 mW; 1.4: 19.691 mW)
+   * - One neighbor and idle, own power check
+     - 56.6% (10.982 mW) and 5.0% (0.961 mW) of 1.6's full load
+   * - Frozen against the 1.4 final DEF
+     - ports and pin order unchanged, every port on its 1.4 edge
+   * - Latency and pass length
+     - 5 cycles and 532 cycles
+   * - Static IR drop, SRAMs at 4 and 2 mW
+     - 1.146% (VDD), 1.169% (VSS)
+   * - Placed cells
+     - 43,895 (594 spares and ties), cell area 5,907.4 um2 (1.4: 5,975.1 um2), 64.5% of the core with taps and
+       SRAMs
+
+Excerpts of run 67 for 1.6, the sign-off's summary and the own power and clock checks:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 122 s
+   PASS  frozen       2 of 2 items passed, 136 s
+   PASS  bench        16 of 16 items passed, 183 s
+   PASS  equiv        6 of 6 items passed, 183 s
+   PASS  clocks       16 of 16 items passed, 337 s
+   PASS  drc          3 of 3 items passed, 429 s
+   PASS  power        4 of 4 items passed, 478 s
+   PASS  ir           2 of 2 items passed, 525 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS itic-compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   power: PASS one 10.982 mW is 56.6% of full load 19.392 mW (at most 60%)
+   power: PASS idle 0.961 mW is 5.0% of full load 19.392 mW (at most 15%)
+   power: PASS full load 19.392 mW (at most 20.09 mW)
+   power: PASS 5266 of 5604 flops behind clock gates, 94.0% (at least 90%)
+
+   clock: PASS ss clk insertion over 5535 flops: min 199.1, mean 223.6, max 237.9 ps (mean at most 231.5 ps)
+   clock: PASS ss clk port register skew 16.3 ps over 178 registers about their mean of 228.2 ps, at u_fill.smp_write$_SDFF_PP0_/CLK (at most 44.5 ps)
+   clock: PASS ss largest clock pin slew 58.3 ps at g_lane[7].u_lane.g_neighbor[0].tree_e2[3][10]$_DFF_P_/CLK (at most 60.0 ps)
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures are from ``make signoff`` on a clean checkout of commit ``1e282bf`` (run 67), with ``--release``. It
+rebuilt and signed off 1.0 to 1.5 as before, then laid out 1.6 under ``build/compact``, wrote and read back its
+views, and ran the whole sign-off ``itic-compact``, the own checks with the spare and clock checks, the floorplan
+check on the placed and routed layout, the worst-path report, the power breakdown, the pictures, the pin table and
+the port comparisons against 1.4. The table gives the 1.6 figures, with the 1.4 figure (run 56) beside each.
+Standard-cell power is at TT with the testbench's activity. SRAM timing and power rest on typical-only views, so
+those figures are estimates.
+
+.. list-table:: Targets of release 1.6 in run 67, with 1.4 from run 56
+   :header-rows: 1
+   :widths: 22 22 36 20
+
+   * - Target
+     - Limit
+     - Result (1.4 beside)
+     - Source
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS ``itic-compact`` with ``--release``, 30 checks passed, 4 not applicable
+     - release sign-off
+   * - Clock
+     - ``clk`` at 889 ps at SS, 0.63 V, 100 C, 5% OCV
+     - 889 ps, as 1.4
+     - locked limits of the derivative
+   * - Setup at SS, functional mode
+     - at least +5 ps
+     - +12.18 ps, ``det_ready`` into the output queue's read pointer (1.4: +13.35 ps)
+     - release sign-off
+   * - Setup at SS, scan shift at 5 ns
+     - at least 0 ps
+     - +104.0 ps, held APB address into the read data register (1.4: +132.0 ps)
+     - release sign-off
+   * - Hold at FF, both modes
+     - at least +5 ps
+     - +6.50 ps, a scan hop in the output queue (1.4: +7.05 ps)
+     - release sign-off
+   * - Timing exceptions
+     - none new
+     - 9, as in 1.4
+     - release sign-off (exceptions)
+   * - Detector, sample, neighbor, APB and interrupt port budgets
+     - 578, 400, 400, 2,500 and 445 ps
+     - met, counted from the mean clock arrival
+     - release sign-off (sdc, slack)
+   * - Standard-cell power at full load, sign-off's measure
+     - at most 22.53 mW, 1.4's 22.089 mW plus 2%
+     - 21.789 mW (1.4: 22.089 mW)
+     - release sign-off (goals)
+   * - Standard-cell power at full load, own power check at TT
+     - at most 20.09 mW
+     - 19.392 mW (1.4: 19.691 mW)
+     - own power check
+   * - Idle power
+     - 15% of full load
+     - 5.0%, 0.961 mW (1.4: 5.0%)
+     - own power check
+   * - One-neighbor pass power
+     - 60% of full load
+     - 56.6%, 10.982 mW (1.4: 56.7%)
+     - own power check
+   * - Flops behind clock gates
+     - 90%
+     - 94.0%, 5,266 of 5,604 (1.4: 94.0%)
+     - own power check
+   * - SLVT share
+     - 28%
+     - 15.0%, 6,604 of 43,895 cells (1.4: 16.1%)
+     - own metrics check
+   * - Frozen 1.4 ports, edges and pin order
+     - 0 changes
+     - 0 changes
+     - release sign-off (frozen)
+   * - Function
+     - equivalent to the synthesized 1.3 RTL, judged by the 1.3 testbench
+     - equivalent; 16 of 16 bench runs pass
+     - release sign-off (equiv, rtl, bench)
+   * - Pass length
+     - 560 cycles
+     - 532 cycles (1.4: 532)
+     - testbench workload run
+   * - Latency
+     - 8 cycles
+     - 5 cycles (1.4: 5)
+     - testbench workload run, own metrics check
+   * - Port register skew, own clock check
+     - 44.5 ps at every corner
+     - 16.3 ps at SS, 11.5 ps at TT, 9.2 ps at FF (1.4: 12.0 ps at SS in the sign-off)
+     - ``make clock-check``
+   * - Clock-pin slew, own clock check
+     - 60 ps at every corner
+     - 58.3 ps at SS, 40.1 ps at TT, 33.0 ps at FF (1.4: 42.4 ps at TT)
+     - ``make clock-check``
+   * - Mean ``clk`` insertion at SS, own clock check
+     - at most 231.5 ps, that of 1.4
+     - 223.6 ps (1.4: 231.5 ps)
+     - ``make clock-check``
+   * - Static IR drop, SRAMs at 4 and 2 mW
+     - 3% on each rail
+     - 1.146% (VDD), 1.169% (VSS) (1.4: 1.31%, 1.25%)
+     - release sign-off
+   * - Die
+     - at most 15,400 um2
+     - 156.816 x 98.010 um, 15,369.5 um2, 18.1% under 1.4's 18,755.8 um2
+     - release sign-off (goals)
+   * - Aspect
+     - 1.6:1 within 1%
+     - 1.600
+     - own floorplan and metrics checks
+   * - Utilization
+     - 63% within 2 points placed, 65% within 3 points routed
+     - 63.2% placed, 64.5% routed (1.4: 53.0% in the sign-off's measure)
+     - own floorplan and metrics checks
+   * - Global routing overflow before detailed routing
+     - none
+     - none (run K3)
+     - flow log
+   * - Signal layers
+     - M1 to M7
+     - M2 to M7, nothing on M8 or M9
+     - release sign-off (routing)
+   * - DRC and antennas
+     - clean
+     - 0 violations; the kit has no antenna rules, so the antenna check does not apply
+     - release sign-off (drc, antenna)
+   * - Placed cells
+     - about 50,000, at most 100,000
+     - 43,895, 594 of them spares and ties (1.4: 44,746)
+     - own metrics and spare checks
+   * - Spares: distance from any logic cell to a spare of each type
+     - 25 um
+     - 19.0 um, 33 clusters (1.4: 18.8 um, 38 clusters)
+     - own spare check
+   * - Scan chains
+     - 16, full scan
+     - 16 chains shift, 15 of 369 clk flops and one of 69 pclk flops
+     - own scan check
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 19 of 20 in control
+     - release sign-off
+   * - Views read back
+     - own views check
+     - pass; the Liberty model within 1.2 ps of the flat timing of the views on every port
+     - own views check
+
+*Compact derivative layout* in ``runs/`` gives the runs K1 to K3, the worst path of each class, the clock tree and
+the power breakdown against 1.4.
+
+Status at release
+~~~~~~~~~~~~~~~~~
+
+Release 1.6 is signed off: in run 67, ``make signoff`` on a clean checkout gave SIGNOFF PASS for all seven
+configurations under the release bars, and the own checks passed on all seven layouts, views included. Every
+target of the derivative is met; none needed a second or third attempt beyond runs K1 to K3. Run 65, the first
+release run, rebuilt every layout with the same checksums, but three sign-offs at once ran out of memory and the
+kernel killed the CLIP sign-off; ``make signoff`` now runs one sign-off at a time (*Runs*). Run 66 was stopped
+after six sign-offs had passed, when the own power check was found to print the full load of 1.4 and 1.6 without
+holding it to a limit; it now holds both to 20.09 mW.
+
+Closed at release 1.6:
+
+* Every target of the derivative in the table above, with SIGNOFF PASS under the release bars for 1.0 to 1.6.
+* The floorplan plan in the specification and its review (G1 to G13), the records of runs K1 to K3, the pin and
+  supply pin tables generated from the final layout, the port-group slacks and Liberty port figures against 1.4,
+  the clock insertion for the top, the power of the three workloads against 1.4, and the pictures of the units and
+  the clock tree.
+* From the review of 1.5: the README is the short README of a block, with the per-release status here; the output
+  queue test of 1.5 (``make queue-test``, run Q1) fills the 13-word queue and checks the earlier slot release, and
+  fails on a queue one word shallower; the derivative's clock tree records where its gates sit.
+
+Known limits of 1.6
+~~~~~~~~~~~~~~~~~~~
+
+* Hold at FF has 1.5 ps over the +5 ps that the derivative asks (+6.50 ps, a scan hop in the output queue), and the
+  largest clock-pin slew at SS is 58.3 ps against 60 ps. Both pass, with little margin.
+* The M7, M8 and M9 patterns stand half a strap width south and west of the core's center, because the grid script
+  computes the offset to the first strap's edge and the grid command takes it as the strap's center. Each pair is
+  VSS then VDD. A mirrored instance must take its supply pin places from its own orientation.
+* The 1.5 clock tree is not built again: its mean insertion stays 228.6 ps against the 220 ps aim, and a trunk of
+  the team's own is untried. The derivative's tree met its own limit of 231.5 ps with the tree builder.
+* CI runs the derivative's flow through placement in place of the 1.5 flow. ``make signoff`` still builds every
+  release.
+* ``flow/compact_floorplan.tcl``, ``compact_pins.tcl``, ``compact_macros.tcl`` and ``compact_grid.tcl`` repeat
+  parts of the floorplan, pin, macro and grid scripts of 1.0, which stay as they built 1.0 to 1.5.
+  ``scripts/clock_check.tcl`` repeats the clock trace of ``scripts/clock_insertion.tcl``, the queue test's bench
+  repeats the set-up of the locked bench, which it may not change, and ``mk/compact.mk`` repeats recipe shapes of
+  ``mk/fast.mk``, ``mk/power.mk`` and ``mk/ci.mk``, as the duplicate search before landing listed them.
+
 Release 1.5
 -----------
 
@@ -960,7 +1316,7 @@ The table gives what each make target builds or checks, and where it writes.
        ``build/signoff/``
    * - ``make signoff``
      - the whole flow and the views, ``signoff run signoff/itic.toml``, the own checks and the worst-path
-       report, then the sign-off and checks of releases 1.1 to 1.5
+       report, then the sign-off and checks of releases 1.1 to 1.6
    * - ``make unit-boxes unit-picture``
      - each unit's box on the routed layout in ``build/final/units.log``, and the picture of the placed
        units in ``build/final/itic_units.png``, which ``make doc-picture`` copies to ``doc/layout.png``
@@ -1039,6 +1395,33 @@ The table gives what each make target builds or checks, and where it writes.
      - the pictures of the 1.5 units and clock tree in ``build/fast/final/``; the breakdown tables of 1.4
        against 1.5 in ``doc/generated/fast_power_breakdown.rst``; the port-group slacks and Liberty port
        figures of 1.4 against 1.5 in ``doc/generated/``
+   * - ``make queue-test``, ``make queue-test-bad``
+     - release 1.5: the output queue test on the 1.5 patched RTL (13 words held under long ``det_ready``
+       stalls, the earlier slot release); the same test failing on a queue one word shallower and on a port
+       that returns its credit early
+   * - ``make compact-final compact-views``
+     - release 1.6: the 1.3 sources synthesized whole and laid out in the compact outline with
+       ``flow/compact_settings.tcl`` and the derivative's floorplan, macro, grid and pin scripts, fill, GDS and
+       the views, all under ``build/compact/``
+   * - ``make compact-signoff``
+     - ``signoff run signoff/itic_compact.toml``, the own checks with the spare and clock checks, the floorplan
+       check on the placed and routed layout, the worst-path report, the power breakdown, the pictures, the
+       Liberty port figures and the pin table (``make signoff`` runs it after 1.5)
+   * - ``make compact-floorplan-check``
+     - the floorplan check of the derivative: aspect 1.6 within 1%, 63% within 2 points placed and 65% within
+       3 points routed, pin sides and layers, SRAM orientations and keep-outs, the fence, scan
+   * - ``make clock-check``, ``make clock-check-bad``
+     - mean ``clk`` insertion at SS against ``CLOCK_INSERTION_LIMIT_PS``, port register skew (44.5 ps) and
+       clock-pin slew (60 ps) at SS, TT and FF from the views' parasitics; the same check failing under limits
+       that no layout meets
+   * - ``make compact-pin-table``, ``make pin-table-bad``
+     - the pin and supply pin tables of the final layout and its LEF in ``doc/generated/compact_pins.rst``,
+       with every port's edge and order checked against the 1.4 final DEF; twelve faulty layouts and
+       abstracts that it must refuse
+   * - ``make compact-pictures``, ``make compact-doc``, ``make compact-port-slacks``, ``make compact-lib-ports``
+     - the pictures of the 1.6 units and clock tree in ``build/compact/final/``; the breakdown tables of 1.4
+       against 1.6 in ``doc/generated/compact_power_breakdown.rst``; the port-group slacks and Liberty port
+       figures of 1.4 against 1.6 in ``doc/generated/``
    * - ``make gds-layers``
      - the table of the final GDS's layers, each marked base or metal from the kit's layer map
    * - ``make clip-mutants``
@@ -1056,20 +1439,25 @@ Continuous integration
 ----------------------
 
 ``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks of 1.0. It patches the
-sources for release 1.1, runs the ECO configuration's lock and design, and runs the hand-made CLIP mutants and
-their bad case. For release 1.2 it runs the spare configuration's lock and design checks and shows the spare check
-and the scan check's spare rules failing on their bad cases. For release 1.3 it runs the lock, design and bench of
-``itic-overrun``, whose bench holds the CLIP runs and takes the place of the 1.1 bench in CI (``make signoff``
-still runs every bench), the OVERRUN mutants and their bad case, and the mask list's bad case. For release 1.4 it
-runs the lock and design of ``itic-power`` and the bad cases of the power table, the clock tree walk and the
-Liberty port comparison. For release 1.5 it runs the lock and design of ``itic-fast``, and the 1.5 flow through
-synthesis, floorplan and placement with their checks, equivalence of the placed netlist with the patched RTL, the
-early sign-off on the placed DEF and the floorplan and scan check. The 1.5 flow takes the place of the 1.4 flow in
-CI, which took the place of the 1.0 flow, because with two flows CI took 19 of its 20 minutes; ``make signoff``
-still builds every release. The unused spares placed with the design have their clock pins on tie cells, which the
-placed checks count as unclocked register pins, and ``scripts/check_spare_clocks.tcl`` accepts that failure alone,
-and only when every pin listed is the tied clock pin of an unused spare flop. On a clean clone of ``0906da0`` with
-an empty HOME it took 16.2 minutes on this machine, and 22 of 22 steps passed.
+sources for release 1.1, runs the ECO configuration's lock and design, and runs the hand-made CLIP mutants and their
+bad case. For release 1.2 it runs the spare configuration's lock and design checks and shows the spare check and the
+scan check's spare rules failing on their bad cases. For release 1.3 it runs the lock, design and bench of ``itic-
+overrun``, whose bench holds the CLIP runs and takes the place of the 1.1 bench in CI (``make signoff`` still runs
+every bench), the OVERRUN mutants and their bad case, and the mask list's bad case. For release 1.4 it runs the lock
+and design of ``itic-power`` and the bad cases of the power table, the clock tree walk and the Liberty port
+comparison. For release 1.5 it runs the lock and design of ``itic-fast``, and the 1.5 flow through synthesis,
+floorplan and placement with their checks, equivalence of the placed netlist with the patched RTL, the early sign-
+off on the placed DEF and the floorplan and scan check. The 1.5 flow takes the place of the 1.4 flow in CI, which
+took the place of the 1.0 flow, because with two flows CI took 19 of its 20 minutes; ``make signoff`` still builds
+every release. The unused spares placed with the design have their clock pins on tie cells, which the placed checks
+count as unclocked register pins, and ``scripts/check_spare_clocks.tcl`` accepts that failure alone, and only when
+every pin listed is the tied clock pin of an unused spare flop. For release 1.6 it runs the lock and design of
+``itic-compact``, the derivative's flow through synthesis, floorplan and placement with their checks, equivalence of
+the placed netlist with the 1.3 RTL, the early sign-off on the placed DEF, the derivative's floorplan check and the
+bad cases of its outline checks, the output queue test of 1.5 and its bad cases, and the pin table's bad cases. The
+1.6 flow takes the place of the 1.5 flow in CI; ``make signoff`` still builds every release. On a clean clone of
+``1e282bf`` with an empty HOME, beside the release run 67, it took 12 minutes on this machine, and 27 of 27 steps
+passed.
 
 
 Known limits
