@@ -10,9 +10,10 @@ operand isolation of a disabled neighbor.
 
 Release 1.0 is the first hand-off, and 1.1 to 1.3 are ECOs on its routed layout. Release 1.4 lays the 1.3 function
 out afresh with less power, release 1.5 is its speed grade at 800 ps (1.25 GHz), and release 1.6 is its compact
-derivative: the 1.4 netlist at 889 ps in an outline 18.1% smaller, with the ports, edges and pin order of 1.4.
-Release 1.6 is signed off by run 67, in which all seven configurations gave SIGNOFF PASS under the release bars
-and the own checks passed. *ITIC release notes* in `doc/` give the contents, status and figures of each release.
+derivative: the 1.3 function synthesized as in 1.4, at 889 ps in an outline 18.1% smaller, with the ports, edges and
+pin order of 1.4. Release 1.6 is signed off by run 67, in which all seven configurations gave SIGNOFF PASS under the
+release bars and the own checks passed. *ITIC release notes* in `doc/` give the contents, status and figures of each
+release.
 
 ![Placed units of release 1.6](doc/compact_layout.png)
 
