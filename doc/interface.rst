@@ -342,8 +342,9 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pin, and act synchronously inside through three-flop
-synchronizers. Both clocks must run while either reset is asserted. In the table, edge 1 is the first rising edge
-of the domain's clock that samples the pin at the new level, and a transfer "at edge N" completes at that edge.
+synchronizers. Both clocks must run while either reset is asserted. Outside a reset either clock may stop while no
+APB access is in progress. In the table, edge 1 is the first rising edge of the domain's clock that samples the pin
+at the new level, and a transfer "at edge N" completes at that edge.
 
 .. list-table::
    :header-rows: 1

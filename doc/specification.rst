@@ -156,11 +156,11 @@ on ENABLE and stops only when both slots are loaded or in use.
 Segments and passes
 ~~~~~~~~~~~~~~~~~~~
 
-The sequencer takes a loaded slot while ENABLE is set. At the take it samples PASSES, NBR_EN, SHIFT and
-SECTOR.START for the whole segment. Each pass reads the 512 sample words in order, with neighbor word ``m`` read
-together with sample word ``2m``. A non-final pass correlates and then updates ``h``. The final pass sends the
-cleaned words to the output queue. The slot is freed in the cycle after the final pass issues its last read, and
-the next segment can be taken in that cycle.
+The sequencer takes a loaded slot while ENABLE is set. At the take it samples PASSES, NBR_EN, SHIFT and SECTOR.START
+for the whole segment. Each pass reads the 512 sample words in order, with neighbor word ``m`` read together with
+sample word ``2m``. A non-final pass correlates and then updates ``h``. The final pass sends the cleaned words to
+the output queue. The slot is freed, and the next segment can be taken, in the cycle in which the final pass picks
+its last read, so the next segment's first read issues at the following edge.
 
 Coefficients persist across segments. Firmware seeds them and reads them back over APB while no segment is in
 progress.
@@ -256,7 +256,8 @@ Pass timing
 ~~~~~~~~~~~
 
 The pipeline does not stall once a read is issued. A non-final pass ends when the updater has written the
-enabled coefficients, and the sequencer issues the next pass only after ``upd_done``. A final pass has no update, and
+coefficients. The update takes 2 x TAPS / 4 cycles whatever NBR_EN and writes only the enabled neighbors'
+coefficients, and the sequencer issues the next pass only after ``upd_done``. A final pass has no update, and
 the next segment's first read can follow its last read in the next cycle.
 
 .. list-table:: Cycles of a non-final pass
@@ -874,13 +875,16 @@ hand-off. The 1.0 RTL, model, testbench, constraints and flow stay as they are, 
 ``make`` applies to a copy under ``build/clip/src``. The ECO itself is ``flow/clip_eco.tcl`` on the 1.0 final
 database:
 
-#. It reads the ECO logic, a netlist that synthesis builds from ``eco/logic`` alone. That logic takes the QN pins
-   of the 1.0 registers that it reads (``r_e4[9:7]`` of each lane, ``valid_e4``, the tag's last and final-pass
-   bits, ``seg_done``, the APB bridge's request and held address), and it takes over the next state of the
-   response registers (``resp_rdata[12:0]`` and ``resp_err``), whose D pins move to its outputs. 1.0 answers
-   offset 0x014 with an error and read data 0, so the count is ORed into the data and the error is cleared for
-   that offset. A synthesis of the change alone keeps the patch on the routed block to the new logic, where a
-   new synthesis of the whole RTL would have renamed every gate.
+#. It reads the ECO logic, a netlist that synthesis builds from ``eco/logic`` alone. That logic takes the QN pins of
+   the 1.0 registers that it reads (``r_e4[9:7]`` of each lane, ``valid_e4``, the tag's last and final-pass bits,
+   ``seg_done``, the APB bridge's request and held address), and it takes over the next state of the response
+   registers (``resp_rdata[12:0]`` and ``resp_err``), whose D pins move to its outputs. Its ``rst_n`` input is the
+   clk domain's logic reset, inverted, and clears the three count registers synchronously. ``request_seen_n`` and
+   ``request_last_n`` are the QN pins of the synchronized request and of its copy one cycle later, and a command is
+   taken when the request is seen and was not seen in the cycle before. 1.0 answers offset 0x014 with an error and
+   read data 0, so the count is ORed into the data and the error is cleared for that offset. A synthesis of the
+   change alone keeps the patch on the routed block to the new logic, where a new synthesis of the whole RTL would
+   have renamed every gate.
 #. It removes the fill, creates the cells with the new flops made scan flops at once, and places each new cell
    at the mean of its nets, counting the 1.0 pins where they stand. Once the flops are clocked their leaf nets
    weigh four times a data net, to keep them near their leaf drivers. Every 1.0 cell is then locked, and the

@@ -70,7 +70,7 @@ The checksums are the first 16 digits of the sha256 of each release's final DEF 
 | 1.3 | OVERRUN (IRQ bit 2), metal-only ECO on 1.2 | `1ebf685` | 36 | `ab6ba4210d955746` | `26222bb537deab34` |
 | 1.4 | 1.3 laid out afresh, 12.9% less standard-cell power | `657a8c6` | 56 | `f43f20678dcb5184` | `9ed751e39b4dbcba` |
 | 1.5 | 1.25 GHz speed grade of 1.4 | `e54ae7c` | 64 | `46dc6ccc6976c2c5` | `906472cb9701dab5` |
-| 1.6 | compact derivative of 1.4, die 18.1% smaller | `1e282bf` | 66 | `493aa45329305519` | `44d7b84b945337d3` |
+| 1.6 | compact derivative of 1.4, die 18.1% smaller | `1e282bf` | 67 | `493aa45329305519` | `44d7b84b945337d3` |
 
 ## Building and testing
 
