@@ -12,6 +12,7 @@ SIGNOFF_CONFIG := signoff/itic.toml
 READY_CLOCK_BRANCHES ?= 1
 REPAIR_AFTER_TREE ?= 1
 FLOW_SETTINGS ?=
+FLOW_SETTINGS_BASE ?=
 
 export DESIGN TAPS FLOW_THREADS SIM_THREADS RTL_FILES SDC_FILE SDC_INCLUDE_DIR READY_CLOCK_BRANCHES REPAIR_AFTER_TREE \
   FLOW_SETTINGS
@@ -20,7 +21,7 @@ export QT_QPA_PLATFORM := offscreen
 
 include tools/tools.mk
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SETTINGS_BASE) $(FLOW_SETTINGS)
 SDC_ALL := $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
 EQUIV_LIBS = $(shell tclsh flow/list_files.tcl libs SS)
 
@@ -42,7 +43,8 @@ endef
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/synth/inputs.stamp: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk flow/settings.tcl $(FLOW_SETTINGS) FORCE
+$(BUILD)/synth/inputs.stamp: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk flow/settings.tcl $(FLOW_SETTINGS_BASE) \
+    $(FLOW_SETTINGS) FORCE
 	$(call stamp,TAPS=$(TAPS) RTL=$(RTL_FILES) SDC=$(SDC_FILE))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.stamp
@@ -192,91 +194,52 @@ sim:
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
-# Sign-off and the project's own checks of every release
-# The layouts are built first, the line of 1.0 to 1.3 in order beside 1.4, 1.5 and 1.6, each at its own pinned
-# thread count, with the synthesized netlists that the sign-offs of 1.1 to 1.3 compare against. Each release's
-# sign-off then runs with its own checks, SIGNOFF_LANES at a time, and each records its status whatever the others
-# give. The sign-off command itself takes a lock, so that one runs at a time while the own checks of another run
-# beside it: in run 65 three sign-offs at once filled the 47 GB of memory and the kernel killed one. The spare
-# and OVERRUN checks compare their scan chains with those of the release before, so they wait for its part. The
-# comparisons between releases come last, because a sign-off empties its report folder as it starts.
-# The sign-off applies the release bars, under which nothing may be open; give SIGNOFF_RELEASE= for a working run.
+# Sign-off and the project's own checks of the delivered release, 1.7
+# The 1.7 layout is built beside that of 1.6, whose pins and outline its frozen table holds and whose views the
+# Liberty port comparison reads. The sign-off applies the release bars, under which nothing may be open; give
+# SIGNOFF_RELEASE= for a working run. Releases 1.0 to 1.6, with the ECOs of 1.1 to 1.3, are rebuilt and signed off
+# by make signoff at commit 1e282bf.
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_CORES ?=
 SIGNOFF_FLAGS = $(SIGNOFF_RELEASE) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
-SIGNOFF_LANES ?= 2
 SIGNOFF_LOCK ?=
 SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run
 SIGNOFF_STATUS = $(BUILD)/signoff-status
-SIGNOFF_PARTS := itic clip spare overrun power fast compact
+SIGNOFF_PARTS := handshake comparisons
 SERIAL_MAKE = $(MAKE) --no-print-directory -j1
 
-.PHONY: signoff-sources signoff-builds signoff-build-line signoff-build-power signoff-build-fast signoff-build-compact \
-        signoff-comparisons $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+.PHONY: signoff-builds signoff-build-compact signoff-build-handshake signoff-comparisons
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	$(SERIAL_MAKE) signoff-sources
-	$(MAKE) --no-print-directory -j4 signoff-builds
-	-$(MAKE) --no-print-directory -j$(SIGNOFF_LANES) $(addprefix signoff-part-,$(SIGNOFF_PARTS)) \
-	  SIGNOFF_LOCK=$(abspath $(BUILD))/signoff.lock
+	$(SERIAL_MAKE) overrun-sources handshake-sources
+	$(MAKE) --no-print-directory -j2 signoff-builds
+	-$(SERIAL_MAKE) handshake-signoff && echo pass > $(SIGNOFF_STATUS)/handshake
 	-$(SERIAL_MAKE) signoff-comparisons && echo pass > $(SIGNOFF_STATUS)/comparisons
-	@status=0; for part in $(SIGNOFF_PARTS) comparisons; do \
+	@status=0; for part in $(SIGNOFF_PARTS); do \
 	  if [ "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" = pass ]; then echo "signoff: $$part passed"; \
 	  else echo "signoff: $$part FAILED"; status=1; fi; \
 	done; exit $$status
 
-# Patched sources, which several builds read
-signoff-sources:
-	$(SERIAL_MAKE) clip-sources overrun-sources fast-sources
-
 # Layouts and views
-signoff-builds: signoff-build-line signoff-build-power signoff-build-fast signoff-build-compact
-
-signoff-build-line:
-	$(SERIAL_MAKE) views
-	$(SERIAL_MAKE) clip-views
-	$(SERIAL_MAKE) spare-views
-	$(SERIAL_MAKE) overrun-views
-	$(SERIAL_MAKE) clip-synth overrun-synth
-
-signoff-build-power:
-	$(SERIAL_MAKE) power-views
-
-signoff-build-fast:
-	$(SERIAL_MAKE) fast-views
+signoff-builds: signoff-build-compact signoff-build-handshake
 
 signoff-build-compact:
 	$(SERIAL_MAKE) compact-views
 
-# One sign-off and its checks
-signoff-part-itic:
-	status=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(SERIAL_MAKE) own-checks || status=1; \
-	$(SERIAL_MAKE) path-classes || status=1; \
-	if [ $$status -eq 0 ]; then echo pass > $(SIGNOFF_STATUS)/itic; fi
+signoff-build-handshake:
+	$(SERIAL_MAKE) handshake-views
 
-$(addprefix signoff-part-,$(filter-out itic,$(SIGNOFF_PARTS))): signoff-part-%:
-	if $(SERIAL_MAKE) $*-signoff; then echo pass > $(SIGNOFF_STATUS)/$*; fi
-
-signoff-part-spare: | signoff-part-clip
-signoff-part-overrun: | signoff-part-spare
-
-# Comparisons between releases
+# Comparisons with 1.6
 signoff-comparisons:
 	status=0; \
-	$(SERIAL_MAKE) power-breakdown BREAKDOWN_BUILD=$(OVERRUN) || status=1; \
-	$(SERIAL_MAKE) power-port-slacks || status=1; \
-	$(SERIAL_MAKE) fast-port-slacks || status=1; \
-	$(SERIAL_MAKE) compact-port-slacks || status=1; \
-	$(SERIAL_MAKE) compact-doc || status=1; \
+	$(SERIAL_MAKE) handshake-lib-ports || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
 	  $(BUILD)/views $(BUILD)/equivalence $(BUILD)/clip $(BUILD)/spare $(BUILD)/overrun $(BUILD)/power $(BUILD)/fast \
-	  $(BUILD)/compact
+	  $(BUILD)/compact $(BUILD)/handshake
 
 FORCE:
 

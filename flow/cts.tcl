@@ -83,6 +83,42 @@ foreach entry $sram_clocks {
   puts "cts: [get_full_name $cell] clocked from [$target getName] through a buffer"
 }
 
+# Size up clock buffers behind slow clock pins
+# The tree builder sizes its buffers on M5 wire. In the first 1.7 layout it hung the fill gate alone on a BUFx2 leaf
+# 62 um away, whose clock pin then had 72.6 ps of slew at SS after routing, against the limit of 60 ps. Each clock
+# buffer that drives a flop or gate clock pin over the target at the slow corner takes the next size up, until none
+# does. Clock gates and the SRAMs' own limits are left alone.
+if {[info exists clock_slew_target]} {
+  set resized 0
+  foreach round $clock_slew_sizes {
+    estimate_parasitics -placement
+    set upsized {}
+    foreach pin [get_pins -hierarchical -filter "is_clock"] {
+      if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+        continue
+      }
+      if {[get_property $pin slew_max_rise] <= $clock_slew_target} {
+        continue
+      }
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      set index [lsearch -exact $clock_slew_sizes [[[$driver getInst] getMaster] getName]]
+      if {$index >= 0 && $index + 1 < [llength $clock_slew_sizes]} {
+        dict set upsized [$driver getInst] [lindex $clock_slew_sizes [expr {$index + 1}]]
+      }
+    }
+    if {![dict size $upsized]} {
+      break
+    }
+    dict for {inst master} $upsized {
+      puts "cts: [$inst getName] sized from [[$inst getMaster] getName] to $master for clock pin slew"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr resized
+    }
+  }
+  detailed_placement
+  puts "cts: $resized clock buffers sized up for a clock pin slew of at most $clock_slew_target ps"
+}
+
 # Clock the det_ready capture registers after the mean arrival
 # Move these registers to branches of their own that land about 18 ps after
 # the mean at the slow corner. det_ready is timed from a register taken late to

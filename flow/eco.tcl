@@ -111,9 +111,15 @@ proc finish {status} {
 # Time the routed layout
 set before [time_layout before]
 
+# Setup slack under the margin, which counts as failing
+proc setup_short {} {
+  global eco_setup_margin
+  expr {1e12 * [sta::worst_slack_cmd max] < $eco_setup_margin}
+}
+
 # Copy the database through when nothing fails
 # The copies get the time of this run, or make would take the stage for stale.
-if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
+if {[tcl::mathop::+ {*}[dict values $before]] == 0 && ![setup_short]} {
   foreach extension {odb def v} {
     file copy -force $build_dir/route/$design.$extension $out_dir/$design.$extension
     file mtime $out_dir/$design.$extension [clock seconds]
@@ -143,12 +149,12 @@ if {[dict get $before slew] || [dict get $before capacitance]} {
 # Pin swaps, gate copies and buffer removal are left out, so that the change stays small and the logic
 # stays as routed.
 set repair_options [list -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
-if {[sta::endpoint_violation_count max]} {
+if {[setup_short]} {
   repair_timing -setup {*}$repair_options -skip_buffering
 }
 
 # Buffer where sizing was not enough
-if {[sta::endpoint_violation_count max]} {
+if {[setup_short]} {
   repair_timing -setup {*}$repair_options
 }
 

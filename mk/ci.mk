@@ -5,13 +5,11 @@ CHECK_RUN = openroad -no_init -no_splash -threads $(SIGNOFF_JOBS) -exit
 BAD_LAYOUT := tests/cases/floorplan_bad
 
 # Steps
-# The flow through placement runs on the 1.6 derivative alone, in place of those of 1.0, 1.4 and 1.5 (ci-flow,
-# equivalence, ci-early and floorplan-check): with two of them, CI took 19 of its 20 minutes. make signoff still
-# rebuilds and judges every release.
-CI_STEPS := ci-bench ci-overrun-bench ci-clip-design ci-spare-design ci-power-design spare-check-bad scan-spare-check-bad \
-  clip-mutants-bad clip-mutants overrun-mutants-bad overrun-mutants mask-list-bad floorplan-check-bad spare-clocks-check-bad \
-  power-table-bad clock-picture-bad lib-ports-bad ci-fast-design ci-compact-design ci-compact-flow ci-compact-equivalence \
-  ci-compact-early ci-compact-floorplan-check compact-outline-checks-bad queue-test queue-test-bad pin-table-bad
+# CI judges the delivered release 1.7 and the bad cases of the own checks that make signoff runs on it. The
+# configurations of 1.0 to 1.6 are checked by CI at commit 1e282bf.
+CI_STEPS := ci-handshake-bench floorplan-check-bad spare-check-bad scan-spare-check-bad spare-clocks-check-bad \
+  power-table-bad clock-picture-bad lib-ports-bad pin-table-bad compact-outline-checks-bad ci-handshake-flow \
+  ci-handshake-equivalence ci-handshake-early ci-handshake-floorplan-check
 
 .PHONY: ci ci-bench ci-early floorplan-check floorplan-check-bad ci-power-design ci-power-flow ci-power-equivalence \
         ci-power-early ci-power-floorplan-check spare-clocks-check-bad placed-checks ci-fast-design ci-fast-flow \

@@ -11,9 +11,11 @@ COMPACT_FLOORPLAN := flow/compact_macros.tcl flow/compact_grid.tcl flow/compact_
   flow/scan_swap.tcl
 COMPACT_OUTLINE = CHECK_UTILIZATION=63 CHECK_UTILIZATION_TOLERANCE=2 CHECK_ASPECT_TOLERANCE=0.01 \
   CHECK_UTILIZATION_BASIS=placed CHECK_CORE_UTILIZATION=65
-COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL_FILES="$(COMPACT_RTL)" FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+# Make a stage of the compact outline: build folder, RTL files, settings
+compact_make = $(MAKE) --no-print-directory BUILD=$(1) RTL_FILES="$(2)" FLOW_SETTINGS=$(3) \
   CTS_ARGS="$(COMPACT_CTS_ARGS)" FLOORPLAN_SCRIPT=flow/compact_floorplan.tcl FLOORPLAN_FILES="$(COMPACT_FLOORPLAN)" \
   $(COMPACT_OUTLINE)
+COMPACT_MAKE = $(call compact_make,$(COMPACT),$(COMPACT_RTL),$(COMPACT_SETTINGS))
 
 .PHONY: compact-synth compact-floorplan compact-place compact-final compact-views compact-pictures
 
@@ -40,11 +42,13 @@ compact-pictures: compact-final
 # The outline is sized on the routed cells of 1.4, so the routed layout is judged for utilization. The mean clk
 # insertion at SS may not exceed 1.4's 231.5 ps (run 56, own clock script), and the full load at TT 1.4's limit of
 # 20.09 mW.
-COMPACT_CHECKS = BUILD=$(COMPACT) SOURCE_DIR=$(OVERRUN_SOURCES) SYNTH_NETLIST=$(COMPACT)/synth/$(DESIGN).v \
-  OUTLINE_DEF=$(COMPACT)/final/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(COMPACT_NAME)/timing \
-  PATHS_SPEF_DIR=$(BUILD)/signoff/$(COMPACT_NAME)/parasitics PATHS_ECO=clip FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+# Own check settings of a compact layout: build folder, sources, sign-off name, settings
+compact_checks = BUILD=$(1) SOURCE_DIR=$(2) SYNTH_NETLIST=$(1)/synth/$(DESIGN).v \
+  OUTLINE_DEF=$(1)/final/$(DESIGN).def SIGNOFF_TIMING=$(BUILD)/signoff/$(3)/timing \
+  PATHS_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics PATHS_ECO=clip FLOW_SETTINGS=$(4) \
   METRICS_UTILIZATION=65 METRICS_UTILIZATION_TOLERANCE=3 METRICS_ASPECT_TOLERANCE=0.01 CLOCK_INSERTION_LIMIT_PS=231.5 \
   POWER_FULL_LIMIT_MW=20.09
+COMPACT_CHECKS = $(call compact_checks,$(COMPACT),$(OVERRUN_SOURCES),$(COMPACT_NAME),$(COMPACT_SETTINGS))
 
 .PHONY: compact-signoff compact-own-checks compact-path-classes compact-port-slacks compact-lib-ports \
         compact-floorplan-check

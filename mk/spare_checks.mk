@@ -3,7 +3,7 @@
 # Layout under check
 # The spare and OVERRUN ECOs and releases 1.4 to 1.6 run their own checks with their folder as the build folder,
 # and their final database then stands directly below.
-SPARE_DB ?= $(if $(filter spare overrun power fast compact,$(notdir $(BUILD))),$(BUILD),$(BUILD)/spare)/final/$(DESIGN).odb
+SPARE_DB ?= $(if $(filter spare overrun power fast compact handshake,$(notdir $(BUILD))),$(BUILD),$(BUILD)/spare)/final/$(DESIGN).odb
 SPARE_CHECK_DIR = $(CHECKS_DIR)/spare
 SPARE_SECONDS ?= 600
 SPARE_CASE = $(BAD_CASES)/spare_bad
