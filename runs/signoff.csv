@@ -69,6 +69,24 @@ itic-fast,standard_cell_power_mw,24.9727
 itic-fast,synth_cells,38646
 itic-fast,timed_endpoints,25178
 itic-fast,wire_length_um,250987
+itic-handshake,bench_latency_cycles,5
+itic-handshake,bench_pass_cycles,532
+itic-handshake,bench_window_end_ns,6016
+itic-handshake,bench_window_start_ns,4597
+itic-handshake,cell_area_um2,5926.71
+itic-handshake,core_area_um2,14699.6
+itic-handshake,die_area_um2,15369.5
+itic-handshake,excepted_endpoints,2440
+itic-handshake,exceptions,9
+itic-handshake,hold_slack_ns,0.007847
+itic-handshake,max_delays_ns,0.889
+itic-handshake,period_ns,0.889
+itic-handshake,power_mw,60.7126
+itic-handshake,setup_slack_ns,0.012683
+itic-handshake,standard_cell_power_mw,21.7089
+itic-handshake,synth_cells,38661
+itic-handshake,timed_endpoints,23558
+itic-handshake,wire_length_um,206622
 itic-overrun,bench_latency_cycles,5
 itic-overrun,bench_pass_cycles,532
 itic-overrun,bench_window_end_ns,6016
