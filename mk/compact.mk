@@ -65,23 +65,27 @@ compact-signoff: compact-views
 	$(MAKE) --no-print-directory compact-pin-table || status=1; \
 	exit $$status
 
+# Own checks of a compact layout: check settings
 # The spare check runs whatever the other checks give.
-compact-own-checks:
-	status=0; \
-	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory spare-check $(COMPACT_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory clock-check clock-check-bad $(COMPACT_CHECKS) || status=1; \
+compact_own_checks = status=0; \
+	$(MAKE) --no-print-directory own-checks $(1) || status=1; \
+	$(MAKE) --no-print-directory spare-check $(1) || status=1; \
+	$(MAKE) --no-print-directory clock-check clock-check-bad $(1) || status=1; \
 	exit $$status
+
+compact-own-checks:
+	$(call compact_own_checks,$(COMPACT_CHECKS))
 
 compact-path-classes:
 	$(MAKE) --no-print-directory path-classes $(COMPACT_CHECKS)
 
-# Floorplan check on the placed layout, at about 63%, and on the routed layout, at 65%
+# Floorplan check on the placed layout, at about 63%, and on the routed layout, at 65%: stage make, build folder
+compact_floorplan_check = $(1) floorplan-check && $(1) floorplan-check CHECK_UTILIZATION=65 \
+  CHECK_UTILIZATION_TOLERANCE=3 PLACED_INPUTS="CHECK_DEF=$(2)/final/$(DESIGN).def CHECK_NETLIST=$(2)/synth/$(DESIGN).v \
+  CHECK_SETTINGS=flow/settings.tcl"
+
 compact-floorplan-check: compact-final
-	$(COMPACT_MAKE) floorplan-check
-	$(COMPACT_MAKE) floorplan-check CHECK_UTILIZATION=65 CHECK_UTILIZATION_TOLERANCE=3 \
-	  PLACED_INPUTS="CHECK_DEF=$(COMPACT)/final/$(DESIGN).def CHECK_NETLIST=$(COMPACT)/synth/$(DESIGN).v \
-	  CHECK_SETTINGS=flow/settings.tcl"
+	$(call compact_floorplan_check,$(COMPACT_MAKE),$(COMPACT))
 
 # Worst slack of each port group and the Liberty port figures, 1.4 against the derivative
 compact-port-slacks:

@@ -73,20 +73,13 @@ handshake-signoff: handshake-views
 	exit $$status
 
 handshake-own-checks:
-	status=0; \
-	$(MAKE) --no-print-directory own-checks $(HANDSHAKE_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory spare-check $(HANDSHAKE_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory clock-check clock-check-bad $(HANDSHAKE_CHECKS) || status=1; \
-	exit $$status
+	$(call compact_own_checks,$(HANDSHAKE_CHECKS))
 
 handshake-path-classes:
 	$(MAKE) --no-print-directory path-classes $(HANDSHAKE_CHECKS)
 
 handshake-floorplan-check: handshake-final
-	$(HANDSHAKE_MAKE) floorplan-check
-	$(HANDSHAKE_MAKE) floorplan-check CHECK_UTILIZATION=65 CHECK_UTILIZATION_TOLERANCE=3 \
-	  PLACED_INPUTS="CHECK_DEF=$(HANDSHAKE)/final/$(DESIGN).def CHECK_NETLIST=$(HANDSHAKE)/synth/$(DESIGN).v \
-	  CHECK_SETTINGS=flow/settings.tcl"
+	$(call compact_floorplan_check,$(HANDSHAKE_MAKE),$(HANDSHAKE))
 
 # Liberty ports against 1.6
 handshake-lib-ports: compact-views handshake-views
