@@ -158,8 +158,9 @@ edge.
      - shift mode only, at 5 ns
 
 Every output comes straight from a flop. Every input goes to a flop through at most an enable multiplexer, except
-``det_ready``, which drives the output stage's load enable. ``scan_out`` is tied to 0 in the RTL and connected when
-the chains are stitched. Chain 15 runs on ``pclk`` and chains 0 to 14 on ``clk``.
+``det_ready``, which drives the output stage's load enable, and ``smp_valid`` and ``nbr_valid``, which also reach
+their ready flops through the logic that clears ready when the last word of a slot is taken. ``scan_out`` is tied to
+0 in the RTL and connected when the chains are stitched. Chain 15 runs on ``pclk`` and chains 0 to 14 on ``clk``.
 
 
 Streams
@@ -212,11 +213,11 @@ After ``rst_n`` the first 512 sample words accepted form segment 0, the next 512
 words pair with them in groups of 256 in the same way, whatever the interleaving of the two inputs. Segments are
 processed and returned in the order received, and the cleaned words of a segment leave in order 0 to 511.
 
-The block stores two segments. Each input writes its next segment as soon as that slot is free, independently of
-the other input, so either input can run up to a whole segment ahead. An input's ready is 0 while the slot that it
-would write next is loaded or still in use. Filling continues while ENABLE is 0 until both slots are loaded.
-Because ready counts a word that may arrive in the same cycle, it alternates between 1 and 0 while the sender
-withholds the last word of a slot, and that word is taken one or two cycles after its valid rises.
+The block stores two segments. Each input writes its next segment as soon as that slot is free, independently of the
+other input, so either input can run up to a whole segment ahead. An input's ready is 0 while the slot that it would
+write next is loaded or still in use. Filling continues while ENABLE is 0 until both slots are loaded. Ready counts
+only the words taken, so a word offered while its slot can take it is taken at that offer, whatever the sender did
+with valid before. Ready falls for one cycle after the last word of a slot is taken.
 
 With ``det_ready`` held at 1 a final pass sends one word a cycle. Its first word appears at the port 5 cycles
 after the SRAM samples the first read address (limit 8). A non-final pass takes at most 560 cycles (530 planned at

@@ -148,10 +148,11 @@ and neighbor word ``m`` (0 to 255) at address ``m``. A slot is loaded once it ho
 neighbor words.
 
 Each input has a slot pointer of its own, which alternates 0, 1, 0. An input writes a slot only while its half of
-that slot is not full and the slot is neither loaded nor in use, and it moves its pointer when its half is full.
-The samples can thus run a whole segment ahead of the neighbor bits, or the reverse, and neither overwrites the
-other. Each ready is a flop, computed a cycle ahead from the word count and the slot state. Filling does not depend
-on ENABLE and stops only when both slots are loaded or in use.
+that slot is not full and the slot is neither loaded nor in use, and it moves its pointer when its half is full. The
+samples can thus run a whole segment ahead of the neighbor bits, or the reverse, and neither overwrites the other.
+Each ready is a flop, computed a cycle ahead from the word count, the slot state and the transfer of the cycle. Only
+a word taken counts, so ready stays 1 while the sender withholds the last word of a slot and falls for one cycle
+once that word is taken. Filling does not depend on ENABLE and stops only when both slots are loaded or in use.
 
 Segments and passes
 ~~~~~~~~~~~~~~~~~~~
@@ -1559,6 +1560,21 @@ than in 1.4 (1,962 hold buffers against 2,509, and 2,219 setup repair buffers ag
 the plan expected a rise. Its worst spots lie at the sample SRAMs in both layouts, whose current the plan did not
 scale.
 
+Layout of release 1.7
+---------------------
+
+Release 1.7 lays out the mended function with the floorplan, pins, grid and tree options of 1.6, and adds two
+steps that hold the margins that the layout of 1.6 met by a few picoseconds:
+
+* After the tree is built, each clock buffer that drives a flop or clock gate clock pin over 54 ps at SS on
+  placement estimates takes the next size up, until none does. The clock-pin slew limit is 60 ps, and in 1.6 the
+  routed slew came out up to 1.6 ps above the estimate. A clock gate itself is not sized, so the pins behind a
+  gate keep the slew that the gate gives them.
+* The post-route stage repairs every setup path under 8 ps at SS, so that the +5 ps setup margin holds at
+  sign-off. The stage's own slack came out at or below the sign-off's in runs K3, H1 and H2.
+
+*Input handshake mend* in ``runs/`` gives runs H1 to H3 and the release run 68.
+
 
 Verification
 ------------
@@ -1622,16 +1638,16 @@ unknown read data in a cycle without a read. The kit's models OR each write into
        ``det_ready`` stalls across each segment end, and ``rst_n`` in a first pass, in a final pass and while a last
        word waits at the port
 
-In ``test=same_cycle`` the bench delays the pclk edge that starts each access to a set phase after the rising
-clk edge, then lets the event go a chosen number of clk edges later. It releases a segment's second-to-last
-sample word for a take, because the block's ready alternates each cycle while the last word is withheld, and one
-cleaned word through ``det_ready`` for a segment end. A STATUS read shows BUSY from the take cycle on, and an IRQ
-read shows PENDING from the cycle after the segment end. At each phase the bench therefore first steps such a read
-across the event until its value turns, which marks the offset at which an access meets the event, and then runs
-each case at that offset and one cycle to each side. The outcomes are judged at the ports and registers against
-*ITIC interface* (PSLVERR, read data, the CTRL and SECTOR readback, IRQ, SEG_COUNT and the next segment's
-output), so the run needs nothing inside the block. Where the covers are bound, the run also fails if an access
-did not land where the scan placed it, or if a case never met its event.
+In ``test=same_cycle`` the bench delays the pclk edge that starts each access to a set phase after the rising clk
+edge, then lets the event go a chosen number of clk edges later. It withholds a segment's last two sample words and
+releases them for a take, which then follows the release by a fixed number of cycles, and one cleaned word through
+``det_ready`` for a segment end. A STATUS read shows BUSY from the take cycle on, and an IRQ read shows PENDING from
+the cycle after the segment end. At each phase the bench therefore first steps such a read across the event until
+its value turns, which marks the offset at which an access meets the event, and then runs each case at that offset
+and one cycle to each side. The outcomes are judged at the ports and registers against *ITIC interface* (PSLVERR,
+read data, the CTRL and SECTOR readback, IRQ, SEG_COUNT and the next segment's output), so the run needs nothing
+inside the block. Where the covers are bound, the run also fails if an access did not land where the scan placed it,
+or if a case never met its event.
 
 The release 1.1 bench reads CLIP after every segment of every run and checks it against the model's count. A
 background reader reads it after each segment end, and the runs that time their own accesses or resets check it
@@ -1646,6 +1662,12 @@ phases, resets with ``rst_n`` alone mid-segment and with ``presetn`` alone, chec
 ``irq``, and runs 16 back-to-back segments with firmware late to clear PENDING, reading IRQ after each. In the
 1.3 configuration's list it takes the place of ``test=workload +load=one``, which the bound bench and the power
 check still run. ``make overrun-mutants`` runs 13 hand-made mutants of the OVERRUN logic against it.
+
+The release 1.7 bench adds ``test=pacing``, in which one input's sender offers a word in every other cycle and
+drops valid after each offer, taken or not, while the other input runs at full rate. Each input is paced in both
+phases over three segments, and every cleaned word is checked against the model. In the 1.7 configuration's list
+it takes the place of the second ``test=random`` seed, which the bound bench still runs. The sign-off plants the
+ready of release 1.6 into each input in turn (``tests/faults``), and the run must fail on each.
 
 *ITIC design review* maps each finding of the review to the run that covers it. The project's scripts cover
 what sign-off does not measure: a scan shift simulation through all chains, a short four-state run in which no
