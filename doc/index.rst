@@ -17,6 +17,6 @@ squeezed-sector retry by subtracting the interference of both adjacent tracks, a
    * - `ITIC integration notes <integration.rst>`_
      - pins, clocks, port budgets and slacks, resets, scan, supply pins and keep-outs, IR drop and power for the top
    * - `ITIC release notes <release_notes.rst>`_
-     - what each release from 1.0 to 1.6 contains, its release run, the views and how they are built, known limits
+     - what each release from 1.0 to 1.7 contains, its release run, the views and how they are built, known limits
    * - `ITIC design review <design_review.rst>`_
      - the review findings, their fixes and the runs that cover them

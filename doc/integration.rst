@@ -24,6 +24,10 @@ Release 1.4 is the 1.3 function laid out afresh with less power, at the same pin
 supply pins and keep-outs (section Release 1.4). Its timing and clock insertion differ from 1.3, so you integrate
 it from the views in ``build/power/views`` and balance its clock anew.
 
+Release 1.5 is the 1.25 GHz grade of 1.4, release 1.6 the compact derivative with an outline of its own, and
+release 1.7 is 1.6 with the input handshake mended, at the outline, pins and supply pins of 1.6 (sections Release
+1.5, Release 1.6 and Release 1.7).
+
 The tables of pins, supply straps, obstructions and clock insertion are generated from the final layout and its
 views by ``make doc-figures``, which you run after ``make final views`` (for 1.1, ``make clip-views`` and ``make
 doc-figures BUILD=build/clip``). Each generated table names the checksum of the DEF that it was made from. The
@@ -637,6 +641,80 @@ The standard-cell power of the three workloads, from the own power check at TT (
      - 1.055
      - 0.990
 
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the input handshake mended, laid out afresh by the scripts of 1.6 in its outline.
+The outline, the pins and their places, and the M8 and M9 supply straps are those of 1.6: the sign-off holds the
+ports, pins, pin order and outline to the 1.6 final DEF, and the two final DEFs of run 68 have the same pins and
+straps. The top keeps its 1.6 floorplan, grid and routing to the block, and takes three things anew: the views in
+``build/handshake/views`` after ``make handshake-views``, the clock balance against the insertion below, and the
+input handshake.
+
+The sample and neighbor inputs now take a word at its first offer while the slot can take it, so the DMA may drop
+valid between offers (*ITIC interface*, section Segments and slots). With 1.0 to 1.6 it must hold valid on each
+input until the word is taken. ``smp_valid`` and ``nbr_valid`` now also reach their ready flops, which raises the
+largest setup of the neighbor pins in the Liberty model from 44 to 158 ps at SS, and that of the sample pins from 61
+to 71 ps. The worst of these paths in the worst-path report of run 68 is ``nbr_valid`` into ``u_fill.nbr_ready``,
+with 83.8 ps to spare at SS inside the 400 ps budget.
+
+.. image:: handshake_layout.png
+
+.. image:: handshake_clock_tree.png
+
+The sign-off measured these mean arrivals of the port registers from the clock pin, each pin driven by a
+``BUFx2_ASAP7_75t_R`` (run 67 for 1.6, run 68 for 1.7):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - 1.6 (ps)
+     - 1.7 (ps)
+     - Change (ps)
+   * - ``clk``
+     - SS
+     - 246.8
+     - 240.4
+     - -6.4
+   * - ``clk``
+     - TT
+     - 177.1
+     - 173.7
+     - -3.4
+   * - ``clk``
+     - FF
+     - 138.0
+     - 136.3
+     - -1.7
+   * - ``pclk``
+     - SS
+     - 72.3
+     - 76.5
+     - +4.2
+   * - ``pclk``
+     - TT
+     - 52.1
+     - 54.9
+     - +2.8
+   * - ``pclk``
+     - FF
+     - 40.7
+     - 42.7
+     - +2.0
+
+Over every ``clk`` sink the mean insertion is 226.3 ps at SS, from 207.9 to 242.5 ps (own clock check, run 68).
+The port registers lie within 19.3 ps of their mean at SS, and the largest clock-pin slew is 56.4 ps at SS, 38.5 ps
+at TT and 31.5 ps at FF. The static drop at the block's M9 pins is 1.146% on VDD and 1.197% on VSS, so your grid
+may take 1.80% to the pins if the chip holds the whole drop to 3% at a cell. The standard-cell power of the three
+workloads at TT is 19.507 mW at full load, 11.036 mW for one neighbor and 0.993 mW idle (own power check, run 68).
+
+The Liberty views of 1.6 and 1.7 at SS and FF, group by group (``make handshake-lib-ports``):
+
+.. include:: generated/handshake_lib_ports.rst
 
 Release 1.6
 -----------

@@ -1,8 +1,162 @@
 ITIC release notes
 ==================
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the input handshake mended. In 1.0 to 1.6 each ready flop counts every cycle with
+ready at 1 as a transfer, so at the last word of a slot ready alternates between 0 and 1 while the sender withholds
+that word. A sender that drops valid between offers, and whose offers fall on the cycles with ready at 0, never
+has the word taken: the slot is never loaded, and the block stops. A DMA that offers the neighbor words in every
+other cycle meets it at word 255 of the first slot. In 1.7 each ready counts only the word taken in its cycle, so
+a word offered while its slot can take it is taken at that offer (*ITIC interface*, section Segments and slots).
+Streams whose sender holds valid until the transfer, as the interface always allowed, see no change.
+
+Nothing else changes in the function, the registers or the port budgets. The latency stays 5 cycles and the pass
+length 532 cycles. The block is synthesized and laid out afresh with the scripts of 1.6, in its outline and at its
+pins and supply pins, so the top keeps its 1.6 floorplan and routing. You take the timing views and the netlist
+anew and balance the clock against the new insertion (*ITIC integration notes*, section Release 1.7).
+
+Releases 1.0 to 1.6 are not rebuilt and keep the fault. A top that integrates one of them must hold valid on each
+input until the word is taken.
+
+What changed:
+
+* ``eco/handshake.patch``, applied after the CLIP and OVERRUN patches, changes ``rtl/itic_fill.sv`` and adds
+  ``test=pacing`` to the testbench, which offers each input in every other cycle in both phases with the other at
+  full rate, and hung on the 1.3 RTL.
+* The sign-off configuration ``signoff/itic_handshake.toml`` (``itic-handshake``) includes the locked limits of
+  1.6, holds ports, pins, pin order and outline to the 1.6 final DEF, and plants the old ready into each input
+  (``tests/faults``), on which the pacing run must fail.
+* ``flow/handshake_settings.tcl`` adds two settings to those of 1.6. The clock tree stage sizes up a clock
+  buffer that drives a flop or gate clock pin over 54 ps at SS on placement estimates, and the post-route stage
+  repairs setup paths under 8 ps. Run H1 had hung the fill gate on a BUFx2 leaf 62 um away (72.6 ps of slew
+  against 60), and run H2 routed ``det_ready`` at +4.9 ps against +5 (*Input handshake mend* in ``runs/``).
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` from a clean checkout builds the 1.6 layout and the 1.7 layout and views side by side, runs the
+whole sign-off of 1.7 under the release bars with its own checks, and compares the Liberty ports of 1.6 and 1.7.
+The 1.6 layout is the start of the frozen pins and outline, and keeps the checksums of run 67. Releases 1.0 to 1.6
+and the ECOs of 1.1 to 1.3, with their scripts, patches, sign-off configurations and CI steps, are rebuilt and
+checked by ``make signoff`` and ``make ci`` at commit ``1e282bf``. Their scripts stay in the tree, outside the
+build and CI of 1.7.
+
+``make handshake-final handshake-views`` builds 1.7 under ``build/handshake``, and ``make handshake-signoff`` signs
+it off with its own checks.
+
+Sign-off of 1.7
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - Release commit
+     - ``33fc1b0``
+   * - Release run
+     - run 68, ``make signoff`` from a clean checkout, 26 minutes, exit status 0
+   * - Verdict
+     - SIGNOFF PASS ``itic-handshake`` with ``--release``, 31 checks passed, 3 not applicable; own checks 5 of 5,
+       views included; the spare check, the own clock check (which also failed as it must under impossible
+       limits), the floorplan check on the placed and routed layout, and the worst-path report passed
+   * - Input handshake
+     - ``test=pacing`` passes; the sign-off's two planted faults, the ready of 1.6 in the sample and in the
+       neighbor input, each make it fail
+   * - Clock
+     - ``clk`` 889 ps; mean ``clk`` insertion over every sink 226.3 ps at SS (own clock check; limit 231.5 ps);
+       mean port register arrival 240.4 ps at SS in the sign-off (1.6: 246.8 ps); port register skew 19.3 ps at
+       SS, 13.2 ps at TT, 10.2 ps at FF (limit 44.5 ps); clock-pin slew 56.4 ps at SS, 38.5 ps at TT, 31.5 ps at
+       FF (limit 60 ps)
+   * - Setup WNS at SS, functional and scan shift
+     - +12.68 ps (``det_ready`` into the output stage; at least +5 ps) and +125.7 ps (held APB address into the
+       read data register)
+   * - Hold WNS at FF, both modes
+     - +7.85 ps (a scan hop in the output queue; at least +5 ps)
+   * - Timing exceptions
+     - 9, as in 1.6
+   * - Standard-cell power at full load, TT
+     - 21.709 mW in the sign-off (goal at most 22.53 mW; 1.6: 21.789 mW); 19.507 mW in the own power check (at
+       most 20.09 mW; 1.6: 19.392 mW)
+   * - One neighbor and idle, own power check
+     - 56.6% (11.036 mW) and 5.1% (0.993 mW) of the full load
+   * - Gated flops and SLVT share
+     - 94.0% (5,266 of 5,604); 15.5% (6,904 of 44,466 cells)
+   * - Frozen against the 1.6 final DEF
+     - ports, pins, pin order and outline unchanged; the M8 and M9 straps are also equal
+   * - Latency and pass length
+     - 5 cycles and 532 cycles
+   * - Static IR drop, SRAMs at 4 and 2 mW
+     - 1.146% (VDD), 1.197% (VSS)
+   * - Placed cells
+     - 44,466 (576 spares and ties), cell area 5,926.7 um2, 64.6% of the core with taps and SRAMs; 32 spare
+       clusters, every cell within 19.6 um of a spare of each type
+   * - Mutants and coverage
+     - 30 of 30, and 19 of 20 in control by the design's own bench (the bound bench also catches the survivor, a
+       stuck tree-1 gate enable); 99.3% of lines and 99.1% of branches
+   * - Final DEF and GDS (sha256, first 16 digits)
+     - ``956d609f8d507fd9`` and ``31d4cc3d37b0b522``, as run H3; the 1.6 layout built beside it kept
+       ``493aa45329305519`` and ``44d7b84b945337d3``
+
+Excerpts of run 68, the sign-off's summary and the own power and clock checks:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 129 s
+   PASS  frozen       4 of 4 items passed, 143 s
+   PASS  bench        16 of 16 items passed, 194 s
+   PASS  clocks       16 of 16 items passed, 369 s
+   PASS  mutants      2 of 2 items passed, 591 s
+   PASS  ir           2 of 2 items passed, 613 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 140 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS itic-handshake: 31 passed; not applicable: antenna, rebuilt, levels
+
+   power: PASS full load 19.507 mW (at most 20.09 mW)
+   power: PASS 5266 of 5604 flops behind clock gates, 94.0% (at least 90%)
+
+   clock: PASS ss clk insertion over 5535 flops: min 207.9, mean 226.3, max 242.5 ps (mean at most 231.5 ps)
+   clock: PASS ss largest clock pin slew 56.4 ps at g_lane[2].u_lane.sample_e2[5]$_DFF_P_/CLK (at most 60.0 ps)
+
+   paths: Sample and neighbor inputs: 83.8 ps from nbr_valid to u_fill.nbr_ready$_SDFF_PP0_/D
+
+Status at release
+~~~~~~~~~~~~~~~~~
+
+Release 1.7 is signed off: in run 68, ``make signoff`` on a clean checkout of ``33fc1b0`` gave SIGNOFF PASS for
+``itic-handshake`` under the release bars, and the own checks passed. Every target of the specification and of
+the 1.6 derivative is met. Runs H1 and H2 were not kept: H1 broke the clock-pin slew limit at the fill gate, and
+H2 missed the setup margin on ``det_ready`` by 0.1 ps (*Input handshake mend* in ``runs/``).
+
+Closed at release 1.7:
+
+* The input handshake: a word offered while its slot can take it is taken at that offer, whatever the sender does
+  with valid between offers, with ``test=pacing`` in the testbench and the planted faults in the sign-off.
+* The documents: *ITIC interface* (Ports, Streams, Segments and slots), *ITIC specification* (Slots, Verification,
+  Layout of release 1.7), the integration notes for 1.7 and these notes.
+* The layout of 1.7 in the outline, at the pins and with the supply straps of 1.6.
+
+Known limits of 1.7
+~~~~~~~~~~~~~~~~~~~
+
+* Hold at FF has 2.8 ps over the +5 ps asked (+7.85 ps, a scan hop in the output queue), and the largest
+  clock-pin slew at SS is 56.4 ps against 60 ps, at a flop behind a lane's clock gate, which the sizing step leaves
+  alone. Both pass, with little margin.
+* The supply patterns of 1.6 stay as they are, half a strap width south and west of the core's center, with each
+  pair VSS then VDD.
+* The scripts of 1.0 to 1.6 that 1.7 does not use stay in the tree and run at ``1e282bf``. CI judges 1.7 alone.
+* ``test=pacing`` takes the place of the second ``test=random`` seed in the configuration's list of 12 runs. The
+  bound bench still runs that seed on the RTL.
+
 Release 1.6
 -----------
+
+Release 1.6 keeps the input handshake fault that release 1.7 mends. Its ready alternates while the last word
+of a slot is withheld, so a sender must hold valid on each input until the word is taken.
 
 Release 1.6 is a compact derivative of 1.4 for the SoC's cost-reduced variant: the 1.3 function at 889 ps at SS,
 0.63 V and 100 C, from the 1.3 sources synthesized whole as in 1.4 with no RTL change, in a 1.6:1 outline 18.1%
@@ -360,6 +514,9 @@ Known limits of 1.6
 Release 1.5
 -----------
 
+Release 1.5 keeps the input handshake fault that release 1.7 mends. Its ready alternates while the last word
+of a slot is withheld, so a sender must hold valid on each input until the word is taken.
+
 Release 1.5 is the 1.25 GHz speed grade of 1.4: the 1.3 function at 800 ps at SS, 0.63 V and 100 C, in the
 outline and at the pins, pin order, SRAM places and power grid of 1.4, so that the top's floorplan and its routing
 to the block stay. The registers, the interrupt, the port protocol, the latency of 5 cycles and the pass length of
@@ -697,6 +854,9 @@ Known limits of 1.5
 Release 1.4
 -----------
 
+Release 1.4 keeps the input handshake fault that release 1.7 mends. Its ready alternates while the last word
+of a slot is withheld, so a sender must hold valid on each input until the word is taken.
+
 Release 1.4 is the 1.3 function in a fresh implementation with its standard-cell power recovered. The 1.3 sources
 (the 1.0 sources with ``eco/clip.patch`` and ``eco/overrun.patch``) are synthesized whole, so CLIP and OVERRUN
 are ordinary logic, and the block is laid out afresh at the same clock, outline, pins, pin order, SRAM places and
@@ -856,6 +1016,9 @@ Known limits of 1.4
 Release 1.3
 -----------
 
+Release 1.3 keeps the input handshake fault that release 1.7 mends. Its ready alternates while the last word
+of a slot is withheld, so a sender must hold valid on each input until the word is taken.
+
 Release 1.3 adds OVERRUN, bit 2 of IRQ at offset 0x008 (*ITIC interface*). It is set when a segment ends while
 PENDING is still 1, so that firmware's retry sequencer can tell that an interrupt was lost, and a write of 1 to
 bit 2 clears it. It does not raise ``irq``. Nothing else of the function changes, and the latency of 5 cycles and
@@ -978,6 +1141,9 @@ Known limits of 1.3
 Release 1.2
 -----------
 
+Release 1.2 keeps the input handshake fault that release 1.7 mends. Its ready alternates while the last word
+of a slot is withheld, so a sender must hold valid on each input until the word is taken.
+
 Release 1.2 adds spare cells to the routed 1.1 block, so that a fix found after the base layers are made can be
 made in metal alone. The function, the ports, the pins, the outline, the clock tree and the placement of every
 1.1 cell stay as they are, and so do the latency of 5 cycles and the pass length of 532 cycles.
@@ -1086,6 +1252,9 @@ Known limits of 1.2
 Release 1.1
 -----------
 
+Release 1.1 keeps the input handshake fault that release 1.7 mends. Its ready alternates while the last word
+of a slot is withheld, so a sender must hold valid on each input until the word is taken.
+
 Release 1.1 adds CLIP, a read-only register at offset 0x014 that gives the number of samples of the last completed
 segment that were clipped on their way to ``det_data`` (*ITIC interface*, section Registers). Nothing else changes
 at the ports, and the latency of 5 cycles and the pass length of 532 cycles stay as they are. A read of 0x014 no
@@ -1178,6 +1347,9 @@ them and ``make clip-own-checks`` reads them back as for 1.0.
 
 Release 1.0
 -----------
+
+Release 1.0 keeps the input handshake fault that release 1.7 mends. Its ready alternates while the last word
+of a slot is withheld, so a sender must hold valid on each input until the word is taken.
 
 Release 1.0 is the first hand-off of ``itic``, the inter-track interference canceller, as one flat block on ASAP7
 at 889 ps with TAPS 20. It contains:
@@ -1315,8 +1487,17 @@ The table gives what each make target builds or checks, and where it writes.
        LEF and Liberty as a macro against the block's own timing and the sign-off reports in
        ``build/signoff/``
    * - ``make signoff``
-     - the whole flow and the views, ``signoff run signoff/itic.toml``, the own checks and the worst-path
-       report, then the sign-off and checks of releases 1.1 to 1.6
+     - the 1.6 and 1.7 layouts and views, ``signoff run signoff/itic_handshake.toml`` with the release bars,
+       the own checks, floorplan check, worst-path report, power breakdown and pictures of 1.7, and the Liberty
+       ports of 1.7 against 1.6 (at ``1e282bf``: every release from 1.0 to 1.6)
+   * - ``make handshake-final handshake-views``
+     - release 1.7: the patched sources, synthesis, layout and views under ``build/handshake/``
+   * - ``make handshake-signoff``
+     - ``signoff run signoff/itic_handshake.toml`` and the own checks of 1.7
+   * - ``make handshake-sim``
+     - every run of the 1.7 testbench on the patched RTL, in the simulator, with the bound checkers
+   * - ``make handshake-lib-ports``
+     - the Liberty port figures of 1.6 and 1.7 at SS and FF in ``doc/generated/handshake_lib_ports.rst``
    * - ``make unit-boxes unit-picture``
      - each unit's box on the routed layout in ``build/final/units.log``, and the picture of the placed
        units in ``build/final/itic_units.png``, which ``make doc-picture`` copies to ``doc/layout.png``
@@ -1438,27 +1619,20 @@ The table gives what each make target builds or checks, and where it writes.
 Continuous integration
 ----------------------
 
-``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks of 1.0. It patches the
-sources for release 1.1, runs the ECO configuration's lock and design, and runs the hand-made CLIP mutants and their
-bad case. For release 1.2 it runs the spare configuration's lock and design checks and shows the spare check and the
-scan check's spare rules failing on their bad cases. For release 1.3 it runs the lock, design and bench of ``itic-
-overrun``, whose bench holds the CLIP runs and takes the place of the 1.1 bench in CI (``make signoff`` still runs
-every bench), the OVERRUN mutants and their bad case, and the mask list's bad case. For release 1.4 it runs the lock
-and design of ``itic-power`` and the bad cases of the power table, the clock tree walk and the Liberty port
-comparison. For release 1.5 it runs the lock and design of ``itic-fast``, and the 1.5 flow through synthesis,
-floorplan and placement with their checks, equivalence of the placed netlist with the patched RTL, the early sign-
-off on the placed DEF and the floorplan and scan check. The 1.5 flow takes the place of the 1.4 flow in CI, which
-took the place of the 1.0 flow, because with two flows CI took 19 of its 20 minutes; ``make signoff`` still builds
-every release. The unused spares placed with the design have their clock pins on tie cells, which the placed checks
-count as unclocked register pins, and ``scripts/check_spare_clocks.tcl`` accepts that failure alone, and only when
-every pin listed is the tied clock pin of an unused spare flop. For release 1.6 it runs the lock and design of
-``itic-compact``, the derivative's flow through synthesis, floorplan and placement with their checks, equivalence of
-the placed netlist with the 1.3 RTL, the early sign-off on the placed DEF, the derivative's floorplan check and the
-bad cases of its outline checks, the output queue test of 1.5 and its bad cases, and the pin table's bad cases. The
-1.6 flow takes the place of the 1.5 flow in CI; ``make signoff`` still builds every release. On a clean clone of
-``1e282bf`` with an empty HOME, beside the release run 67, it took 12 minutes on this machine, and 27 of 27 steps
-passed.
+``make ci`` judges release 1.7. It runs the sign-off command's lock, design, bench, coverage and mutant checks and
+the planted faults of ``itic-handshake``, the 1.7 flow through synthesis, floorplan and placement with their
+checks, equivalence of the placed netlist with the patched RTL, the early sign-off on the placed DEF and the
+floorplan and scan check. It also shows the own checks that ``make signoff`` runs on 1.7 failing on their bad
+cases: the floorplan check, the outline checks, the spare check and the scan check's spare rules, the spare clock
+check, the power table, the clock tree walk, the Liberty port comparison and the pin table. The unused spares
+placed with the design have their clock pins on tie cells, which the placed checks count as unclocked register
+pins, and ``scripts/check_spare_clocks.tcl`` accepts that failure alone, and only when every pin listed is the
+tied clock pin of an unused spare flop. On a clean clone of ``33fc1b0`` with an empty HOME, beside the release run
+68, it took 16 minutes on this machine, and 14 of 14 steps passed.
 
+At commit ``1e282bf``, ``make ci`` judged releases 1.0 to 1.6: the lock, design and bench checks of their
+configurations, the hand-made CLIP and OVERRUN mutants, the mask list, the output queue test of 1.5 and the 1.6
+flow through placement (27 steps in 12 minutes on a clean clone, beside the release run 67).
 
 Known limits
 ------------

@@ -730,3 +730,43 @@ that decided something is linked in the last column.
      - 0
      - 43,895, 594 spares and ties
      - *Compact derivative layout*
+   * - H1
+     - release 1.7: the 1.3 sources with the handshake patch, laid out by the 1.6 flow; own clock check failed (72.6 ps of clock-pin slew at the fill gate at SS), faults check failed on its item names (not kept)
+     - whole sign-off (``itic-handshake``)
+     - +22.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 44,630, 64.7% routed
+     - *Input handshake mend*
+   * - H2
+     - H1 with clock buffers sized up behind clock pins over 54 ps at SS; setup +4.9 ps on ``det_ready`` against the +5 ps asked (not kept)
+     - whole sign-off, SIGNOFF PASS
+     - +4.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 44,466
+     - *Input handshake mend*
+   * - H3
+     - H2 with the post-route stage repairing setup under 8 ps; SIGNOFF PASS with ``--record``, own checks 5 of 5
+     - whole sign-off (``itic-handshake``)
+     - +12.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 44,466, 64.6% routed
+     - *Input handshake mend*
+   * - 68
+     - ``make signoff`` from a clean checkout of ``33fc1b0`` (release 1.7): the 1.6 and 1.7 layouts built with the checksums of runs 67 and H3, ``itic-handshake`` signed off with ``--release``, own checks 5 of 5
+     - whole sign-off (``itic-handshake``, ``--release``)
+     - +12.68
+     - 0
+     - +7.85
+     - 0
+     - 0
+     - 44,466, 576 spares and ties
+     - *Input handshake mend*
