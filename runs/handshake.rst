@@ -84,8 +84,8 @@ under it goes to the repair, which sizes and then buffers the paths up to the ma
 acts as before, so the 1.6 layout built beside it keeps its checksums. The flow's slack has come out at or below
 the sign-off's on H1, H2 and K3, so 8 ps at the flow is expected to give the +5 ps at sign-off.
 
-* The stage sized 35 cells and added 395 buffers, most of them hold padding to its margin of 5 ps, and the flow's
-  setup at SS went from +4.7 ps to +9.1 ps.
+* The stage resized 32 cells for slew and 3 on the ``det_ready`` paths, and added 394 hold buffers to its hold
+  margin of 5 ps. The flow's setup at SS went from +4.7 ps to +9.1 ps.
 * Sign-off with ``--record``: SIGNOFF PASS, 30 checks passed, setup +12.7 ps (``det_ready`` into
   ``det_data[14]``), hold +7.8 ps at FF (a scan hop in the output queue), standard-cell power 21.709 mW.
 * Own checks: 5 of 5, views included. Clock-pin slew 56.4 ps at SS, at a flop behind a lane's clock gate, whose
